@@ -1,0 +1,157 @@
+// Checker for one clock controller output against its inputs.
+`timescale 1ps/1fs
+module occ_check #(
+    parameter NAME = "core",
+    parameter real FUNC_PERIOD = 1000.0,
+    parameter real SCAN_PERIOD = 10000.0
+) (
+    input clk_out,
+    input func_clk,
+    input scan_clk,
+    input test_mode,
+    input scan_en,
+    input test_cap,
+    input enable            // checking on, low around power-up and test_mode changes
+);
+
+    integer errors = 0;
+    integer pairs = 0;
+    integer empty_windows = 0;
+    integer shift_edges = 0;
+    integer func_edges = 0;
+
+    real last_rise = -1.0;
+    real last_fall = -1.0;
+    real rise_period = 0.0;
+    real fall_period = 0.0;
+    reg  rise_scan = 1'b0;
+    reg  rise_checked = 1'b0;
+    real scan_rise_time = -1.0;
+    real func_rise_time = -1.0;
+
+    reg  in_window = 1'b0;
+    reg  window_cap = 1'b0;
+    integer window_edges = 0;
+    real first_edge = 0.0;
+    real second_edge = 0.0;
+
+    // TOLERANCE
+    // Edges are compared to 1 fs, the simulation precision.
+    localparam real EXACT = 0.001;
+
+    task automatic fail(input string message);
+        begin
+            errors = errors + 1;
+            if (errors <= 10)
+                $display("OCC ERROR %0s at %0.3f ps: %0s", NAME, $realtime, message);
+        end
+    endtask
+
+    function real period_now(input dummy);
+        period_now = (test_mode && scan_en) ? SCAN_PERIOD : FUNC_PERIOD;
+    endfunction
+
+    function real min_real(input real a, input real b);
+        min_real = (a < b) ? a : b;
+    endfunction
+
+    // SOURCE EDGES
+    always @(posedge scan_clk) scan_rise_time = $realtime;
+    always @(posedge func_clk) func_rise_time = $realtime;
+
+    // PHASE WIDTHS
+    always @(posedge clk_out) begin
+        rise_period = period_now(0);
+        rise_scan = test_mode && scan_en;
+        rise_checked = enable;
+        if (enable) begin
+            if (last_fall >= 0.0 && ($realtime - last_fall) < 0.4 * min_real(fall_period, rise_period))
+                fail("low phase shorter than 40% of the period");
+        end
+        last_rise = $realtime;
+    end
+
+    always @(negedge clk_out) begin
+        if (enable && rise_checked) begin
+            fall_period = period_now(0);
+            if (($realtime - last_rise) < 0.4 * min_real(fall_period, rise_period))
+                fail("high phase shorter than 40% of the period");
+            if (rise_scan != (test_mode && scan_en))
+                fail("clock source changed while clk_out was high");
+        end
+        last_fall = $realtime;
+    end
+
+    // SHIFT AND FUNCTIONAL EDGES
+    // Both clocks and clk_out change in the same time step, so compare after the step.
+    always @(posedge clk_out) begin
+        #0;
+        if (enable && test_mode && scan_en) begin
+            shift_edges = shift_edges + 1;
+            if (($realtime - scan_rise_time) > EXACT)
+                fail("shift edge without a scan_clk edge");
+        end
+        if (enable && test_mode && !scan_en && ($realtime - func_rise_time) > EXACT)
+            fail("capture edge without a func_clk edge");
+        if (enable && !test_mode) begin
+            func_edges = func_edges + 1;
+            if (($realtime - func_rise_time) > EXACT)
+                fail("functional edge without a func_clk edge");
+        end
+    end
+
+    always @(posedge scan_clk) begin
+        #1;
+        if (enable && test_mode && scan_en && (clk_out !== 1'b1 || ($realtime - 1.0 - last_rise) > EXACT))
+            fail("scan_clk edge missing at clk_out");
+    end
+
+    always @(func_clk) begin
+        #1;
+        if (enable && !test_mode && clk_out !== func_clk)
+            fail("clk_out differs from func_clk in functional mode");
+    end
+
+    // CAPTURE WINDOWS
+    always @(negedge scan_en) begin
+        if (enable && test_mode) begin
+            if (scan_clk !== 1'b0)
+                fail("bench: scan_en fell while scan_clk was high");
+            in_window = 1'b1;
+            window_cap = test_cap;
+            window_edges = 0;
+        end
+    end
+
+    always @(posedge clk_out) begin
+        if (in_window) begin
+            window_edges = window_edges + 1;
+            if (window_edges == 1)
+                first_edge = $realtime;
+            if (window_edges == 2)
+                second_edge = $realtime;
+        end
+    end
+
+    always @(posedge scan_en) begin
+        if (in_window) begin
+            in_window = 1'b0;
+            if (scan_clk !== 1'b0)
+                fail("bench: scan_en rose while scan_clk was high");
+            if (window_cap) begin
+                if (window_edges != 2)
+                    fail("capture window without exactly two edges");
+                else if ((second_edge - first_edge - FUNC_PERIOD) > EXACT || (FUNC_PERIOD - second_edge + first_edge) > EXACT)
+                    fail("launch and capture edges not one functional period apart");
+                else
+                    pairs = pairs + 1;
+            end else begin
+                if (window_edges != 0)
+                    fail("edges in a capture window of the other domain");
+                else
+                    empty_windows = empty_windows + 1;
+            end
+        end
+    end
+
+endmodule

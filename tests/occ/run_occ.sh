@@ -1,0 +1,118 @@
+#!/usr/bin/env bash
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+out="$root/build/fb/occ"
+mode=check
+if [ "${1:-}" = "--selftest" ]; then
+    mode=selftest
+    shift
+fi
+seeds=${1:-40}
+patterns=60
+mkdir -p "$out"
+
+# COMPILE AND RUN
+# Prints one summary line per controller source and returns non-zero when any seed fails.
+run_source() {
+    local rtl=$1 work=$2 runs=$3
+    mkdir -p "$work"
+    if ! iverilog -g2012 -o "$work/tb_occ.vvp" -s tb_occ \
+            "$root/tests/occ/tb_occ.v" "$root/tests/occ/occ_check.v" \
+            "$rtl" "$root/rtl/atc_sync.v" "$root/rtl/atc_clock_gate.v" \
+            "$root/tests/models/ICGx1_ASAP7_75t_R.v" > "$work/compile.log" 2>&1; then
+        echo "compile failed: $(head -1 "$work/compile.log")"
+        return 2
+    fi
+
+    local seed failed=0 core=0 fb=0 line
+    for seed in $(seq 1 "$runs"); do
+        vvp -n "$work/tb_occ.vvp" +seed="$seed" +patterns="$patterns" > "$work/seed_$seed.log" 2>&1
+        line=$(grep -E '^OCC (PASS|FAIL)' "$work/seed_$seed.log")
+        case "$line" in
+            "OCC PASS"*)
+                core=$((core + $(echo "$line" | sed -E 's/.*core ([0-9]+) pairs.*/\1/')))
+                fb=$((fb + $(echo "$line" | sed -E 's/.*fb ([0-9]+) pairs.*/\1/')))
+                ;;
+            *)
+                failed=$((failed + 1))
+                [ "$failed" -eq 1 ] && first_error=$(grep -m1 -E 'OCC (ERROR|FAIL)' "$work/seed_$seed.log" || echo "seed $seed gave no verdict")
+                ;;
+        esac
+    done
+    if [ "$failed" -eq 0 ]; then
+        echo "$runs seeds x $patterns patterns, core $core pairs, fb $fb pairs, no error"
+        return 0
+    fi
+    echo "$failed of $runs seeds failed, first: ${first_error:-}"
+    return 1
+}
+
+if [ "$mode" = check ]; then
+    summary=$(run_source "$root/rtl/atc_occ.v" "$out/atc_occ" "$seeds")
+    status=$?
+    if [ "$status" -eq 0 ]; then
+        echo "run_occ: PASS, $summary"
+        exit 0
+    fi
+    echo "run_occ: FAIL, $summary"
+    exit 1
+fi
+
+# BAD CONTROLLERS
+# Each copy under build/ breaks one property, and each must be rejected.
+mutate() {
+    python3 - "$root/rtl/atc_occ.v" "$1" "$2" <<'PYTHON'
+import sys
+source, target, name = sys.argv[1:4]
+text = open(source).read()
+edits = {
+    "three_pulses": [
+        ("        else if (pulse_count == 2'd2)\n            pulse_count <= 2'd1;\n",
+         "        else if (pulse_count == 2'd2)\n            pulse_count <= 2'd1;\n"
+         "        else if (pulse_count == 2'd1 && !extra)\n            pulse_count <= 2'd1;\n"),
+        ("    reg [1:0] pulse_count;\n", "    reg [1:0] pulse_count;\n    reg extra;\n"),
+        ("    wire pulse_en =",
+         "    always @(posedge func_clk)\n"
+         "        extra <= scan_en_sync ? 1'b0 : (extra | (pulse_count == 2'd1));\n\n    wire pulse_en ="),
+    ],
+    "and_gate": [
+        ("    atc_clock_gate u_pulse_gate (", "    assign pulse_gclk = func_clk & pulse_en;\n\n    atc_clock_gate u_unused_gate ("),
+        ("        .gclk        (pulse_gclk)", "        .gclk        ()"),
+    ],
+    "free_capture_clock": [
+        ("(scan_en ? scan_clk : pulse_gclk)", "(scan_en ? scan_clk : func_clk)"),
+    ],
+}
+for old, new in edits[name]:
+    if old not in text:
+        sys.exit("mutation %s does not apply" % name)
+    text = text.replace(old, new, 1)
+open(target, "w").write(text)
+PYTHON
+}
+
+rejected=0
+total=0
+for name in three_pulses and_gate free_capture_clock; do
+    total=$((total + 1))
+    mkdir -p "$out/mutant_$name"
+    if ! mutate "$out/mutant_$name/atc_occ.v" "$name"; then
+        echo "run_occ selftest: FAIL, mutant $name could not be built"
+        exit 1
+    fi
+    summary=$(run_source "$out/mutant_$name/atc_occ.v" "$out/mutant_$name" 3)
+    status=$?
+    if [ "$status" -eq 1 ]; then
+        rejected=$((rejected + 1))
+        echo "mutant $name rejected: $summary"
+    else
+        echo "mutant $name not rejected: $summary"
+    fi
+done
+if [ "$rejected" -eq "$total" ]; then
+    echo "run_occ selftest: PASS, $rejected of $total bad controllers rejected"
+    exit 0
+fi
+echo "run_occ selftest: FAIL, $rejected of $total bad controllers rejected"
+exit 1

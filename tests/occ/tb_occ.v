@@ -1,0 +1,163 @@
+// Testbench of both clock controllers under a tester's shift and capture sequence.
+`timescale 1ps/1fs
+module tb_occ;
+
+    localparam real CORE_PERIOD = 1000.0;
+    localparam real FB_PERIOD = 1017.25;
+    localparam real SCAN_PERIOD = 10000.0;
+
+    reg core_clk = 1'b0;
+    reg fb_clk = 1'b0;
+    reg scan_clk = 1'b0;
+    reg test_mode = 1'b0;
+    reg scan_en = 1'b0;
+    reg test_cap_core = 1'b0;
+    reg test_cap_fb = 1'b0;
+    reg check_enable = 1'b0;
+
+    wire core_tree;
+    wire fb_tree;
+
+    integer seed = 1;
+    integer random_state;
+    integer patterns = 60;
+    integer pattern;
+    integer choice;
+    integer shift_count;
+
+    // FUNCTIONAL CLOCKS
+    // Each clock starts at a random phase so that every seed places scan_en differently.
+    real core_start;
+    real fb_start;
+
+    initial begin
+        if (!$value$plusargs("seed=%d", seed))
+            seed = 1;
+        if (!$value$plusargs("patterns=%d", patterns))
+            patterns = 60;
+        random_state = seed;
+        core_start = ($urandom(random_state) % 1000000) / 1000.0;
+        fb_start = ($urandom % 1017250) / 1000.0;
+        #(core_start);
+        forever #(CORE_PERIOD / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin
+        #(0.5);
+        #(fb_start);
+        forever #(FB_PERIOD / 2.0) fb_clk = ~fb_clk;
+    end
+
+    // CONTROLLERS
+    atc_occ u_occ_core (
+        .func_clk  (core_clk),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .test_cap  (test_cap_core),
+        .clk_out   (core_tree)
+    );
+
+    atc_occ u_occ_fb (
+        .func_clk  (fb_clk),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .test_cap  (test_cap_fb),
+        .clk_out   (fb_tree)
+    );
+
+    occ_check #(.NAME("core"), .FUNC_PERIOD(CORE_PERIOD), .SCAN_PERIOD(SCAN_PERIOD)) u_check_core (
+        .clk_out   (core_tree),
+        .func_clk  (core_clk),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .test_cap  (test_cap_core),
+        .enable    (check_enable)
+    );
+
+    occ_check #(.NAME("fb"), .FUNC_PERIOD(FB_PERIOD), .SCAN_PERIOD(SCAN_PERIOD)) u_check_fb (
+        .clk_out   (fb_tree),
+        .func_clk  (fb_clk),
+        .scan_clk  (scan_clk),
+        .test_mode (test_mode),
+        .scan_en   (scan_en),
+        .test_cap  (test_cap_fb),
+        .enable    (check_enable)
+    );
+
+    // TESTER STEPS
+    task shift(input integer cycles);
+        integer cycle;
+        begin
+            for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
+                #(SCAN_PERIOD / 2.0) scan_clk = 1'b1;
+                #(SCAN_PERIOD / 2.0) scan_clk = 1'b0;
+            end
+        end
+    endtask
+
+    task random_wait(input real span);
+        begin
+            #(($urandom % $rtoi(span * 1000.0)) / 1000.0);
+        end
+    endtask
+
+    // SEQUENCE
+    initial begin
+        #(2000.0);
+
+        // Functional mode
+        check_enable = 1'b1;
+        #(300000.0);
+
+        // Entering test mode is not checked: test_mode changes only while both resets are
+        // asserted, so a cut pulse at that change is harmless.
+        check_enable = 1'b0;
+        scan_en = 1'b1;
+        test_mode = 1'b1;
+        shift(2);
+        check_enable = 1'b1;
+
+        for (pattern = 0; pattern < patterns; pattern = pattern + 1) begin
+            shift_count = 1 + ($urandom % 6);
+            shift(shift_count);
+
+            // One domain per pattern, with some patterns for neither and for both
+            choice = $urandom % 8;
+            test_cap_core = (choice < 3) || (choice == 7);
+            test_cap_fb = ((choice >= 3) && (choice < 6)) || (choice == 7);
+            shift(1);
+
+            // scan_en falls and rises at random phases while scan_clk is low
+            random_wait(SCAN_PERIOD / 2.0 - 1.0);
+            scan_en = 1'b0;
+            #(12000.0);
+            random_wait(20000.0);
+            scan_en = 1'b1;
+            random_wait(SCAN_PERIOD / 2.0 - 1.0);
+        end
+        shift(3);
+
+        // Back to functional mode
+        check_enable = 1'b0;
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        #(5000.0);
+        check_enable = 1'b1;
+        #(50000.0);
+
+        if (u_check_core.errors == 0 && u_check_fb.errors == 0 &&
+            u_check_core.pairs > 0 && u_check_fb.pairs > 0 &&
+            u_check_core.func_edges > 300 && u_check_fb.func_edges > 300)
+            $display("OCC PASS seed %0d: core %0d pairs %0d empty, fb %0d pairs %0d empty, %0d shift edges",
+                     seed, u_check_core.pairs, u_check_core.empty_windows,
+                     u_check_fb.pairs, u_check_fb.empty_windows, u_check_core.shift_edges);
+        else
+            $display("OCC FAIL seed %0d: core %0d errors %0d pairs, fb %0d errors %0d pairs",
+                     seed, u_check_core.errors, u_check_core.pairs, u_check_fb.errors, u_check_fb.pairs);
+        $finish;
+    end
+
+endmodule

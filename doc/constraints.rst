@@ -1,0 +1,200 @@
+Constraints
+===========
+
+The block is timed in three modes, each with its own entry file in ``constraints/``. The
+entry file creates nothing itself. It names the mode, sources the clocks, sets the case
+analysis of the mode, and then sources the port budgets and the crossing bounds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Entry file
+     - Case analysis
+     - Clock at the registers
+   * - func
+     - ``func.sdc``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` and ``fb_clk``, asynchronous
+   * - shift
+     - ``shift.sdc``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk`` on both trees
+   * - capture
+     - ``capture.sdc``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - each functional clock through its pulse gate
+
+The shared files are ``clocks.tcl`` (clocks, uncertainty, derates, drive and load),
+``interfaces.tcl`` (port budgets by edge) and ``crossings.tcl`` (bounds between the domains and
+on the asynchronous inputs). The flow reads ``func.sdc``. All times are in ps and loads in fF,
+the units of the ASAP7 Liberty files.
+
+Clocks
+------
+
+All three clocks are created on their ports in every mode, so each mode carries the same
+clock names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period (ps)
+     - Uncertainty, setup / hold (ps)
+   * - ``core_clk``
+     - 1000
+     - 30 / 8
+   * - ``fb_clk``
+     - 1017.25
+     - 30 / 8
+   * - ``scan_clk``
+     - 10000
+     - 30 / 8
+
+Cells and nets carry a 5% derate early and late. The four SRAM macros have only a typical
+view, so their cell delays carry 10%.
+
+The files are read before and after the clock tree. Once the flow has set
+``::clock_tree_built`` to 1, every clock is propagated. Before that, the clocks are ideal with
+260 ps of latency, which is the insertion that the core tree is built to at SS. Placement then
+already sees port paths timed from the clock at the pin.
+
+Port budgets
+------------
+
+Every budget counts from the clock at the block pin, so each delay is set with its clock alone
+and no reference pin. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
+5 fF. The minimum delay is 0 throughout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock (func, capture)
+     - Input (ps)
+     - Output (ps)
+   * - ``smp_*``
+     - ``fb_clk``
+     - 450
+     -
+   * - ``cx_*``
+     - ``core_clk``
+     - 400
+     - 400
+   * - ``s_axis_*``, ``m_axis_*``
+     - ``core_clk``
+     - 500
+     - 500
+   * - ``tc_*``
+     - ``core_clk``
+     - 550
+     - 550
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - ``fb_clk``
+     - 305.2
+     - 305.2
+   * - ``scan_in[7:2]``, ``scan_out[7:2]``
+     - ``core_clk``
+     - 300
+     - 300
+   * - ``scan_en``, ``test_mode``
+     - ``scan_clk``
+     - 3000
+     -
+
+In shift every register runs on ``scan_clk``, so every functional and scan port is timed
+against it at 30% of its period (3000 ps).
+
+Outside shift the chains hold functional registers, so a scan pin is timed against the
+domain of its chain (chains 0 and 1 in the fb domain). Timing ``scan_out`` against
+``scan_clk`` in func mode would make a 1 GHz path end on a 10 ns clock, which no period
+relation can meet. Note that ``scan_out`` then needs its last chain flop near the west edge.
+
+The clock ports, both resets and ``test_cap_core`` and ``test_cap_fb`` have no port delay.
+They are asynchronous and are bounded as crossings instead.
+
+Crossings
+---------
+
+There are no clock groups. Each path between ``core_clk`` and ``fb_clk`` gets
+``set_max_delay -ignore_clock_latency`` of one destination period (1000 ps into the core
+domain, 1017.25 ps into the fb domain) and ``set_false_path -hold``. The bound keeps the
+settling time of each synchronizer and the spread between the bits of a pointer or a held word
+under one cycle. Each bound is named from the launching registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - From
+     - To
+     - Why it is safe
+   * - FIFO write pointer
+     - ``u_fifo.wr_gray``, ``u_fifo.wr_ptr``
+     - ``u_fifo.u_wr_gray_sync.sync_ff1``
+     - Gray code, one bit changes per write
+   * - FIFO read pointer
+     - ``u_fifo.rd_gray``, ``u_fifo.rd_ptr``
+     - ``u_fifo.u_rd_gray_sync.sync_ff1``
+     - Gray code, one bit changes per read
+   * - FIFO words
+     - ``u_fifo.storage_entry*.word``
+     - core registers
+     - read only after the synchronized write pointer has passed them
+   * - Capture request
+     - ``u_sequencer.req``
+     - ``u_capture.u_req_sync.sync_ff1``
+     - four-phase level
+   * - Request data
+     - ``u_sequencer.req_data``
+     - fb registers
+     - held while the request is high
+   * - Acknowledge
+     - ``u_capture.ack_q``
+     - ``u_sequencer.u_sync_ack.sync_ff1``
+     - four-phase level
+   * - Status request, acknowledge
+     - ``u_capture.st_req_q``, ``u_sequencer.st_ack``
+     - their ``sync_ff1``
+     - four-phase levels
+   * - Status code
+     - ``u_capture.status_code``
+     - core registers
+     - held while the status request is high
+   * - Peer resets
+     - ``u_rst_fb.rst_q``, ``u_rst_core.rst_q``
+     - ``u_sync_peer_core.sync_ff1``, ``u_sync_peer_fb.sync_ff1``
+     - two-flop synchronizer
+
+The top Gray bit of each pointer may be merged with the binary pointer by synthesis, so the
+pointer bounds start from both register groups.
+
+``core_rst_n`` and ``fb_rst_n`` are bounded to the first stage of their reset synchronizer, and
+``test_cap_core`` and ``test_cap_fb`` to the first stage of the synchronizer inside each clock
+controller. All four have no port delay, so the bound is the whole on-chip delay.
+
+In shift both trees run on ``scan_clk`` and these bounds then lie inside one clock. They are
+kept, because every one ends on a non-scan synchronizer or on a scan flop with its D input
+deselected, whose captured value is never shifted out.
+
+Scan enable
+-----------
+
+``scan_en`` is held by case analysis in every mode, at 1 in shift and at 0 otherwise. Its own
+transition is therefore not timed. The tester changes ``scan_en`` only while ``scan_clk`` is
+low, and the capture pair comes three to five functional cycles after it falls, which the clock
+controller simulation covers.
+
+Note that OpenSTA passes no rising edge through an ASAP7 ICG whose SE is held at 1. In shift
+this leaves the registers behind every ``atc_clock_gate`` untimed in a plain OpenSTA session.
+The sign-off timing does time them. The controllers' own pulse gates have SE tied low, so the
+case analysis acts only on the clock select of each controller.
+
+Checks
+------
+
+The mode files were read on a synthesized netlist with ``check_setup -verbose`` and
+``report_checks -unconstrained`` in OpenSTA, and with the early sign-off run. Every path
+between ``core_clk`` and ``fb_clk`` ends under a bound in func and capture (73 endpoints into
+the fb domain, 249 into the core domain), and shift has no path between the clocks.

@@ -1,0 +1,245 @@
+"""Givens QR triangularization and back substitution, as the RTL computes them."""
+
+COLUMNS = 13
+LEVELS = 12
+
+R_BITS = 32
+CS_BITS = 18
+CS_ONE = 1 << 16
+INTERNAL_COEF_BITS = 24
+NUMERATOR_BITS = 36
+COEF_BITS = 16
+
+TABLE_INDEX_LOW = 16
+TABLE_INDEX_HIGH = 63
+
+
+
+def saturate(value, bits):
+    high = (1 << (bits - 1)) - 1
+    low = -(1 << (bits - 1))
+    return max(low, min(high, value))
+
+
+def isqrt(value):
+    if value <= 0:
+        return 0
+    root = 1 << ((value.bit_length() + 1) // 2)
+    while True:
+        smaller = (root + value // root) // 2
+        if smaller >= root:
+            return root
+        root = smaller
+
+
+def rsqrt_table():
+    """Segment ends of 1/sqrt(m) on [1/4, 1], Q2.24, rounded to nearest."""
+    ends = {}
+    for index in range(TABLE_INDEX_LOW, TABLE_INDEX_HIGH + 2):
+        ends[index] = (isqrt((1 << 56) // index) + 1) >> 1
+    base = {}
+    step = {}
+    for index in range(TABLE_INDEX_LOW, TABLE_INDEX_HIGH + 1):
+        base[index] = ends[index]
+        step[index] = ends[index] - ends[index + 1]
+    return base, step
+
+
+TABLE_BASE, TABLE_STEP = rsqrt_table()
+
+
+# VECTORING
+
+def vectoring(r, a_i, a_q):
+    """Rotation for the pair (r, a): returns c, s_i, s_q (Q2.16) and 1/sqrt(p) as (mantissa, shift)."""
+    power = r * r + a_i * a_i + a_q * a_q
+    if power == 0:
+        return CS_ONE, 0, 0, 0, 0
+
+    shift = (64 - power.bit_length()) >> 1
+    m = (power << (2 * shift)) >> 38
+    r_norm = (r << shift) >> 8
+    a_i_norm = (a_i << shift) >> 8
+    a_q_norm = (a_q << shift) >> 8
+
+    index = m >> 20
+    fraction = (m >> 8) & 0xFFF
+    y0 = TABLE_BASE[index] - ((TABLE_STEP[index] * fraction) >> 12)
+
+    y0_square = (y0 * y0) >> 24
+    error = (m * y0_square) >> 26
+    correction = (3 << 24) - error
+    y1 = (y0 * correction) >> 25
+
+    c = saturate((r_norm * y1 + (1 << 31)) >> 32, CS_BITS)
+    s_i = saturate((a_i_norm * y1 + (1 << 31)) >> 32, CS_BITS)
+    s_q = saturate((a_q_norm * y1 + (1 << 31)) >> 32, CS_BITS)
+    return c, s_i, s_q, y1, shift
+
+
+def reciprocal(r):
+    """1/r for a diagonal entry, from the vectoring pipeline with a = 0."""
+    _, _, _, mantissa, shift = vectoring(r, 0, 0)
+    return mantissa, shift
+
+
+# ROTATION
+
+def round_entry(value):
+    return saturate((value + (1 << 15)) >> 16, R_BITS)
+
+
+def rotate(entry, x, c, s_i, s_q):
+    r_i, r_q = entry
+    x_i, x_q = x
+    new_r_i = c * r_i + s_i * x_i + s_q * x_q
+    new_r_q = c * r_q + s_i * x_q - s_q * x_i
+    new_x_i = c * x_i - s_i * r_i + s_q * r_q
+    new_x_q = c * x_q - s_i * r_q - s_q * r_i
+    return ((round_entry(new_r_i), round_entry(new_r_q)),
+            (round_entry(new_x_i), round_entry(new_x_q)))
+
+
+def triangularize(rows):
+    """R (12 rows, row i holds columns i..12 as (i, q)) after all rows, starting from R = 0."""
+    matrix = [[(0, 0)] * (COLUMNS - level) for level in range(LEVELS)]
+    for row in rows:
+        x = [tuple(element) for element in row]
+        for level in range(LEVELS):
+            r = matrix[level][0][0]
+            c, s_i, s_q, _, _ = vectoring(r, x[level][0], x[level][1])
+            for column in range(level, COLUMNS):
+                entry, x[column] = rotate(matrix[level][column - level], x[column], c, s_i, s_q)
+                if column == level:
+                    entry = (max(entry[0], 0), 0)
+                matrix[level][column - level] = entry
+    return matrix
+
+
+# BACK SUBSTITUTION
+
+def back_substitute(matrix, diag_floor):
+    """Solve R c = y. Returns (ok, 12 coefficients as (i, q) Q2.14); ok is False below the floor."""
+    internal = [(0, 0)] * LEVELS
+    ok = True
+    for level in reversed(range(LEVELS)):
+        row = matrix[level]
+        y_i, y_q = row[COLUMNS - 1 - level]
+        acc_i = y_i << 18
+        acc_q = y_q << 18
+        for column in reversed(range(level + 1, LEVELS)):
+            r_i, r_q = row[column - level]
+            c_i, c_q = internal[column]
+            acc_i -= r_i * c_i - r_q * c_q
+            acc_q -= r_i * c_q + r_q * c_i
+        diagonal = row[0][0]
+        if (diagonal & 0xFFFFFFFF) < diag_floor:
+            ok = False
+        mantissa, shift = reciprocal(diagonal)
+        numerator_i = saturate((acc_i + (1 << 17)) >> 18, NUMERATOR_BITS)
+        numerator_q = saturate((acc_q + (1 << 17)) >> 18, NUMERATOR_BITS)
+        drop = 38 - shift
+        half = 1 << (drop - 1)
+        internal[level] = (saturate((numerator_i * mantissa + half) >> drop, INTERNAL_COEF_BITS),
+                           saturate((numerator_q * mantissa + half) >> drop, INTERNAL_COEF_BITS))
+    coefficients = [(saturate((c_i + 8) >> 4, COEF_BITS), saturate((c_q + 8) >> 4, COEF_BITS))
+                    for c_i, c_q in internal]
+    return ok, coefficients
+
+
+# ISSUE SCHEDULE
+
+FEEDER_TO_LOAD = 5
+LOAD_TO_ROTATION = 20
+X_FORWARD = 5
+
+# Issue time of the first op of each level, relative to the frame start. A level issues its
+# feeder (column level + 1), its diagonal and then columns level + 2 to 12 in consecutive slots.
+LEVEL_BASES = {
+    1: (90, 40, [20, 54, 84, 123, 156, 185, 223, 258, 285, 320, 345, 373]),
+    2: (48, 36, [20, 45, 81, 106, 140, 165, 197, 222, 252, 277, 305, 331]),
+}
+
+
+def bank_address(level, column):
+    base = 0
+    for earlier in range(level % 2, level, 2):
+        base += COLUMNS - earlier
+    return base + column - level
+
+
+def level_columns(level):
+    if level == LEVELS - 1:
+        return [level, level + 1]
+    return [level + 1, level] + list(range(level + 2, COLUMNS))
+
+
+def schedule(units):
+    """Frame length, x store depth, issue time of every op (level, column) and the cycle after
+    which the reciprocals of the last row are in the angle file, all relative to the frame start."""
+    frame, depth, bases = LEVEL_BASES[units]
+    times = {}
+    for level in range(LEVELS):
+        for offset, column in enumerate(level_columns(level)):
+            times[(level, column)] = bases[level] + offset
+    finish = check_schedule(units, frame, depth, times)
+    return frame, depth, times, finish
+
+
+def check_schedule(units, frame, depth, times):
+    """Raise if the schedule breaks a pipeline distance, a slot or a storage lifetime."""
+    slots = set()
+    for (level, column), time in times.items():
+        key = (level % units, time % frame)
+        if key in slots:
+            raise ValueError("two ops in slot %d of unit %d" % (time % frame, level % units))
+        slots.add(key)
+
+    loads = {0: 0}
+    for level in range(LEVELS - 1):
+        loads[level + 1] = times[(level, level + 1)] + FEEDER_TO_LOAD
+    load_slots = set()
+    for level, time in loads.items():
+        key = (level % units, time % frame)
+        if key in load_slots:
+            raise ValueError("two angle loads in slot %d of unit %d" % (time % frame, level % units))
+        load_slots.add(key)
+
+    for (level, column), time in times.items():
+        if level == 0 and time > frame - 4:
+            raise ValueError("level 0 leaves no time to refill the row buffer")
+        if time < loads[level] + LOAD_TO_ROTATION:
+            raise ValueError("op (%d, %d) issued before its angle" % (level, column))
+        if time > loads[level] + frame + LOAD_TO_ROTATION - 1:
+            raise ValueError("op (%d, %d) reads an angle already replaced" % (level, column))
+        if level > 0:
+            age = time - times[(level - 1, column)] - X_FORWARD + 1
+            if age < 1 or age > depth:
+                raise ValueError("op (%d, %d) reads x at age %d" % (level, column, age))
+
+    for level in range(LEVELS):
+        if times[(level, level)] + 5 > loads[level] + frame:
+            raise ValueError("diagonal of level %d written after the next angle load read it" % level)
+
+    # After the last row each diagonal op reloads its level with a = 0 for the reciprocal. A load of
+    # an earlier row in the same cycle wins and the reload waits in a one-entry register.
+    busy = set()
+    for level, time in loads.items():
+        while time > -frame * 8:
+            busy.add((level % units, time))
+            time -= frame
+    waiting = {}
+    finish = 0
+    for level in range(LEVELS):
+        unit = level % units
+        time = times[(level, level)] + FEEDER_TO_LOAD
+        start = time
+        while (unit, time) in busy:
+            time += 1
+        if time != start and waiting.get(unit, -1) >= start:
+            raise ValueError("two reciprocal reloads wait in unit %d" % unit)
+        if time != start:
+            waiting[unit] = time
+        busy.add((unit, time))
+        finish = max(finish, time + LOAD_TO_ROTATION)
+    return finish

@@ -1,0 +1,424 @@
+// One Givens rotation unit: issue schedule, rotation datapath, angle pipeline and x store.
+module atc_qr_unit #(
+    parameter UNIT = 0,
+    parameter UNITS = 1,
+    parameter FRAME = 90,
+    parameter STORE_DEPTH = 40,
+    parameter HISTORY = 5
+) (
+    input              clk,
+    input              rst,
+
+    input  [6:0]       slot,
+    input  [HISTORY-1:0] frame_valid,
+    input  [HISTORY-1:0] frame_first,
+    input  [HISTORY-1:0] frame_last,
+    input  [5:0]       store_pointer,
+
+    output [3:0]       buffer_column,
+    output             buffer_take,
+    input  [63:0]      buffer_data,
+    input  [63:0]      buffer_head,
+
+    output             read_enable,
+    output             read_bank,
+    output [6:0]       read_address,
+    input  [63:0]      read_data_even,
+    input  [63:0]      read_data_odd,
+
+    output reg         write_enable,
+    output reg         write_bank,
+    output reg [6:0]   write_address,
+    output reg [63:0]  write_data,
+
+    output [5:0]       peer_store_index,
+    input  [63:0]      peer_store_data,
+    input  [5:0]       store_index,
+    output [63:0]      store_data,
+
+    output             feed_valid,
+    output [3:0]       feed_level,
+    output             feed_first,
+    output [63:0]      feed_element,
+    input              load_valid,
+    input  [3:0]       load_level,
+    input              load_first,
+    input  [63:0]      load_element,
+
+    input  [3:0]       recip_level,
+    output [30:0]      recip
+);
+
+    localparam LEVELS = 12 / UNITS;
+
+    // SCHEDULE
+    // Issue time of the first op of each level within a row's schedule. Each level issues its
+    // feeder (column level + 1), its diagonal, then columns level + 2 to 12 in consecutive slots.
+    // The bases fill every slot of the frame once and keep at least 25 cycles between levels for
+    // the x forward (5) and the angle pipeline (20). They were found by search and are checked,
+    // with every pipeline distance and storage lifetime, by the schedule check of the model.
+    function integer level_base;
+        input integer level;
+        begin
+            if (UNITS == 1) begin
+                case (level)
+                0: level_base = 20;
+                1: level_base = 54;
+                2: level_base = 84;
+                3: level_base = 123;
+                4: level_base = 156;
+                5: level_base = 185;
+                6: level_base = 223;
+                7: level_base = 258;
+                8: level_base = 285;
+                9: level_base = 320;
+                10: level_base = 345;
+                default: level_base = 373;
+                endcase
+            end else begin
+                case (level)
+                0: level_base = 20;
+                1: level_base = 45;
+                2: level_base = 81;
+                3: level_base = 106;
+                4: level_base = 140;
+                5: level_base = 165;
+                6: level_base = 197;
+                7: level_base = 222;
+                8: level_base = 252;
+                9: level_base = 277;
+                10: level_base = 305;
+                default: level_base = 331;
+                endcase
+            end
+        end
+    endfunction
+
+    function integer bank_base;
+        input integer level;
+        begin
+            case (level)
+            0, 1: bank_base = 0;
+            2: bank_base = 13;
+            3: bank_base = 12;
+            4: bank_base = 24;
+            5: bank_base = 22;
+            6: bank_base = 33;
+            7: bank_base = 30;
+            8: bank_base = 40;
+            9: bank_base = 36;
+            10: bank_base = 45;
+            default: bank_base = 40;
+            endcase
+        end
+    endfunction
+
+    reg        fetch_hit;
+    reg [3:0]  fetch_level;
+    reg [3:0]  fetch_column;
+    reg [2:0]  fetch_delay;
+    reg [5:0]  fetch_age;
+    reg [6:0]  fetch_address;
+
+    integer n;
+    integer slot_value;
+    integer level;
+    integer base;
+    integer offset;
+    integer column;
+    integer gap;
+
+    always @* begin
+        fetch_hit = 1'b0;
+        fetch_level = 4'd0;
+        fetch_column = 4'd0;
+        fetch_delay = 3'd0;
+        fetch_age = 6'd0;
+        fetch_address = 7'd0;
+        slot_value = slot;
+        for (n = 0; n < LEVELS; n = n + 1) begin
+            level = UNIT + UNITS * n;
+            base = level_base(level);
+            offset = slot_value - base % FRAME;
+            if (offset < 0)
+                offset = offset + FRAME;
+            if (offset < 13 - level) begin
+                if (level == 11)
+                    column = 11 + offset;
+                else if (offset == 0)
+                    column = level + 1;
+                else if (offset == 1)
+                    column = level;
+                else
+                    column = level + offset;
+                gap = (level == 0) ? 0 : base - level_base(level - 1);
+                fetch_hit = 1'b1;
+                fetch_level = level;
+                fetch_column = column;
+                fetch_delay = (base + offset) / FRAME;
+                if (column == level + 1 && level != 11)
+                    fetch_age = gap - 6;
+                else if (column == level && level == 11)
+                    fetch_age = gap - 4;
+                else if (column == level)
+                    fetch_age = gap - 3;
+                else
+                    fetch_age = gap - 5;
+                fetch_address = bank_base(level) + column - level;
+            end
+        end
+    end
+
+    // ISSUE
+    reg        op_valid;
+    reg        op_first;
+    reg        op_last;
+    reg [3:0]  op_level;
+    reg [3:0]  op_column;
+    reg [5:0]  op_age;
+    reg [6:0]  op_address;
+    reg        inject_valid;
+    reg        inject_first;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            op_valid <= 1'b0;
+            inject_valid <= 1'b0;
+        end else begin
+            op_valid <= fetch_hit & frame_valid[fetch_delay];
+            inject_valid <= (UNIT == 0) && (slot == 7'd0) && frame_valid[0];
+        end
+        op_first <= frame_first[fetch_delay];
+        op_last <= frame_last[fetch_delay];
+        op_level <= fetch_level;
+        op_column <= fetch_column;
+        op_age <= fetch_age;
+        op_address <= fetch_address;
+        inject_first <= frame_first[0];
+    end
+
+    assign read_enable = op_valid;
+    assign read_bank = op_level[0];
+    assign read_address = op_address;
+
+    reg        stage1_valid;
+    reg        stage1_first;
+    reg        stage1_last;
+    reg [3:0]  stage1_level;
+    reg [3:0]  stage1_column;
+    reg [5:0]  stage1_age;
+    reg [6:0]  stage1_address;
+
+    always @(posedge clk) begin
+        if (rst)
+            stage1_valid <= 1'b0;
+        else
+            stage1_valid <= op_valid;
+        stage1_first <= op_first;
+        stage1_last <= op_last;
+        stage1_level <= op_level;
+        stage1_column <= op_column;
+        stage1_age <= op_age;
+        stage1_address <= op_address;
+    end
+
+    // OPERANDS
+    reg [84:0] cs_file [0:LEVELS-1];   // {shift, mantissa, s_q, s_i, c}
+    reg [31:0] diag_file [0:LEVELS-1];
+
+    wire [63:0] sram_data = stage1_level[0] ? read_data_odd : read_data_even;
+    wire [6:0] store_offset = {1'b0, store_pointer} - {1'b0, stage1_age};
+    wire [6:0] store_wrapped = store_offset[6] ? store_offset + STORE_DEPTH : store_offset;
+
+    assign peer_store_index = store_wrapped[5:0];
+    assign buffer_column = stage1_column;
+    assign buffer_take = stage1_valid && (stage1_level == 4'd0);
+
+    reg signed [31:0] r_i_2;
+    reg signed [31:0] r_q_2;
+    reg signed [31:0] x_i_2;
+    reg signed [31:0] x_q_2;
+    reg signed [17:0] c_2;
+    reg signed [17:0] s_i_2;
+    reg signed [17:0] s_q_2;
+
+    wire [63:0] x_source = (stage1_level == 4'd0) ? buffer_data : peer_store_data;
+    wire [84:0] angle = cs_file[stage1_level / UNITS];
+
+    always @(posedge clk) begin
+        r_i_2 <= stage1_first ? 32'sd0 : sram_data[31:0];
+        r_q_2 <= stage1_first ? 32'sd0 : sram_data[63:32];
+        x_i_2 <= x_source[31:0];
+        x_q_2 <= x_source[63:32];
+        c_2 <= angle[17:0];
+        s_i_2 <= angle[35:18];
+        s_q_2 <= angle[53:36];
+    end
+
+    // ROTATION PRODUCTS
+    wire signed [49:0] c_r_i;
+    wire signed [49:0] c_r_q;
+    wire signed [49:0] c_x_i;
+    wire signed [49:0] c_x_q;
+    wire signed [49:0] s_i_x_i;
+    wire signed [49:0] s_q_x_q;
+    wire signed [49:0] s_i_x_q;
+    wire signed [49:0] s_q_x_i;
+    wire signed [49:0] s_i_r_i;
+    wire signed [49:0] s_q_r_q;
+    wire signed [49:0] s_i_r_q;
+    wire signed [49:0] s_q_r_i;
+
+    atc_qr_mult u_c_r_i (.clk(clk), .a(r_i_2), .b(c_2), .product(c_r_i));
+    atc_qr_mult u_c_r_q (.clk(clk), .a(r_q_2), .b(c_2), .product(c_r_q));
+    atc_qr_mult u_c_x_i (.clk(clk), .a(x_i_2), .b(c_2), .product(c_x_i));
+    atc_qr_mult u_c_x_q (.clk(clk), .a(x_q_2), .b(c_2), .product(c_x_q));
+    atc_qr_mult u_s_i_x_i (.clk(clk), .a(x_i_2), .b(s_i_2), .product(s_i_x_i));
+    atc_qr_mult u_s_q_x_q (.clk(clk), .a(x_q_2), .b(s_q_2), .product(s_q_x_q));
+    atc_qr_mult u_s_i_x_q (.clk(clk), .a(x_q_2), .b(s_i_2), .product(s_i_x_q));
+    atc_qr_mult u_s_q_x_i (.clk(clk), .a(x_i_2), .b(s_q_2), .product(s_q_x_i));
+    atc_qr_mult u_s_i_r_i (.clk(clk), .a(r_i_2), .b(s_i_2), .product(s_i_r_i));
+    atc_qr_mult u_s_q_r_q (.clk(clk), .a(r_q_2), .b(s_q_2), .product(s_q_r_q));
+    atc_qr_mult u_s_i_r_q (.clk(clk), .a(r_q_2), .b(s_i_2), .product(s_i_r_q));
+    atc_qr_mult u_s_q_r_i (.clk(clk), .a(r_i_2), .b(s_q_2), .product(s_q_r_i));
+
+    // SUMS
+    reg signed [51:0] sum_r_i;
+    reg signed [51:0] sum_r_q;
+    reg signed [51:0] sum_x_i;
+    reg signed [51:0] sum_x_q;
+
+    always @(posedge clk) begin
+        sum_r_i <= c_r_i + s_i_x_i + s_q_x_q;
+        sum_r_q <= c_r_q + s_i_x_q - s_q_x_i;
+        sum_x_i <= c_x_i - s_i_r_i + s_q_r_q;
+        sum_x_q <= c_x_q - s_i_r_q - s_q_r_i;
+    end
+
+    wire        valid_5;
+    wire        first_5;
+    wire        last_5;
+    wire [3:0]  level_5;
+    wire [3:0]  column_5;
+    wire [6:0]  address_5;
+
+    atc_qr_delay #(.WIDTH(1), .DEPTH(4), .CLEAR(1)) u_valid_5 (.clk(clk), .rst(rst), .in(stage1_valid), .out(valid_5));
+    atc_qr_delay #(.WIDTH(17), .DEPTH(4)) u_flags_5 (
+        .clk(clk), .rst(rst),
+        .in({stage1_first, stage1_last, stage1_level, stage1_column, stage1_address}),
+        .out({first_5, last_5, level_5, column_5, address_5}));
+
+    // ROUND
+    function [31:0] round_entry;
+        input [51:0] sum;
+        reg   [52:0] rounded;
+        begin
+            rounded = {sum[51], sum} + 53'd32768;
+            if (rounded[52] == 1'b0 && rounded[51:47] != 5'b00000)
+                round_entry = 32'h7FFFFFFF;
+            else if (rounded[52] == 1'b1 && rounded[51:47] != 5'b11111)
+                round_entry = 32'h80000000;
+            else
+                round_entry = rounded[47:16];
+        end
+    endfunction
+
+    wire [31:0] new_r_i = round_entry(sum_r_i);
+    wire [31:0] new_r_q = round_entry(sum_r_q);
+    wire [31:0] new_x_i = round_entry(sum_x_i);
+    wire [31:0] new_x_q = round_entry(sum_x_q);
+    wire        diagonal_5 = (column_5 == level_5);
+    wire [31:0] new_diagonal = new_r_i[31] ? 32'd0 : new_r_i;
+
+    always @(posedge clk) begin
+        if (rst)
+            write_enable <= 1'b0;
+        else
+            write_enable <= valid_5;
+        write_bank <= level_5[0];
+        write_address <= address_5;
+        write_data <= diagonal_5 ? {32'd0, new_diagonal} : {new_r_q, new_r_i};
+    end
+
+    always @(posedge clk)
+        if (valid_5 && diagonal_5)
+            diag_file[level_5 / UNITS] <= new_diagonal;
+
+    // X STORE
+    reg [63:0] store [0:STORE_DEPTH-1];
+
+    always @(posedge clk)
+        store[store_pointer] <= {new_x_q, new_x_i};
+
+    assign store_data = store[store_index];
+
+    // FEEDER
+    assign feed_valid = valid_5 && (column_5 == level_5 + 4'd1) && (level_5 != 4'd11);
+    assign feed_level = level_5 + 4'd1;
+    assign feed_first = first_5;
+    assign feed_element = {new_x_q, new_x_i};
+
+    // ANGLE PIPELINE
+    // After the last row every diagonal op also reloads its level with a = 0, so that the angle
+    // pipeline leaves 1/R_ii of the final matrix in the angle file for back substitution. A row
+    // load in the same cycle wins, and the reload waits one or more cycles in recip_wait.
+    wire recip_new = valid_5 && diagonal_5 && last_5;
+    wire row_load = load_valid | inject_valid;
+
+    reg       recip_wait;
+    reg [3:0] recip_wait_level;
+
+    wire recip_fire = ~row_load & (recip_wait | recip_new);
+
+    always @(posedge clk) begin
+        if (rst)
+            recip_wait <= 1'b0;
+        else
+            recip_wait <= row_load ? (recip_wait | recip_new) : (recip_wait & recip_new);
+        if (recip_new && (row_load || recip_wait))
+            recip_wait_level <= level_5;
+    end
+
+    wire        vector_valid = row_load | recip_fire;
+    wire [3:0]  vector_level = load_valid ? load_level :
+                               inject_valid ? 4'd0 :
+                               recip_wait ? recip_wait_level : level_5;
+    wire        vector_first = load_valid ? load_first : (inject_valid ? inject_first : 1'b0);
+    wire        vector_recip = ~row_load;
+    wire [63:0] vector_element = load_valid ? load_element : buffer_head;
+
+    wire [3:0]  diag_level;
+    wire        angle_valid;
+    wire [3:0]  angle_level;
+    wire [17:0] angle_c;
+    wire [17:0] angle_s_i;
+    wire [17:0] angle_s_q;
+    wire [25:0] angle_mantissa;
+    wire [4:0]  angle_shift;
+
+    atc_qr_vectoring u_vectoring (
+        .clk          (clk),
+        .rst          (rst),
+        .load_valid   (vector_valid),
+        .load_level   (vector_level),
+        .load_first   (vector_first),
+        .load_recip   (vector_recip),
+        .load_element (vector_element),
+        .diag_level   (diag_level),
+        .diag_value   (diag_file[diag_level / UNITS]),
+        .out_valid    (angle_valid),
+        .out_level    (angle_level),
+        .out_c        (angle_c),
+        .out_s_i      (angle_s_i),
+        .out_s_q      (angle_s_q),
+        .out_mantissa (angle_mantissa),
+        .out_shift    (angle_shift)
+    );
+
+    always @(posedge clk)
+        if (angle_valid)
+            cs_file[angle_level / UNITS] <= {angle_shift, angle_mantissa, angle_s_q, angle_s_i, angle_c};
+
+    assign recip = {cs_file[recip_level / UNITS][84:80], cs_file[recip_level / UNITS][79:54]};
+
+endmodule

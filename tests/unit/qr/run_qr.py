@@ -1,0 +1,151 @@
+#!/usr/bin/env python3
+"""Run the QR unit bench for one and two rotation units and compare with the model bit for bit."""
+import argparse
+import cmath
+import os
+import random
+import subprocess
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from atc_model import qr  # noqa: E402
+
+SOURCES = [
+    "rtl/atc_qr_engine.v", "rtl/atc_qr_unit.v", "rtl/atc_qr_vectoring.v", "rtl/atc_qr_mult.v",
+    "rtl/atc_qr_delay.v", "rtl/atc_back_subst.v", "rtl/atc_sram_128x64_1r1w.v",
+    "tests/models/fakeregfile_128x64.v", "tests/unit/qr/tb_qr.v",
+]
+
+ONE = 1 << 22
+
+
+def basis_rows(count, seed):
+    """Memory-polynomial rows (orders 1, 3, 5, taps 0 to 3) of a random signal, Q9.22."""
+    rng = random.Random(seed)
+    signal = [complex(rng.gauss(0, 0.25), rng.gauss(0, 0.25)) for _ in range(count + 3)]
+    signal = [s if abs(s) < 0.9 else s * 0.9 / abs(s) for s in signal]
+    truth = [complex(rng.uniform(-0.5, 0.5), rng.uniform(-0.5, 0.5)) for _ in range(12)]
+    truth[0] = complex(0.9, 0.1)
+    rows = []
+    for n in range(3, count + 3):
+        terms = []
+        for order in (1, 3, 5):
+            for tap in range(4):
+                sample = signal[n - tap]
+                terms.append(sample * abs(sample) ** (order - 1))
+        right = sum(t * c for t, c in zip(terms, truth)) * 0.5
+        right += complex(rng.gauss(0, 1e-3), rng.gauss(0, 1e-3))
+        row = [(round(v.real * ONE), round(v.imag * ONE)) for v in terms + [right]]
+        rows.append(row)
+    return rows
+
+
+def word(entry):
+    i, q = entry
+    return ((q & 0xFFFFFFFF) << 32) | (i & 0xFFFFFFFF)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def run(units, rows, floor, workdir, gaps):
+    os.makedirs(workdir, exist_ok=True)
+    with open(os.path.join(workdir, "rows.hex"), "w") as handle:
+        for row in rows:
+            for entry in row:
+                handle.write("%016x\n" % word(entry))
+    binary = os.path.join(workdir, "tb_qr")
+    subprocess.run(["iverilog", "-g2012", "-o", binary, "-s", "tb_qr",
+                    "-P", "tb_qr.ROTATION_UNITS=%d" % units, "-P", "tb_qr.ROWS=%d" % len(rows),
+                    "-P", "tb_qr.GAPS=%d" % gaps]
+                   + [os.path.join(ROOT, s) for s in SOURCES], check=True)
+    result = subprocess.run(["vvp", "-n", binary, "+floor=%x" % floor], cwd=workdir,
+                            capture_output=True, text=True, check=True)
+    return result.stdout.splitlines()
+
+
+def compare(units, rows, floor, lines):
+    matrix = qr.triangularize(rows)
+    ok_expected, coefs = qr.back_substitute(matrix, floor)
+    errors = 0
+    cycles = {}
+    set_line = None
+    for line in lines:
+        fields = line.split()
+        if not fields:
+            continue
+        if fields[0] not in ("R", "RECIP", "COEF", "SET", "CYCLES", "TIMEOUT"):
+            continue
+        if any("x" in field or "z" in field for field in fields[1:]):
+            errors += 1
+            print("unknown value: %s" % line)
+            continue
+        if fields[0] == "TIMEOUT":
+            errors += 1
+            print("timeout")
+        elif fields[0] == "CYCLES":
+            cycles[fields[1]] = int(fields[2])
+        elif fields[0] == "R":
+            level, column, value = int(fields[1]), int(fields[2]), int(fields[3], 16)
+            got = (signed(value, 32), signed(value >> 32, 32))
+            want = matrix[level][column - level]
+            if got != want:
+                errors += 1
+                if errors < 10:
+                    print("R[%d][%d] rtl %s model %s" % (level, column, got, want))
+        elif fields[0] == "RECIP":
+            level, value = int(fields[1]), int(fields[2], 16)
+            got = (value & ((1 << 26) - 1), value >> 26)
+            want = qr.reciprocal(matrix[level][0][0])
+            if got != want:
+                errors += 1
+                print("recip %d rtl %s model %s" % (level, got, want))
+        elif fields[0] == "SET":
+            set_line = (int(fields[1]), int(fields[2]))
+        elif fields[0] == "COEF":
+            index, value = int(fields[1]), int(fields[2], 16)
+            got = (signed(value, 16), signed(value >> 16, 16))
+            if ok_expected and got != coefs[index]:
+                errors += 1
+                print("coef %d rtl %s model %s" % (index, got, coefs[index]))
+    if set_line != ((1, 0) if ok_expected else (0, 1)):
+        errors += 1
+        print("set_valid/refused %s, model ok %s" % (set_line, ok_expected))
+    if "qr" not in cycles or "bs" not in cycles:
+        errors += 1
+        print("missing cycle counts")
+    return errors, cycles, coefs, ok_expected
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--rows", type=int, default=512)
+    parser.add_argument("--units", type=int, nargs="+", default=[1, 2])
+    parser.add_argument("--seed", type=int, default=7)
+    parser.add_argument("--floor", type=lambda v: int(v, 0), default=0x100)
+    parser.add_argument("--gaps", type=int, default=0)
+    parser.add_argument("--out", default=os.path.join(ROOT, "build", "qr", "unit"))
+    args = parser.parse_args()
+
+    args.out = os.path.abspath(args.out)
+    rows = basis_rows(args.rows, args.seed)
+    failed = False
+    for units in args.units:
+        lines = run(units, rows, args.floor, os.path.join(args.out, "units%d" % units), args.gaps)
+        errors, cycles, coefs, ok_expected = compare(units, rows, args.floor, lines)
+        print("units %d rows %d: %d mismatches, qr %s cycles from first element to done, "
+              "back substitution %s cycles, set %s"
+              % (units, args.rows, errors, cycles.get("qr"), cycles.get("bs"),
+                 "written" if ok_expected else "refused"))
+        failed = failed or errors != 0
+    print("FAIL" if failed else "PASS")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,281 @@
+// Coefficient set memory with packet access and the export engine on the cx_ port.
+module atc_coef_store (
+    input              clk,
+    input              rst,
+    input              rst_port,
+    input              scan_en,
+
+    // REFIT WRITE
+    input              bs_valid,
+    input      [5:0]   bs_set,
+    input      [383:0] bs_coef,
+
+    // PACKET ACCESS
+    input              pk_req,
+    input              pk_write,
+    input      [5:0]   pk_set,
+    input      [383:0] pk_wdata,
+    output reg         pk_ack,
+    output reg [383:0] pk_rdata,
+
+    // EXPORT REQUESTS
+    input              tuner_export_req,     // held until tuner_export_ack
+    input      [5:0]   tuner_export_set,
+    output             tuner_export_ack,
+    input              packet_export_valid,
+    input      [5:0]   packet_export_set,
+    output             packet_export_pending,
+    input      [15:0]  region_in_force,      // branch b at [4b+3:4b]
+
+    // EXPORT PORT
+    output     [63:0]  cx_data,
+    output             cx_valid,
+    output             cx_swap,
+    input              cx_ready
+);
+
+    localparam EXPORT_IDLE = 2'd0;
+    localparam EXPORT_READ = 2'd1;
+    localparam EXPORT_SEND = 2'd2;
+
+    // EXPORT QUEUE
+    reg       tuner_pending;
+    reg [5:0] tuner_set;
+    reg       refit_pending;
+    reg [5:0] refit_set;
+    reg       packet_pending;
+    reg [5:0] packet_set;
+
+    assign tuner_export_ack = tuner_export_req & ~tuner_pending;
+    assign packet_export_pending = packet_pending;
+
+    wire [3:0] refit_region_now = region_in_force[4 * refit_set[5:4] +: 4];
+    wire       refit_in_force = (refit_region_now == refit_set[3:0]);
+
+    // SRAM PORT ARBITRATION
+    reg [1:0]  export_state;
+    reg        packet_busy;              // a packet access is in the SRAM or waiting for its ack
+    reg        packet_read_wait;
+    reg        export_read_wait;
+
+    wire packet_issue = pk_req & ~pk_ack & ~packet_busy & ~bs_valid;
+    wire export_candidate = tuner_pending | (refit_pending & refit_in_force) | packet_pending;
+    wire export_issue = (export_state == EXPORT_IDLE) & export_candidate & ~bs_valid & ~packet_issue;
+
+    reg [5:0] export_pick;
+    always @* begin
+        if (tuner_pending)
+            export_pick = tuner_set;
+        else if (refit_pending & refit_in_force)
+            export_pick = refit_set;
+        else
+            export_pick = packet_set;
+    end
+
+    wire         sram_enable = bs_valid | packet_issue | export_issue;
+    wire         sram_write = bs_valid | (packet_issue & pk_write);
+    wire [5:0]   sram_address = bs_valid ? bs_set : (packet_issue ? pk_set : export_pick);
+    wire [383:0] sram_wdata = bs_valid ? bs_coef : pk_wdata;
+    wire [255:0] lo_rdata;
+    wire [255:0] hi_rdata;
+
+    // MEMORIES
+    atc_sram_64x256 coef_lo (
+        .clk          (clk),
+        .enable       (sram_enable),
+        .write_enable (sram_write),
+        .address      (sram_address),
+        .write_data   ({64'd0, sram_wdata[191:0]}),
+        .read_data    (lo_rdata)
+    );
+
+    atc_sram_64x256 coef_hi (
+        .clk          (clk),
+        .enable       (sram_enable),
+        .write_enable (sram_write),
+        .address      (sram_address),
+        .write_data   ({64'd0, sram_wdata[383:192]}),
+        .read_data    (hi_rdata)
+    );
+
+    wire [383:0] sram_set = {hi_rdata[191:0], lo_rdata[191:0]};
+
+    // PACKET ACCESS
+    always @(posedge clk) begin
+        if (rst) begin
+            pk_ack <= 1'b0;
+            packet_busy <= 1'b0;
+            packet_read_wait <= 1'b0;
+        end else begin
+            pk_ack <= 1'b0;
+            packet_read_wait <= 1'b0;
+            if (packet_issue & pk_write) begin
+                pk_ack <= 1'b1;
+                packet_busy <= 1'b1;
+            end else if (packet_issue) begin
+                packet_read_wait <= 1'b1;
+                packet_busy <= 1'b1;
+            end else if (packet_read_wait)
+                pk_ack <= 1'b1;
+            else if (pk_ack)
+                packet_busy <= 1'b0;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (packet_read_wait)
+            pk_rdata <= sram_set;
+    end
+
+    // EXPORT ENGINE
+    reg [383:0] export_data;
+    reg [5:0]   export_set;
+    reg [2:0]   export_beat;
+    wire        slice_ready;
+    wire        beat_push = (export_state == EXPORT_SEND) & slice_ready;
+    wire        beat_final = (export_beat == 3'd6);
+
+    always @(posedge clk) begin
+        if (rst) begin
+            tuner_pending <= 1'b0;
+            tuner_set <= 6'd0;
+            refit_pending <= 1'b0;
+            refit_set <= 6'd0;
+            packet_pending <= 1'b0;
+            packet_set <= 6'd0;
+            export_state <= EXPORT_IDLE;
+            export_read_wait <= 1'b0;
+            export_set <= 6'd0;
+            export_beat <= 3'd0;
+        end else begin
+            export_read_wait <= 1'b0;
+
+            // A refit whose region has left force by the time the engine is free is not exported.
+            if (refit_pending & ~refit_in_force)
+                refit_pending <= 1'b0;
+
+            if (export_issue) begin
+                export_state <= EXPORT_READ;
+                export_read_wait <= 1'b1;
+                export_set <= export_pick;
+                if (tuner_pending)
+                    tuner_pending <= 1'b0;
+                else if (refit_pending & refit_in_force)
+                    refit_pending <= 1'b0;
+                else
+                    packet_pending <= 1'b0;
+            end
+
+            if (export_read_wait) begin
+                export_state <= EXPORT_SEND;
+                export_beat <= 3'd0;
+            end
+
+            if (beat_push) begin
+                export_beat <= export_beat + 3'd1;
+                if (beat_final)
+                    export_state <= EXPORT_IDLE;
+            end
+
+            if (tuner_export_ack) begin
+                tuner_pending <= 1'b1;
+                tuner_set <= tuner_export_set;
+            end
+            if (bs_valid) begin
+                refit_pending <= 1'b1;
+                refit_set <= bs_set;
+            end
+            if (packet_export_valid) begin
+                packet_pending <= 1'b1;
+                packet_set <= packet_export_set;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        if (export_read_wait)
+            export_data <= sram_set;
+    end
+
+    reg [63:0] beat_word;
+    always @* begin
+        case (export_beat)
+            3'd0: beat_word = {8'hC0, 50'd0, export_set};
+            3'd1: beat_word = export_data[63:0];
+            3'd2: beat_word = export_data[127:64];
+            3'd3: beat_word = export_data[191:128];
+            3'd4: beat_word = export_data[255:192];
+            3'd5: beat_word = export_data[319:256];
+            default: beat_word = export_data[383:320];
+        endcase
+    end
+
+    // EXPORT SLICE
+    wire        slice_valid;
+    wire [64:0] slice_word;
+    wire        port_ready;
+
+    atc_pipe #(.WIDTH(65)) u_pipe_export (
+        .clk       (clk),
+        .rst       (rst),
+        .scan_en   (scan_en),
+        .in_valid  (export_state == EXPORT_SEND),
+        .in_data   ({beat_final, beat_word}),
+        .in_ready  (slice_ready),
+        .out_valid (slice_valid),
+        .out_data  (slice_word),
+        .out_ready (port_ready)
+    );
+
+    // PIN REGISTER
+    // A skid stage of its own rather than an atc_pipe, so that cx_swap is reset along with
+    // cx_valid. It is reset by rst_port, so cx_valid is low before the engine enters reset.
+    reg        cx_valid_q;
+    reg        cx_swap_q;
+    reg [63:0] cx_data_q;
+    reg        hold_valid;
+    reg        hold_swap;
+    reg [63:0] hold_data;
+    reg        port_ready_q;
+
+    wire port_take = slice_valid & port_ready_q;
+    wire port_free = ~cx_valid_q | cx_ready;
+
+    always @(posedge clk) begin
+        if (rst_port) begin
+            cx_valid_q <= 1'b0;
+            cx_swap_q <= 1'b0;
+            hold_valid <= 1'b0;
+            hold_swap <= 1'b0;
+            port_ready_q <= 1'b0;
+        end else begin
+            if (port_free) begin
+                cx_valid_q <= hold_valid | port_take;
+                if (hold_valid)
+                    cx_swap_q <= hold_swap;
+                else if (port_take)
+                    cx_swap_q <= slice_word[64];
+                hold_valid <= 1'b0;
+            end else if (port_take) begin
+                hold_valid <= 1'b1;
+                hold_swap <= slice_word[64];
+            end
+            port_ready_q <= port_free | ~(hold_valid | port_take);
+        end
+    end
+
+    always @(posedge clk) begin
+        if (port_free & hold_valid)
+            cx_data_q <= hold_data;
+        else if (port_free & port_take)
+            cx_data_q <= slice_word[63:0];
+        if (~port_free & port_take)
+            hold_data <= slice_word[63:0];
+    end
+
+    assign port_ready = port_ready_q;
+    assign cx_valid = cx_valid_q;
+    assign cx_swap = cx_swap_q;
+    assign cx_data = cx_data_q;
+
+endmodule

@@ -1,0 +1,176 @@
+============================
+Cootehill-ATC design review
+============================
+
+The plan was reviewed before any design work by reviewers who had no part in it and were given
+only the requirements and the plan. They worked concrete cases through it by hand (area and pin
+counts against the floorplan, timing budgets across boundaries and corners, the clock, reset and
+power plans, and the design's own hazards) and reported only faults they could show with a
+failing case. DR-01 to DR-11 are their faults. SR-1 to SR-4 came from a second review of the
+changes made after the plan. Every fix is in the specification except DR-08.
+
+A fault counts as covered only once the test or run in the last column passes. Entries marked
+planned name a run of the flow or a test that does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 30 27
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-01
+     - The capture request was a toggle. After one capture the core side holds 1. ``fb_rst_n``
+       alone clears the fb side's copy to 0, so on release the fb side sees a change and arms a
+       capture of the old branch. A core reset alone after an odd number of requests does the
+       same from the other side.
+     - high
+     - Capture requests and capture status use a four-phase level handshake with held data.
+       Both levels and their synchronizers are cleared by the reset of either domain.
+     - Bench run ``reset_min`` (each reset alone and both together at the minimum length, in
+       every cycle of the arm and status transfers, after odd and even capture counts, with
+       markers offered while idle), and ``reset_traffic``
+   * - DR-02
+     - ``core_rst_n`` falls with beat 1 of a 3-beat response pending and ``m_axis_tvalid``
+       drops, so the control cluster takes the next header as beat 1. An export cut after 3 of
+       its beats leaves the actuator counting from 3.
+     - high
+     - ``core_rst_n`` is also the reset of the far ends of the packet, export and tuner command
+       links. The integration notes require them to drop an open packet, a partial set or an
+       offered command, and a request accepted before a core reset gets no response.
+     - Bench run ``reset_traffic`` (core reset in mid-request, mid-response and mid-export, with
+       far-end models that follow the integration notes, then checks that the next packet and
+       set are whole and correct)
+   * - DR-03
+     - ``core_rst_n`` falls at 10.30 ns. An internal reset asserted asynchronously reaches the
+       synchronous-reset ``s_axis_tready`` only at the 11.00 ns edge, where a beat is taken and
+       lost. The same net reaches thousands of flops between edges, so a set write can tear
+       between ``coef_lo`` and ``coef_hi``.
+     - high
+     - Each internal reset changes only on a clock edge (two synchronizer flops, then a
+       distribution flop), so it is a timed path. Port handshake registers take ``rst_port``,
+       which asserts one cycle earlier and releases with the logic behind them.
+     - Bench check in every run that no handshake completes in the reset window of the
+       interface document. Planned: the reset runs on the routed netlist, and the reset net
+       reported as an ordinary path in every routed run.
+   * - DR-04
+     - In func, ``scan_en`` at a 3 ns input delay on ``scan_clk`` reached every SE pin on
+       ``core_clk`` (about −2.1 ns). ``scan_en`` and ``test_cap_*`` feed the controllers' pulse
+       flops, which are clocked about 220 ps ahead of the core tree's mean and fail the 50 ps
+       port-skew rule. A chain stitched through a synchronizer's first stage breaks the crossing.
+     - medium
+     - ``scan_en`` is 0 by case analysis in func and capture. ``scan_en`` and ``test_cap_*``
+       pass through two-flop synchronizers in each controller and are bounded as asynchronous
+       inputs. Every synchronizer flop is non-scan. The skew and insertion scripts count the
+       tree's sinks and report the controller flops apart.
+     - Clock controller simulation with ``scan_en`` falling at random phases. Planned: the early
+       sign-off run in CI on all three modes, and the crossings check after layout.
+   * - DR-05
+     - Branch 2 is muted and every forward sample is 0. Both accumulators are 0, the divider
+       gives an arbitrary Γ, the tuner steps and writes it back, 512 zero rows leave R at zero,
+       and back substitution overwrites set (2, region) with garbage that is then exported.
+     - high
+     - Below FWD_FLOOR the capture ends as LOW_SIGNAL with no step, write-back or refit. Back
+       substitution writes a set only if every diagonal element clears DIAG_FLOOR.
+     - Bench run ``low_signal`` (zero and near-floor power on both sides of the floor: status,
+       no ``tc_valid``, unchanged table entry and stored set). QR unit simulation against the
+       model with a set floor. Planned: a bench capture that ends as DIAG_FLOOR.
+   * - DR-06
+     - An entry stamped at capture 1,000 reads age 0 again at capture 66,536, about 3 s at the
+       fastest capture rate, so the search takes a stale reflection for a fresh one.
+     - high
+     - Every capture scrubs one entry, walking all 512, and sets the stale flag at an age of
+       32,768 or more. A measurement or a table load clears it. TBL_WRITE loads the age, so the
+       case can be set up from the ports.
+     - Bench run ``stale_scrub`` (entries loaded with old ages go stale as the scrub visits them,
+       read back with saturated age, and are explored, not trusted, by the search)
+   * - DR-07
+     - The 24-cycle latency starts inside the block at the last FIFO pop, which the testbench
+       cannot probe. From the last ``smp_`` sample the port-to-port time is about 1,068 cycles.
+     - medium
+     - TUNE_LATENCY counts the latency of every capture and is read by packet. The bench also
+       checks the bound from the last recorded sample that the interface document derives.
+       ``refit_cycles`` runs from ``tc_valid`` to the first ``cx_valid`` of the new set.
+     - Bench run ``workload`` (``FIGURE tune_latency_cycles`` and ``FIGURE refit_cycles``
+       against the goals of 24 and 47,000), and the port bound on every capture in every run
+   * - DR-08
+     - The locked cell limit of 96,000 lets a netlist of up to 144,000 cells pass, where the
+       requirement says about 48,000.
+     - medium
+     - Not changed. The locked value is a ceiling, not the target, because synthesis settings
+       alone move the count by about half and the lock cannot be mended later. The size is
+       tracked against 48,000, and ``ROTATION_UNITS`` is set to come nearest to it.
+     - Planned: the README's size row from each placed run
+   * - DR-09
+     - SDFH has only QN, so the output stage is flop, inverter and port buffer (95 to 120 ps),
+       and the port driver adds about 25 ps. With a 290 ps tree, ``tc_`` arrives at
+       (25 + 290 + 95) x 1.05 = 430 ps against 420 ps.
+     - medium
+     - The core tree is built to 260 ps or less at SS with SLVT clock buffers, and the north
+       port registers take up to 40 ps of early clock inside the 50 ps port-skew allowance,
+       giving 383 ps.
+     - Planned: setup at SS in func and capture on ``tc_`` and ``m_axis_`` in every routed run,
+       and the insertion script per domain
+   * - DR-10
+     - Three 16.72 um capture macros and two channels need 79.2 um of a 78 um strip, leaving
+       ``cap_rev`` 3.8 um of rows. Two 64x256 macros staggered in an 80 um band overlap by
+       13.6 um, with 256 read pins facing a 7.5 um channel.
+     - medium
+     - Macros stand in two columns along the long edges in data-flow order (``cap_rev`` moves
+       north of ``cap_ref``). Opposite macros leave a channel of at least 25 um, and the two
+       64x256 macros never overlap in height.
+     - Planned: the CI floorplan check (pin sides, orientations, channel widths) with its
+       failing case, global-route overflow at placement, and the layout picture in the README
+   * - DR-11
+     - The fast-corner tree is about 180 ps, so an input with a 0 ps minimum delay timed from
+       the pin needs about 215 ps of delay at FF, not 150 ps. That padding is about 320 ps at
+       SS, where hold must also hold.
+     - medium
+     - We budget 215 ps at FF and 320 ps at SS. The 500 ps inputs keep about 300 ps of setup
+       slack.
+     - Planned: hold at FF and SS, and setup at SS, on every input in every routed run
+   * - SR-1
+     - A refit for branch 1 in region 3 finishes after the tuner has moved the branch to region
+       4. Exporting it with a swap makes the actuator run region 3's coefficients on a tuner in
+       region 4, and nothing exported the stored set of region 4 when the tuner moved.
+     - high
+     - On every region change the stored set of the new region is exported with a swap. A
+       refitted set is exported only while its region is still in force. Every export starts
+       with a header beat holding branch and region.
+     - Bench run ``second_review``
+   * - SR-2
+     - After a core reset the block's copy of each branch's tuner state is lost while the tuner
+       keeps its setting. The next capture measures the real state but writes Γ into the entry
+       of state 0 and steps from there, corrupting good entries.
+     - high
+     - Captures of a branch are refused with STATE_UNKNOWN until a SET_STATE has supplied its
+       state and the tuner command has been accepted on ``tc_``.
+     - Bench run ``after_reset``
+   * - SR-3
+     - An armed capture waits for a marker forever and cannot be withdrawn, so the block stays
+       busy. If the feedback receiver moves to another branch before the marker, the capture
+       records that branch's samples under the armed branch.
+     - high
+     - ARM_TIMEOUT ends an armed capture after a set number of fb cycles, and CANCEL disarms it.
+       Both disarm the feedback side through the request handshake and report TIMEOUT or
+       CANCELLED. A CANCEL after recording has started is ignored.
+     - Bench run ``arm``
+   * - SR-4
+     - A core reset restarts the capture counter at 0. An entry stamped at 60,000 then reads
+       age 5,536 after the reset, and one stamped at 10 reads a huge age, so old entries look
+       fresh and fresh ones stale.
+     - high
+     - After every core reset a sweep sets the stale flag in all 512 entries before any capture
+       or table access is served, which answer BUSY meanwhile.
+     - Bench run ``after_reset``
+
+The reviewers also checked and agreed the capture and FIFO widths, the 44-bit accumulators, 90
+rotations per row, the growth of R within Q9.22, the bank capacities, the coefficient set layout,
+the tuner latency (21 of 24 cycles), the refit tail, the macro area of 9,292 um², the pin counts
+per edge, the repeated-wire delays, the SRAM clock-to-output with derate, the drift of the
+shift-mode balance, the FIFO's sustained rate at 983.04 MHz, and the locked periods,
+uncertainties, port budgets, modes, layers, IR limit, SRAM powers and goals. They did not check
+the cell areas per unit, IR drop beyond a scaled estimate, or whether each one-cycle datapath
+stage closes.

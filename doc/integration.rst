@@ -1,0 +1,180 @@
+===============================
+Cootehill-ATC integration notes
+===============================
+
+Cootehill-ATC sits in the die's transmit column as a strip of 80.16 x 392.16 um, between the TX
+front end to the south and the radio control cluster to the north. These notes give what the
+chip top must provide and may rely on. The port behaviour itself is specified in the
+Cootehill-ATC interface document.
+
+Placement and routing
+=====================
+
+The south edge carries the sample bus in its west half, the coefficient export in its east half,
+and the clocks and resets between them at mid-south. The north edge carries both packet ports
+and the tuner command port. The scan ports and ``scan_clk`` sit at the south end of the west
+edge, ``scan_clk`` southernmost. Signal pins are on M5 on the north and south edges and on M4 on
+the west edge.
+
+The block routes its signals on M1 to M7 and uses M8 and M9 for its power grid, with its supply
+pins on the M9 straps. The chip top routes no signal over the block, because M8 and M9 there
+carry the block's grid.
+
+Clocks
+======
+
+``core_clk`` (chip PLL, 1.000 ns) and ``fb_clk`` (feedback receiver, 1.01725 ns) enter at
+mid-south. Each drives its tree through the block's own clock controller beside the pins. The
+port budgets of the interface document count from the clock at these pins.
+
+- Insertion delay is at most 350 ps at SS, controller included, to match the neighbours' trees.
+  The core tree is built to about 260 ps.
+- Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
+- There are no generated or divided clocks, and no clock leaves the block.
+
+``scan_clk`` (10 ns) is used for shift only.
+
+Resets and the far ends
+=======================
+
+Both resets are asynchronous, active low, and must be held for at least 32.552 ns (32 cycles of
+``fb_clk``) with both clocks running. At power-up both are asserted together.
+
+``core_rst_n`` is also the reset of the far ends of the packet, export and tuner command links.
+A core reset can drop ``m_axis_tvalid``, ``cx_valid`` or ``tc_valid`` before the beat is taken,
+and requests accepted before it are never answered. The neighbours must therefore act on the same
+reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Far end
+     - On ``core_rst_n``
+   * - Radio control cluster, request side
+     - Drops a request packet that is partly sent and sends the next request from its header
+       beat after the release
+   * - Radio control cluster, response side
+     - Drops a partly received response, and stops waiting for every outstanding tag
+   * - DPD actuator
+     - Drops a partly received coefficient set and keeps running the set it had swapped to last.
+       The next set starts with a header beat (0xC0 in [63:56]).
+   * - Front-end control master
+     - Drops a tuner command that was offered but not accepted
+
+After a core reset the configuration registers hold their reset values, no branch state is
+known, and the table is swept for 512 cycles (STATUS.state 4). The control cluster restarts the
+block as at power-up, except that the table and the coefficient sets are kept.
+
+``fb_rst_n`` alone resets only the capture path. It aborts a capture in progress with
+ABORTED_RESET and leaves the configuration, the table and every port on ``core_clk`` working.
+
+Start-up
+========
+
+The SRAM contents are undefined after power-up. The control cluster must:
+
+#. Release both resets and wait until STATUS.state reads 0.
+#. Write FWD_FLOOR, DIAG_FLOOR, ARM_TIMEOUT and INV_GAIN0 to INV_GAIN3 where the defaults do not
+   fit.
+#. Load all 512 table entries with TBL_WRITE.
+#. Write every coefficient set that can be exported with COEF_WRITE.
+#. Send SET_STATE for every branch. Each accepted command exports the set of its region, and
+   captures of the branch are accepted from then on.
+
+Feedback samples
+================
+
+The feedback receiver must carry the branch named in the CAPTURE before it raises
+``smp_marker`` with ``smp_valid``. The block records 1,024 valid samples starting with the marker
+sample, so the branch must stay selected until the last of them.
+
+Test
+====
+
+``test_mode`` changes only while both resets are asserted. After a scan or at-speed capture
+session both resets must be asserted again before functional use.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Mode
+     - Inputs
+     - Clocks
+   * - Functional
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` and ``fb_clk``
+   * - Shift
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk`` on both trees
+   * - Capture
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - One launch and one capture pulse of the enabled domain's functional clock
+
+Scan shift
+----------
+
+There are eight chains from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 and 1 hold the fb
+domain's flops and chains 2 to 7 the core domain's. The scan flops (SDFH) have only a QN output,
+so the chains carry inverted data. Chains are stitched after placement, so the pattern generator
+takes each chain's order and polarity from the scan-inserted netlist.
+
+``scan_en`` changes only while ``scan_clk`` is low, because each controller switches its tree
+between ``scan_clk`` and the pulse gate on ``scan_en``.
+
+At-speed capture
+----------------
+
+Both functional clocks run throughout. For each pattern:
+
+- ``test_cap_core`` or ``test_cap_fb`` selects one domain. It is stable from at least 3 periods
+  of that domain's clock before ``scan_en`` falls until ``scan_en`` rises again.
+- ``scan_clk`` stays low from the fall of ``scan_en`` until ``scan_en`` has risen.
+- ``scan_en`` stays low for at least 8 periods of the domain's clock. The controller passes the
+  launch and capture pulses on the 4th and 5th rising edges of the functional clock after the
+  fall, one edge later if its synchronizer resolves late.
+- ``scan_en`` stays high for at least 3 periods of the functional clock between capture windows,
+  so that the controller arms again.
+
+``scan_en`` and ``test_cap_*`` pass through synchronizers inside the controllers, so the tester
+needs no timing relation between them and the functional clocks.
+
+Power
+=====
+
+The block's static IR drop is limited to 3% per rail. We analyse it with feed points on the M9
+straps at a 40 um pitch and take the whole 3% at those points, so the chip top's own drop to
+them comes on top and is budgeted at the chip level.
+
+Hand-off views
+==============
+
+Every view is built by make from a clean checkout and the installed tools, from the final routed
+database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - View
+     - Contents
+   * - GDS
+     - Layout of ``cootehill_atc``. The fakeregfile and fakeram7 macros have no layout in the kit
+       and appear as empty cells.
+   * - LEF
+     - Abstract with the outline, pins, and the obstructions on M1 to M9
+   * - Liberty
+     - Timing model at SS and FF, with arcs relative to the clock at the pin
+   * - Netlist
+     - Scan-inserted Verilog netlist with the chains stitched
+   * - SPEF
+     - Extracted parasitics of the routed block
+   * - SDC
+     - Constraints for ``func``, ``shift`` and ``capture``
+   * - Clock controller simulation
+     - The check that each controller gives exactly one launch-capture pair at the functional
+       period and no truncated pulse at either handover
+
+The SRAM macros have typical-only timing views, so every figure that rests on them, the Liberty
+view included, is an estimate.

@@ -1,0 +1,835 @@
+===========================
+Cootehill-ATC specification
+===========================
+
+Cootehill-ATC closes the antenna-tuner loop and adapts the DPD coefficients of the four transmit
+branches of a 4T4R radio unit. The common feedback receiver serves one branch per capture. For
+that branch the block records 1,024 samples of the TX reference and of the forward and reverse
+couplers, measures the load reflection coefficient, steps the branch's tuner down the return-loss
+gradient and refits the branch's DPD coefficients for the tuner region that was in force during
+the capture. The refitted set goes to the DPD actuator.
+
+The block is one flat ASAP7 level, ``cootehill_atc``, of about 48,000 cells and nine SRAMs at
+1.0 GHz. It is placed as a tall 1:5 strip in the die's transmit column, with the TX front end to
+the south and the radio control cluster to the north. We keep it flat because a partition
+boundary would cut the sample FIFO and both clock trees, which the shift-mode skew target ties
+together.
+
+Everything seen at the ports and registers, and the outcome wherever requests meet, is given
+in the Cootehill-ATC interface document.
+
+Function
+========
+
+A capture for branch *b* runs in two passes over the same recorded samples.
+
+- The **tuning pass** streams all 1,024 sample triples at full rate through the correlator. At
+  the last sample the divider forms the reflection coefficient Γ, and the tuner search steps the
+  branch's tuner and writes the measurement back into the branch's table.
+- The **refit pass** streams samples 0 to 514 again, at the rate of the QR engine. The basis-row
+  generator forms one row for each of samples 3 to 514 (512 rows, so that every row has its four
+  taps), the QR engine triangularizes them, and back substitution solves the 12 complex
+  coefficients of set {*b*, region in force when the capture was accepted}.
+
+A new capture is refused until the refit has written or refused its set. The capture SRAMs
+therefore hold one capture from the arm until the end of its refit.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Quantity
+     - Format
+     - Notes
+   * - Samples (ref, fwd, rev)
+     - Q1.15 I and Q
+     - two's complement
+   * - Correlator accumulators
+     - 44 bits
+     - worst case 1,024 x 2 x 2^30 = 2^41, so one spare bit
+   * - Γ
+     - Q1.15 I and Q
+     - rounded, saturated
+   * - Inverse gain 1/G
+     - Q2.14 I and Q
+     - one per branch
+   * - Basis elements, R entries
+     - Q9.22 I and Q in one 64-bit word
+     - 9 integer bits cover the growth of R over 512 rows
+   * - Coefficients
+     - Q2.14 I and Q
+     - 12 per set, 384 bits
+
+Reflection coefficient
+----------------------
+
+The correlator accumulates, over the 1,024 samples of the tuning pass,
+
+- rf_i = Σ (rev_i fwd_i + rev_q fwd_q),
+- rf_q = Σ (rev_q fwd_i − rev_i fwd_q),
+- ff = Σ (fwd_i² + fwd_q²),
+
+one sample per cycle. The accumulate is a single-cycle loop by design. Each component of Γ is
+sign(rf) · floor(\|rf\| · 2^15 / ff + 1/2), which rounds half away from zero, clamped to
+[−32768, 32767]. When ff is 0, Γ is 0.
+
+When ff is below FWD_FLOOR the capture ends as LOW_SIGNAL. No tuner command, table write-back or
+refit follows, so a muted branch never overwrites a good set. The capture counter and the stale
+scrub still advance.
+
+Tuner search
+------------
+
+Each branch has 128 tuner states in a 16 x 8 grid of series index by shunt index, with
+state = {series_index[3:0], shunt_index[2:0]}. The region of a state is its series index. A
+table entry holds the state's two capacitor codes, the last Γ measured there, a capture stamp and
+the valid and stale flags.
+
+The search works on the branch's current state and its neighbours in the order series − 1,
+series + 1, shunt − 1, shunt + 1, skipping those outside the grid. These five entries and the
+scrub entry are read while the capture is armed or recording, so the decision waits on no SRAM
+read. Then:
+
+- The score of a neighbour is \|Γ\|² = Γ_i² + Γ_q² of its stored Γ if the entry is valid and not
+  stale, and 0 otherwise, so an unmeasured or stale neighbour is explored before a measured one.
+- The lowest score wins, the first in the order above on a tie. The search steps to it if its
+  score is below \|Γ\|² of the new measurement, and otherwise stays.
+- The measured Γ is written back to the current entry with valid set, stale cleared and the new
+  stamp. The codes of the command come from the chosen entry.
+
+Every capture that is neither LOW_SIGNAL nor aborted sends exactly one tuner command, even when
+the state stays.
+
+Table age and the stale scrub
+-----------------------------
+
+The capture counter (16 bits) advances at the end of every tuning pass, LOW_SIGNAL included, and
+not on an aborted capture. The age of an entry is the counter minus its stamp. At the end of a
+tuning pass the block decides, writes the measurement back with the counter as its stamp, scrubs
+one entry and only then advances the counter, so an entry measured in the last capture reads
+age 1.
+
+Because the stamp wraps after 65,536 captures (about 3 s at the fastest capture rate), every
+tuning pass scrubs one entry. A 9-bit pointer walks all 512 entries. An entry whose age has
+reached 32,768 gets the stale flag, unless it is the entry just written back. A stale entry reads
+with saturated age and is cleared by a new measurement or a table load. Every entry is visited
+once in 512 captures, so an old entry is stale by an age of 33,279 at the latest, long before its
+stamp wraps at 65,536.
+
+After each core reset a sweep sets the stale flag in all 512 entries before any capture or table
+access is served. A core reset clears the counter, so without the sweep old entries would read
+fresh and fresh ones old. The sweep takes 512 cycles, both table macros in parallel.
+
+Branch state and region
+-----------------------
+
+The block keeps each branch's current state and the region in force. Both change only when a
+tuner command is accepted on ``tc_``, from the search or from SET_STATE. A branch's state is
+known once a SET_STATE has supplied it and its command was accepted. After a core reset no state
+is known. A capture for a branch whose state is not known is refused, because the search would
+otherwise write a measurement into the wrong entry.
+
+Refit
+-----
+
+The basis-row generator multiplies each forward sample by the branch's inverse gain (INV_GAIN,
+taken when the refit stream starts) and forms x, x\|x\|² and x\|x\|⁴ in Q1.15. A row holds these
+three orders at taps 0 to 3 (columns 0 to 11) and the reference sample as right-hand side
+(column 12). The generator borrows the correlator's six 16 x 16 multipliers, which are idle in
+the refit pass.
+
+The QR engine applies Givens rotations, one issued per cycle per rotation unit. Row *i* of R holds
+13 − *i* complex entries, so a row costs 12 + 11 + ... + 1 rotations on the basis columns plus
+12 on the right-hand side, 90 in all. Rows are interleaved so that the unit's pipeline latency is
+hidden and the schedule never stalls in steady state. R starts from zero in each refit and its
+diagonal stays real and non-negative.
+
+Back substitution solves c_i = (y_i − Σ_{j>i} R_ij c_j) / R_ii from i = 11 down to 0, reusing the
+rotation unit's reciprocal, and rounds and saturates each coefficient to Q2.14. It writes the set
+only if every diagonal element is at least DIAG_FLOOR (Q9.22, compared unsigned). Otherwise the
+capture ends as DIAG_FLOOR and the stored set is kept.
+
+The Python model in model/atc_model computes every step above bit for bit. The RTL and the
+testbench are checked against it.
+
+Coefficient store and export
+----------------------------
+
+The store holds 64 sets, {branch[1:0], region[3:0]}. Coefficients 0 to 5 of a set are one word of
+``coef_lo`` and 6 to 11 one word of ``coef_hi``, so a set is written or read in one SRAM cycle and
+is never torn.
+
+The actuator must always run the set of the region that the tuner is in. We therefore export:
+
+- on every accepted tuner command whose region differs from the region in force, and on the
+  first accepted command of a branch after a core reset, the stored set {branch, new region},
+- after a refit, the refitted set, but only while its region is still in force for its branch,
+- on an EXPORT packet, the named set.
+
+Every export carries its branch and region in a header beat and ends with ``cx_swap``. A refitted
+set whose region has left force stays in the store and goes out when the tuner returns to that
+region.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 10 58
+
+   * - Unit
+     - Instance
+     - Clock
+     - Function
+   * - ``atc_capture``
+     - ``u_capture``
+     - fb
+     - Input registers, arm, recording from the marker sample, four samples per word into
+       ``cap_ref``, ``cap_fwd`` and ``cap_rev``, read-back of both passes under FIFO back-pressure
+   * - ``atc_sample_fifo``
+     - ``u_fifo``
+     - fb to core
+     - 8 entries of 97 bits (sample triple and last flag), Gray pointers
+   * - ``atc_correlator``
+     - ``u_correlator``
+     - core
+     - FIFO output register, six 16 x 16 multipliers, the three accumulators
+   * - ``atc_divider``
+     - ``u_divider``
+     - core
+     - Normalize, radix-4 divide, round and saturate to Γ
+   * - ``atc_tuner_search``
+     - ``u_tuner``
+     - core
+     - Tables ``tbl_lo`` and ``tbl_hi``, prefetch, decision, write-back, scrub, sweep, SET_STATE,
+       ``tc_`` port register, latency counter, region-change export requests
+   * - ``atc_basis_gen``
+     - ``u_basis``
+     - core
+     - Gain normalization and basis rows on the correlator's multipliers
+   * - ``atc_qr_engine``
+     - ``u_qr``
+     - core
+     - Givens QR, ``ROTATION_UNITS`` rotation units, R in ``rmat_even`` and ``rmat_odd``
+   * - ``atc_back_subst``
+     - ``u_back_subst``
+     - core
+     - Back substitution and the diagonal floor
+   * - ``atc_coef_store``
+     - ``u_coef_store``
+     - core
+     - ``coef_lo``, ``coef_hi``, packet access, export engine and ``cx_`` port register
+   * - ``atc_packet_if``
+     - ``u_packet_if``
+     - core
+     - Request parser, registers, response generator
+   * - ``atc_sequencer``
+     - ``u_sequencer``
+     - core
+     - Capture and refit control, core end of both handshakes to the fb side
+   * - ``atc_occ``
+     - ``u_occ_core``, ``u_occ_fb``
+     - both
+     - Clock controller, scan and functional clock mux, at-speed pulse gate
+   * - ``atc_reset_sync``
+     - ``u_rst_core``, ``u_rst_fb``
+     - both
+     - Reset synchronizers
+
+SRAMs, clock gates, synchronizers and register slices sit behind the wrappers ``atc_sram_*``,
+``atc_clock_gate``, ``atc_sync`` and ``atc_pipe``. The macro inside every SRAM wrapper is named
+``macro``, so flat names end in, for example, ``u_capture.cap_ref.macro``.
+
+The QR engine is about half of the cells. ``ROTATION_UNITS`` (1 or 2, planned 1) is set to
+whichever value brings the synthesized count nearer 48,000.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 12 8 36
+
+   * - Instances
+     - Macro
+     - Words x bits
+     - Ports
+     - Contents
+   * - ``cap_ref``, ``cap_fwd``, ``cap_rev``
+     - fakeram_256x128
+     - 256 x 128
+     - 1RW
+     - One stream each, four samples per word (lane *l* of word *w* is sample 4\ *w* + *l*)
+   * - ``tbl_lo``, ``tbl_hi``
+     - fakeram_256x64
+     - 256 x 64
+     - 1RW
+     - Tables of branches 0 and 1, and of 2 and 3
+   * - ``rmat_even``, ``rmat_odd``
+     - fakeregfile_128x64
+     - 128 x 64
+     - 1R1W
+     - Rows of R with even and odd index, right-hand side included (48 and 42 entries)
+   * - ``coef_lo``, ``coef_hi``
+     - fakeram7_64x256
+     - 64 x 256
+     - 1RW
+     - Coefficients 0 to 5 and 6 to 11 of each set
+
+The macros have typical-only Liberty views. They carry a 10% derate instead of 5%, and every
+figure that rests on them is an estimate. SRAM contents survive both resets and are undefined
+after power-up.
+
+Clocks, modes and resets
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Clock
+     - Period
+     - Source and reach
+   * - ``core_clk``
+     - 1.000 ns
+     - Chip PLL. Drives everything but the capture unit and the FIFO write side.
+   * - ``fb_clk``
+     - 1.01725 ns
+     - Feedback receiver sample clock (983.04 MHz), asynchronous to ``core_clk``.
+   * - ``scan_clk``
+     - 10 ns
+     - Test controller, shift only, through both clock controllers.
+
+Both functional clocks enter at mid-south. Each drives its tree through its own ``atc_occ``,
+placed beside the clock pins. ``scan_clk`` enters at the south end of the west edge and reaches
+both controllers by one short net. There are no generated or divided clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 30 55
+
+   * - Mode
+     - Case analysis
+     - Clocks at the registers
+   * - ``func``
+     - ``test_mode`` = 0, ``scan_en`` = 0
+     - ``core_clk`` and ``fb_clk``, asynchronous to each other
+   * - ``shift``
+     - ``test_mode`` = 1, ``scan_en`` = 1
+     - ``scan_clk`` on both trees
+   * - ``capture``
+     - ``test_mode`` = 1, ``scan_en`` = 0
+     - Each domain's own clock through its pulse gate, at its functional period
+
+Each controller selects ``scan_clk`` while ``test_mode`` and ``scan_en`` are high, its pulse gate
+while ``test_mode`` is high and ``scan_en`` low, and the functional clock otherwise. In capture
+mode it passes exactly one launch and one capture pulse after ``scan_en`` falls, if its
+``test_cap_core`` or ``test_cap_fb`` is high. One domain is enabled per pattern. ``scan_en`` and
+``test_cap_*`` reach the pulse logic through two-flop synchronizers on the functional clock, so
+they are asynchronous inputs and never port registers. The controller's own flops run from
+power-up without a reset and clear themselves.
+
+Clock domain crossings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 20 45
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - FIFO write and read pointers
+     - both
+     - Gray code, two-flop synchronizers
+   * - FIFO words
+     - fb to core
+     - Read behind the synchronized write pointer
+   * - Capture requests (ARM, REPLAY, CANCEL) and their data
+     - core to fb
+     - Four-phase level handshake with data held while the request is high
+   * - Capture status (CAPTURED, TIMEOUT, CANCELLED, REPLAY_DONE)
+     - fb to core
+     - The same scheme
+   * - Each domain's reset as the other's peer reset
+     - both
+     - Two-flop synchronizer, set on the own reset
+   * - ``scan_en``, ``test_cap_*``
+     - port to each controller
+     - Two-flop synchronizer on the functional clock
+
+Every crossing is constrained by ``set_max_delay -ignore_clock_latency`` of one destination
+period, so the bits of a pointer or a held word arrive within one cycle of each other, and by
+``set_false_path -hold``. We use a level handshake and not a toggle for the capture request
+because a toggle fires again when one side alone is reset.
+
+Reset scheme
+------------
+
+Every functional register has a synchronous reset, because ASAP7 has no scan flop with an
+asynchronous reset. Each domain's ``atc_reset_sync`` passes both edges of its reset input through
+two synchronizer flops and one distribution flop (``rst``), so the reset net is an ordinary timed
+path and no register sees it change between edges. The port handshake registers
+(``s_axis_tready``, ``m_axis_tvalid``, ``cx_valid``, ``tc_valid``) use ``rst_port``, which
+asserts one cycle ahead of ``rst`` and releases with it. No port can therefore take a beat on the
+edge on which the logic behind it enters reset.
+
+Each domain also synchronizes the other domain's ``rst`` into its peer reset. The FIFO, both
+handshakes and every unit on the capture path (correlator, divider, basis generator, QR engine,
+back substitution) are reset by ``rst`` or the peer reset. A reset of one domain alone thus empties
+the FIFO on both sides and aborts a capture or refit in progress, while the core's configuration
+survives a reset of the fb domain. The FIFO holds each pointer for six cycles of its own reset
+before clearing it, so that the other side is already in reset and never sees the jump, which is
+not a Gray step. The resulting behaviour at the ports, and the minimum reset length, are given in
+the interface document.
+
+The reset synchronizers, every two-flop synchronizer and the controllers' pulse logic are
+non-scan.
+
+Scan
+----
+
+There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 and 1 hold fb-domain
+flops and chains 2 to 7 core-domain flops, so no chain crosses a domain. Flops are swapped to
+SDFH by our own script after floorplan and stitched by placement after global placement. SDFH has
+only a QN output, so the chains carry inverted data. In the RTL ``scan_out`` is tied to 0.
+
+Register slices, the FIFO storage, the capture staging and the read buffer use ICGs behind
+``atc_clock_gate``, whose test enable is ``scan_en``.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is counted as standard cells, taps and macros over the core area on the placed
+design before the clock tree, with a target of 53%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Macro
+     - Count
+     - Area (um²)
+   * - fakeram_256x128 (16.72 x 84.0)
+     - 3
+     - 4,213
+   * - fakeram7_64x256 (33.25 x 46.8)
+     - 2
+     - 3,112
+   * - fakeram_256x64 (16.72 x 42.0)
+     - 2
+     - 1,404
+   * - fakeregfile_128x64 (8.36 x 33.6)
+     - 2
+     - 562
+   * - All macros
+     - 9
+     - 9,292
+
+With about 6,500 um² of standard cells for 48,000 cells, the core needs
+(9,292 + 6,500) / 0.53 = 29,800 um². At the 1:5 aspect ratio that is
+sqrt(29,800 / 5) = 77.2 um wide, which we round to a core of 78 x 390 um (30,420 um², 52% on
+the estimate). The die adds a 1.08 um margin on every side, 80.16 x 392.16 um. The outline is
+fixed at RTL freeze from the placed area of the full design. Every 1,000 um² of cells beyond the
+estimate adds about 1,900 um² of core, or 24 um of height at 78 um width.
+
+Macro placement
+---------------
+
+Three 256x128 macros side by side would need 3 x 16.72 = 50.2 um plus a logic channel in front
+of each, and two 64x256 macros side by side leave only 78 − 2 x 33.25 = 11.5 um. We therefore
+stand the macros in two columns along the long edges, flush with the core edge, ordered south to
+north by the data flow. Every pin edge faces the middle of the strip. The kit's macros have their
+pins on the west edge on M4, so the west column is mirrored (MY) and the east column is R0.
+Every macro has a 2 um halo. Positions are snapped to rows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 14 60
+
+   * - Macro
+     - Column
+     - y (um)
+     - Channel to the opposite column
+   * - ``cap_ref``
+     - west
+     - 10 to 94
+     - 78 − 2 x 16.72 = 44.6 um to ``cap_fwd``
+   * - ``cap_fwd``
+     - east
+     - 10 to 94
+     - as above
+   * - ``cap_rev``
+     - west
+     - 100 to 184
+     - east side free for the FIFO and correlator
+   * - ``rmat_even``
+     - west
+     - 192 to 226
+     - 78 − 2 x 8.36 = 61.3 um to ``rmat_odd``
+   * - ``rmat_odd``
+     - east
+     - 192 to 226
+     - as above
+   * - ``coef_lo``
+     - east
+     - 236 to 283
+     - west side free for back substitution
+   * - ``coef_hi``
+     - west
+     - 290 to 337
+     - 78 − 33.25 − 16.72 = 28.0 um to ``tbl_hi``
+   * - ``tbl_hi``
+     - east
+     - 290 to 332
+     - as above
+   * - ``tbl_lo``
+     - west
+     - 343 to 385
+     - east side free for the packet interface
+
+Where opposite macros overlap in height the channel is at least 25 um, and the two 64x256 macros
+never overlap in height (``coef_lo`` ends 7 um below ``coef_hi``).
+
+Logic regions
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - y (um)
+     - Contents
+   * - 0 to 10
+     - Sample input registers, both clock controllers and the clock roots, the ``cx_`` pin
+       register
+   * - 10 to 100
+     - Capture unit in the channel between ``cap_ref`` and ``cap_fwd``, FIFO write side at its
+       north end
+   * - 100 to 188
+     - FIFO beside ``cap_rev``, then the FIFO output register, correlator, divider and basis
+       generator east of it
+   * - 188 to 290
+     - QR engine with the rotation unit between the two matrix banks, scheduler and back
+       substitution north of them beside ``coef_lo``. This is the largest region, because the
+       QR engine is about half of the cells.
+   * - 290 to 390
+     - Coefficient store interface and the export skid slice, tuner search between ``tbl_hi``
+       and ``tbl_lo``, packet interface and registers, and the ``tc_``, ``m_axis_`` and
+       ``s_axis_tready`` port registers in the top rows
+
+Pins, layers and power
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Edge
+     - Layer
+     - Ports
+   * - south, west half
+     - M5
+     - ``smp_data``, ``smp_valid``, ``smp_marker``
+   * - south, middle
+     - M5
+     - ``fb_rst_n``, ``fb_clk``, ``core_clk``, ``core_rst_n``
+   * - south, east half
+     - M5
+     - ``cx_data``, ``cx_valid``, ``cx_swap``, ``cx_ready``
+   * - north
+     - M5
+     - ``s_axis_*``, ``m_axis_*``, ``tc_*``
+   * - west, south end
+     - M4
+     - ``scan_clk`` first, then ``test_mode``, ``test_cap_*``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+Signals route on M1 to M7. M2, M4 and M6 run east-west, so the long north-south wires use M3,
+M5 and M7. M8 and M9 carry power only.
+
+The grid has M1 and M2 rails, M5 and M6 straps over the standard cells and the macros (whose
+supply pins are M4 stripes), M7 straps, and M8 and M9 straps with the block's supply pins on M9.
+Static IR drop is limited to 3% per rail and is analysed with feed points on the M9 straps at a
+40 um pitch and the SRAM powers below. The whole 3% belongs to this block (see the integration
+notes for the chip top's share).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Power for IR analysis
+   * - fakeram_256x128
+     - 3.0 mW
+   * - fakeram7_64x256
+     - 2.5 mW
+   * - fakeram_256x64
+     - 2.0 mW
+   * - fakeregfile_128x64
+     - 1.5 mW
+
+Cells use LVT for flops and clock buffers and RVT where slack allows. SLVT goes only on paths
+that need it and on the core clock tree's buffers, held to 25% of cells at first closure against
+the 32% limit set by the enclosure's leakage budget.
+
+Budgets
+=======
+
+All figures are at SS, 0.63 V, 100 C unless noted.
+
+Long-wire stages
+----------------
+
+We budget the strip's long buses with the clocked-flop throughput model of *Energy and
+Performance Models for Clocked and Asynchronous Communication* (Section 5.4, Table 4):
+
+   T_cycle ≥ T_cq + T_logic + T_wire (1 + V_c / 2) + T_su + T_skj + T_cad
+
+The SS library already carries the process, voltage and temperature terms of the paper's logic
+delay, and the 5% OCV derate stands in for the CAD margin. The paper's pulse-width bound
+(twice the minimum pulse) is far below 1 ns and does not limit us.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Term
+     - Value
+     - Basis
+   * - T_cq
+     - 70 ps
+     - LVT flop at SS
+   * - T_su
+     - 25 ps
+     - SDFH
+   * - T_skj
+     - 70 ps
+     - 30 ps setup uncertainty and 40 ps of local skew
+   * - T_cad
+     - 50 ps
+     - 5% OCV on the cycle
+   * - V_c
+     - 0.3
+     - coupling variation, from the paper
+
+This leaves T_logic + 1.15 T_wire ≤ 1,000 − 70 − 25 − 70 − 50 = 785 ps per stage. Repeated wire
+from the platform's layer RC with LVT buffers costs about 50 ps per 100 um on M5 and 37 ps per
+100 um on M7. Crossing the whole 390 um strip on M5 costs 390 x 0.50 x 1.15 = 224 ps. We take two
+rules from this:
+
+- A signal that travels more than 100 um leaves a register and enters a register, with at most
+  300 ps of logic on the way. 300 + 224 = 524 ps leaves 261 ps for detours and placement.
+- An SRAM output (240 ps with the 10% derate) is registered beside its macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 10 42
+
+   * - Long bus
+     - Route
+     - Width
+     - Register slices
+   * - FIFO read data
+     - FIFO beside ``cap_rev`` to the correlator
+     - 97
+     - FIFO output register beside the correlator (``u_fifo_reg``)
+   * - Γ to the tuner
+     - correlator region to the tuner search, about 200 um
+     - 33
+     - two (``u_pipe_gamma1``, ``u_pipe_gamma2``)
+   * - Basis elements
+     - correlator region to the QR engine
+     - 64 + 6
+     - output register of the basis generator (``u_elem_reg``) only
+   * - Coefficient set write
+     - back substitution to the coefficient store
+     - 384 + 7
+     - none (under 100 um)
+   * - Export
+     - coefficient store to the south edge, about 280 um
+     - 66
+     - skid slice ``u_pipe_export``, then the ``cx_`` pin register
+   * - Configuration
+     - packet interface to the correlator and QR regions
+     - 76, 32
+     - one per region (``u_pipe_cfg_corr``, ``u_pipe_cfg_qr``)
+
+The export's longest stage is the 280 um between the skid slice and the pin register,
+280 x 0.50 x 1.15 = 161 ps of wire.
+
+Tuner latency
+-------------
+
+The requirement allows 24 core cycles from the last sample leaving the FIFO to the tuner command,
+so that the tuner step lands inside the radio's transmit gap. The tuner entries that the decision
+needs are prefetched during the capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Stage
+     - Register stages
+   * - FIFO output (operand) register, loaded by the pop
+     - 1
+   * - Multiply
+     - 2
+   * - Accumulate
+     - 1
+   * - Normalize
+     - 1
+   * - Divide (18-bit quotient for a rounded, saturated Q1.15 result)
+     - 9
+   * - Round
+     - 1
+   * - Transport (``u_pipe_gamma1``, ``u_pipe_gamma2``)
+     - 2
+   * - \|Γ\|²
+     - 1
+   * - Decision
+     - 1
+   * - Code select
+     - 1
+   * - ``tc_`` output register
+     - 1
+   * - Total
+     - 21
+
+The first stage is loaded by the pop edge itself, so ``tc_valid`` rises 20 edges after it and
+TUNE_LATENCY reads 20 when ``tc_`` is free. That leaves 4 cycles of margin.
+
+Refit time
+----------
+
+With one rotation unit the rows cost 512 x 90 = 46,080 cycles. Two units work one matrix bank each,
+so the frame is set by the even levels' 13 + 11 + 9 + 7 + 5 + 3 = 48 rotations and the rows cost
+512 x 48 = 24,576 cycles. We planned 340 to 550 cycles on top for pipeline fill, the last row's
+drain, the basis generator's start-up and back substitution. In its unit simulation the QR engine
+signals done 46,404 cycles after the first element (324 beyond the rows, and 24,900 in all with two
+units), and back substitution takes 167 cycles. That leaves 47,000 − 46,404 − 167 = 429 cycles of
+the goal for the delay of the first element after ``tc_valid`` and for the export's SRAM read and
+two slices, which take under 100 cycles. The margin is less than one cycle per row, so the rotation
+schedule may never stall in steady state.
+
+Clock insertion
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part of the core tree at SS
+     - Delay
+   * - Controller (clock mux and ICG)
+     - 50 to 90 ps
+   * - M7 trunk, double width, mid-south to the far end
+     - 110 to 125 ps
+   * - Local tree
+     - about 90 ps
+   * - Total
+     - 250 to 305 ps
+
+Even the top of the range meets the 350 ps limit that matches the neighbours' trees. The core
+tree is built to 260 ps or less with SLVT clock buffers (a few hundred cells, well inside the SLVT
+share), because the ``tc_`` output budget below needs it. The fb tree reaches only to about
+y = 190 um and is naturally shorter.
+
+Skew is planned at 60 ps within each domain against the 80 ps target. In shift both trees carry
+``scan_clk``, so they are balanced to within 80 ps by a delay on the fb controller's ``scan_clk``
+input. That delay leaves the functional fb tree untouched. The insertion and skew scripts count
+the tree's sinks and report the controllers' synchronizer and pulse flops apart, because those
+are clocked ahead of the gate.
+
+Output budgets
+--------------
+
+Outputs are timed from the clock at the pin, behind the 25 ps of the port's BUFx2 driver. The
+output stage is the SDFH (QN only), an inverter and the port buffer, 95 to 120 ps. The north port
+registers may take up to 40 ps of early clock, inside the 50 ps that sign-off allows a port
+register from its domain's mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 20 15
+
+   * - Port group
+     - Arrival, (25 + tree − early tap + stage) x 1.05
+     - Allowed, 1,000 − delay − 30
+     - Margin
+   * - ``tc_``
+     - (25 + 260 − 40 + 120) x 1.05 = 383 ps
+     - 420 ps
+     - 37 ps
+   * - ``m_axis_``, ``s_axis_tready``
+     - 383 ps
+     - 470 ps
+     - 87 ps
+   * - ``cx_``
+     - (25 + 260 + 120) x 1.05 = 425 ps
+     - 570 ps
+     - 145 ps
+
+Input hold padding
+------------------
+
+Inputs have a minimum delay of 0 ps at the pin. At FF the tree is about 180 ps, so an input needs
+about 1.05 x 180 + hold + 8 ps of uncertainty, about 215 ps of delay, before its first register.
+The same padding costs about 320 ps at SS, where hold must also hold. The 500 ps inputs keep
+about 1,000 + 0.95 x 260 − 500 − 320 − 30 − 25 = 372 ps less their routing, about 300 ps of
+setup slack. ``tc_ready`` (550 ps) drives the enable of the ``tc_`` register straight from the
+pin and keeps about 250 ps.
+
+Verification
+============
+
+The self-checking testbench ``tb_cootehill_atc`` is written from this specification and the
+interface document by someone other than the RTL's author, and compares the ports with the
+bit-accurate model. Its runs, all with every reset checked against the port windows of the
+interface document, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it checks
+   * - ``workload``
+     - Sustained captures on all branches with traffic during each refit, both figures, and the
+       activity for power
+   * - ``packets``
+     - Registers, table and coefficient access, bad opcodes and lengths, state commands, capture
+       refusal, export, and tag order under back-pressure
+   * - ``reset_traffic``
+     - Each reset alone in mid-capture, mid-stream and mid-refit, and a core reset in
+       mid-request, mid-response and mid-export
+   * - ``reset_min``
+     - Resets at the minimum length, alone and together, from random start states and in each
+       cycle of the arm and status transfers, with no capture started without a request
+   * - ``low_signal``
+     - Zero and near-floor forward power against FWD_FLOOR
+   * - ``stale_scrub``
+     - Ages loaded by TBL_WRITE, entries going stale under the scrub, and the search exploring
+       stale neighbours
+   * - ``second_review``
+     - Region-change export, and a refitted set withheld when its region has left force
+   * - ``arm``
+     - Arm timeout, CANCEL before the marker, and CANCEL after recording has started
+   * - ``after_reset``
+     - BUSY during the sweep, every entry stale after it, and STATE_UNKNOWN until the SET_STATE
+       command is accepted
+
+The ``workload`` run prints ``FIGURE tune_latency_cycles N`` (the TUNE_LATENCY register read by
+packet) and ``FIGURE refit_cycles N`` (core cycles from ``tc_valid`` to the first ``cx_valid`` of
+the new set). Their goals are 24 and 47,000.
+
+Our own scripts cover what the sign-off command does not measure: the clock controller
+simulation (one launch-capture pair per pattern, no truncated pulse at either handover, with
+``scan_en`` falling at random phases), a scan shift through every chain, a four-state reset
+simulation in which no control output is unknown after reset, utilization, skew, insertion
+delay, SLVT share, and the floorplan and scan targets in CI.

@@ -91,69 +91,6 @@ module atc_back_subst (
     atc_qr_delay #(.WIDTH(2), .DEPTH(2), .CLEAR(1)) u_arrive_kind (.clk(clk), .rst(rst), .in(issue_kind), .out(arrive_kind));
     atc_qr_delay #(.WIDTH(8), .DEPTH(2)) u_arrive_place (.clk(clk), .rst(rst), .in({rd_row, rd_col}), .out({arrive_row, arrive_col}));
 
-    // OPERANDS
-    reg signed [23:0] internal_i [0:11];
-    reg signed [23:0] internal_q [0:11];
-    reg signed [31:0] entry_i;
-    reg signed [31:0] entry_q;
-    reg signed [23:0] known_i;
-    reg signed [23:0] known_q;
-    reg        [30:0] recip;
-    reg               refuse;
-    reg        [3:0]  row_2;
-
-    always @(posedge clk) begin
-        entry_i <= rd_data[31:0];
-        entry_q <= rd_data[63:32];
-        known_i <= internal_i[arrive_col];
-        known_q <= internal_q[arrive_col];
-        if (arrive_kind == KIND_DIAG) begin
-            recip <= rd_recip;
-            row_2 <= arrive_row;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (start && !busy)
-            refuse <= 1'b0;
-        else if (arrive_kind == KIND_DIAG && rd_data[31:0] < diag_floor)
-            refuse <= 1'b1;
-    end
-
-    // PRODUCTS
-    wire signed [55:0] r_i_c_i;
-    wire signed [55:0] r_q_c_q;
-    wire signed [55:0] r_i_c_q;
-    wire signed [55:0] r_q_c_i;
-
-    atc_qr_mult #(.A_WIDTH(32), .B_WIDTH(24)) u_r_i_c_i (.clk(clk), .a(entry_i), .b(known_i), .product(r_i_c_i));
-    atc_qr_mult #(.A_WIDTH(32), .B_WIDTH(24)) u_r_q_c_q (.clk(clk), .a(entry_q), .b(known_q), .product(r_q_c_q));
-    atc_qr_mult #(.A_WIDTH(32), .B_WIDTH(24)) u_r_i_c_q (.clk(clk), .a(entry_i), .b(known_q), .product(r_i_c_q));
-    atc_qr_mult #(.A_WIDTH(32), .B_WIDTH(24)) u_r_q_c_i (.clk(clk), .a(entry_q), .b(known_i), .product(r_q_c_i));
-
-    wire [1:0]  product_kind;
-    wire [63:0] right_side;
-
-    atc_qr_delay #(.WIDTH(2), .DEPTH(3), .CLEAR(1)) u_product_kind (.clk(clk), .rst(rst), .in(arrive_kind), .out(product_kind));
-    atc_qr_delay #(.WIDTH(64), .DEPTH(2)) u_right_side (.clk(clk), .rst(rst), .in({entry_q, entry_i}), .out(right_side));
-
-    // ACCUMULATE
-    reg signed [61:0] acc_i;
-    reg signed [61:0] acc_q;
-
-    wire signed [61:0] right_i = {{12{right_side[31]}}, right_side[31:0], 18'd0};
-    wire signed [61:0] right_q = {{12{right_side[63]}}, right_side[63:32], 18'd0};
-
-    always @(posedge clk) begin
-        if (product_kind == KIND_RIGHT) begin
-            acc_i <= right_i;
-            acc_q <= right_q;
-        end else if (product_kind == KIND_TERM) begin
-            acc_i <= acc_i - (r_i_c_i - r_q_c_q);
-            acc_q <= acc_q - (r_i_c_q + r_q_c_i);
-        end
-    end
-
     // NUMERATOR
     function [35:0] round_numerator;
         input [61:0] value;
@@ -171,41 +108,107 @@ module atc_back_subst (
         end
     endfunction
 
-    reg signed [35:0] numerator_i;
-    reg signed [35:0] numerator_q;
+    // OPERANDS
+    wire [1:0]        product_kind;
+    reg signed [61:0] acc_i;
+    reg signed [61:0] acc_q;
+    reg signed [23:0] internal_i [0:11];
+    reg signed [23:0] internal_q [0:11];
+    reg signed [35:0] entry_i;            // numerator I in the scale slot
+    reg signed [35:0] entry_q;            // numerator Q in the scale slot
+    reg signed [32:0] entry_sum;
+    reg signed [23:0] known_i;
+    reg signed [24:0] known_difference;   // c_q - c_i, or 1/R_ii in the scale slot
+    reg signed [24:0] known_sum;          // c_i + c_q, or 1/R_ii in the scale slot
+    reg        [24:0] recip;              // {shift, mantissa[25:6]}, the low mantissa bits are zero
+    reg               refuse;
+    reg        [3:0]  row_2;
+
+    // The scale by 1/R_ii borrows two of the product multipliers. Its slot follows the diagonal
+    // read by three cycles, while the next row's reads are still held back.
+    wire scale_slot = (product_kind == KIND_DIAG);
 
     always @(posedge clk) begin
-        numerator_i <= round_numerator(acc_i);
-        numerator_q <= round_numerator(acc_q);
+        if (scale_slot) begin
+            entry_i <= round_numerator(acc_i);
+            entry_q <= round_numerator(acc_q);
+            known_difference <= {5'd0, recip[19:0]};
+            known_sum <= {5'd0, recip[19:0]};
+        end else begin
+            entry_i <= $signed(rd_data[31:0]);
+            entry_q <= $signed(rd_data[63:32]);
+            known_difference <= internal_q[arrive_col] - internal_i[arrive_col];
+            known_sum <= internal_i[arrive_col] + internal_q[arrive_col];
+        end
+        entry_sum <= $signed(rd_data[31:0]) + $signed(rd_data[63:32]);
+        known_i <= internal_i[arrive_col];
+        if (arrive_kind == KIND_DIAG) begin
+            recip <= rd_recip[30:6];
+            row_2 <= arrive_row;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (start && !busy)
+            refuse <= 1'b0;
+        else if (arrive_kind == KIND_DIAG && rd_data[31:0] < diag_floor)
+            refuse <= 1'b1;
+    end
+
+    // PRODUCTS
+    // R c with three real products: c_i (r_i + r_q), r_i (c_q - c_i) and r_q (c_i + c_q).
+    wire signed [56:0] known_entry_sum;
+    wire signed [60:0] entry_i_difference;
+    wire signed [60:0] entry_q_sum;
+
+    atc_qr_mult #(.A_WIDTH(33), .B_WIDTH(24)) u_known_entry_sum (.clk(clk), .a(entry_sum), .b(known_i), .product(known_entry_sum));
+    atc_qr_mult #(.A_WIDTH(36), .B_WIDTH(25)) u_entry_i_difference (.clk(clk), .a(entry_i), .b(known_difference), .product(entry_i_difference));
+    atc_qr_mult #(.A_WIDTH(36), .B_WIDTH(25)) u_entry_q_sum (.clk(clk), .a(entry_q), .b(known_sum), .product(entry_q_sum));
+
+    wire [63:0] right_side;
+
+    atc_qr_delay #(.WIDTH(2), .DEPTH(3), .CLEAR(1)) u_product_kind (.clk(clk), .rst(rst), .in(arrive_kind), .out(product_kind));
+    atc_qr_delay #(.WIDTH(64), .DEPTH(2)) u_right_side (.clk(clk), .rst(rst), .in({entry_q[31:0], entry_i[31:0]}), .out(right_side));
+
+    // ACCUMULATE
+
+    wire signed [61:0] right_i = {{12{right_side[31]}}, right_side[31:0], 18'd0};
+    wire signed [61:0] right_q = {{12{right_side[63]}}, right_side[63:32], 18'd0};
+
+    always @(posedge clk) begin
+        if (product_kind == KIND_RIGHT) begin
+            acc_i <= right_i;
+            acc_q <= right_q;
+        end else if (product_kind == KIND_TERM) begin
+            acc_i <= acc_i - (known_entry_sum - entry_q_sum);
+            acc_q <= acc_q - (known_entry_sum + entry_i_difference);
+        end
     end
 
     // SCALE BY 1/R_ii
-    wire signed [61:0] scaled_i;
-    wire signed [61:0] scaled_q;
-
-    atc_qr_mult #(.A_WIDTH(36), .B_WIDTH(26), .B_SIGNED(0)) u_scaled_i (.clk(clk), .a(numerator_i), .b(recip[25:0]), .product(scaled_i));
-    atc_qr_mult #(.A_WIDTH(36), .B_WIDTH(26), .B_SIGNED(0)) u_scaled_q (.clk(clk), .a(numerator_q), .b(recip[25:0]), .product(scaled_q));
+    wire signed [55:0] scaled_i = entry_i_difference[55:0];
+    wire signed [55:0] scaled_q = entry_q_sum[55:0];
 
     wire [1:0] scaled_kind;
     wire [4:0] scaled_shift;
     wire [3:0] scaled_row;
 
     atc_qr_delay #(.WIDTH(2), .DEPTH(3), .CLEAR(1)) u_scaled_kind (.clk(clk), .rst(rst), .in(product_kind), .out(scaled_kind));
-    atc_qr_delay #(.WIDTH(9), .DEPTH(3)) u_scaled_row (.clk(clk), .rst(rst), .in({recip[30:26], row_2}), .out({scaled_shift, scaled_row}));
+    atc_qr_delay #(.WIDTH(9), .DEPTH(3)) u_scaled_row (.clk(clk), .rst(rst), .in({recip[24:20], row_2}), .out({scaled_shift, scaled_row}));
 
     function [23:0] scale_coefficient;
-        input [61:0] product;
+        input [55:0] product;
         input [4:0]  shift;
         reg   [5:0]  drop;
-        reg signed [62:0] rounded;
-        reg signed [62:0] shifted;
+        reg signed [56:0] rounded;
+        reg signed [56:0] shifted;
         begin
-            drop = 6'd38 - {1'b0, shift};
-            rounded = {product[61], product} + (63'd1 << (drop - 6'd1));
+            drop = 6'd32 - {1'b0, shift};
+            rounded = {product[55], product} + (57'd1 << (drop - 6'd1));
             shifted = rounded >>> drop;
-            if (shifted[62] == 1'b0 && shifted[61:23] != 39'd0)
+            if (shifted[56] == 1'b0 && shifted[55:23] != 33'd0)
                 scale_coefficient = 24'h7FFFFF;
-            else if (shifted[62] == 1'b1 && shifted[61:23] != {39{1'b1}})
+            else if (shifted[56] == 1'b1 && shifted[55:23] != {33{1'b1}})
                 scale_coefficient = 24'h800000;
             else
                 scale_coefficient = shifted[23:0];

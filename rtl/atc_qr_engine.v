@@ -29,7 +29,8 @@ module atc_qr_engine #(
     localparam DONE_COUNT = (UNITS == 1) ? 399 : 357;   // last reciprocal written, from the schedule
 
     // ROW BUFFER
-    reg [63:0] row_buffer [0:12];
+    // Elements are rounded to the Q9.18 rotation operand on the way in.
+    reg [55:0] row_buffer [0:12];
     reg [12:0] row_full;
     reg        row_last;
     reg        stream_done;
@@ -117,9 +118,21 @@ module atc_qr_engine #(
         end
     end
 
+    function [27:0] round_operand;
+        input [31:0] value;
+        reg   [32:0] rounded;
+        begin
+            rounded = {value[31], value} + 33'd8;
+            if (rounded[32] == 1'b0 && rounded[31] == 1'b1)
+                round_operand = 28'h7FFFFFF;
+            else
+                round_operand = rounded[31:4];
+        end
+    endfunction
+
     always @(posedge clk)
         if (elem_take)
-            row_buffer[elem_col] <= elem_data;
+            row_buffer[elem_col] <= {round_operand(elem_data[63:32]), round_operand(elem_data[31:0])};
 
     always @(posedge clk) begin
         if (rst)
@@ -196,11 +209,11 @@ module atc_qr_engine #(
 
     // ROTATION UNITS
     wire [6*UNITS-1:0]  peer_store_index;
-    wire [64*UNITS-1:0] store_data;
+    wire [56*UNITS-1:0] store_data;
     wire [UNITS-1:0]    feed_valid;
     wire [4*UNITS-1:0]  feed_level;
     wire [UNITS-1:0]    feed_first;
-    wire [64*UNITS-1:0] feed_element;
+    wire [56*UNITS-1:0] feed_element;
     wire [31*UNITS-1:0] unit_recip;
     wire [4*UNITS-1:0]  unit_buffer_column;
     wire [UNITS-1:0]    unit_buffer_take;
@@ -242,17 +255,17 @@ module atc_qr_engine #(
                 .write_address    (unit_write_address[7*unit +: 7]),
                 .write_data       (unit_write_data[64*unit +: 64]),
                 .peer_store_index (peer_store_index[6*unit +: 6]),
-                .peer_store_data  (store_data[64*PEER +: 64]),
+                .peer_store_data  (store_data[56*PEER +: 56]),
                 .store_index      (peer_store_index[6*NEXT +: 6]),
-                .store_data       (store_data[64*unit +: 64]),
+                .store_data       (store_data[56*unit +: 56]),
                 .feed_valid       (feed_valid[unit]),
                 .feed_level       (feed_level[4*unit +: 4]),
                 .feed_first       (feed_first[unit]),
-                .feed_element     (feed_element[64*unit +: 64]),
+                .feed_element     (feed_element[56*unit +: 56]),
                 .load_valid       (feed_valid[PEER]),
                 .load_level       (feed_level[4*PEER +: 4]),
                 .load_first       (feed_first[PEER]),
-                .load_element     (feed_element[64*PEER +: 64]),
+                .load_element     (feed_element[56*PEER +: 56]),
                 .recip_level      (rd_row_q),
                 .recip            (unit_recip[31*unit +: 31])
             );

@@ -17,8 +17,8 @@ module atc_qr_unit #(
 
     output [3:0]       buffer_column,
     output             buffer_take,
-    input  [63:0]      buffer_data,
-    input  [63:0]      buffer_head,
+    input  [55:0]      buffer_data,
+    input  [55:0]      buffer_head,
 
     output             read_enable,
     output             read_bank,
@@ -32,18 +32,18 @@ module atc_qr_unit #(
     output reg [63:0]  write_data,
 
     output [5:0]       peer_store_index,
-    input  [63:0]      peer_store_data,
+    input  [55:0]      peer_store_data,
     input  [5:0]       store_index,
-    output [63:0]      store_data,
+    output [55:0]      store_data,
 
     output             feed_valid,
     output [3:0]       feed_level,
     output             feed_first,
-    output [63:0]      feed_element,
+    output [55:0]      feed_element,
     input              load_valid,
     input  [3:0]       load_level,
     input              load_first,
-    input  [63:0]      load_element,
+    input  [55:0]      load_element,
 
     input  [3:0]       recip_level,
     output [30:0]      recip
@@ -223,7 +223,7 @@ module atc_qr_unit #(
     end
 
     // OPERANDS
-    reg [84:0] cs_file [0:LEVELS-1];   // {shift, mantissa, s_q, s_i, c}
+    reg [78:0] cs_file [0:LEVELS-1];   // {shift, mantissa, s_q, s_i, c}
     reg [31:0] diag_file [0:LEVELS-1];
 
     wire [63:0] sram_data = stage1_level[0] ? read_data_odd : read_data_even;
@@ -234,63 +234,84 @@ module atc_qr_unit #(
     assign buffer_column = stage1_column;
     assign buffer_take = stage1_valid && (stage1_level == 4'd0);
 
-    reg signed [31:0] r_i_2;
-    reg signed [31:0] r_q_2;
-    reg signed [31:0] x_i_2;
-    reg signed [31:0] x_q_2;
+    function [27:0] round_operand;
+        input [31:0] value;
+        reg   [32:0] rounded;
+        begin
+            rounded = {value[31], value} + 33'd8;
+            if (rounded[32] == 1'b0 && rounded[31] == 1'b1)
+                round_operand = 28'h7FFFFFF;
+            else
+                round_operand = rounded[31:4];
+        end
+    endfunction
+
+    wire [27:0] r_i_1 = stage1_first ? 28'd0 : round_operand(sram_data[31:0]);
+    wire [27:0] r_q_1 = stage1_first ? 28'd0 : round_operand(sram_data[63:32]);
+    wire [55:0] x_source = (stage1_level == 4'd0) ? buffer_data : peer_store_data;
+    wire [78:0] angle = cs_file[stage1_level / UNITS];
+
+    reg signed [27:0] r_i_2;
+    reg signed [27:0] r_q_2;
+    reg signed [27:0] x_i_2;
+    reg signed [27:0] x_q_2;
+    reg signed [28:0] x_sum_2;
     reg signed [17:0] c_2;
     reg signed [17:0] s_i_2;
     reg signed [17:0] s_q_2;
-
-    wire [63:0] x_source = (stage1_level == 4'd0) ? buffer_data : peer_store_data;
-    wire [84:0] angle = cs_file[stage1_level / UNITS];
+    reg signed [18:0] s_difference_2;   // s_i - s_q
+    reg signed [18:0] s_sum_2;          // s_i + s_q
 
     always @(posedge clk) begin
-        r_i_2 <= stage1_first ? 32'sd0 : sram_data[31:0];
-        r_q_2 <= stage1_first ? 32'sd0 : sram_data[63:32];
-        x_i_2 <= x_source[31:0];
-        x_q_2 <= x_source[63:32];
+        r_i_2 <= r_i_1;
+        r_q_2 <= r_q_1;
+        x_i_2 <= x_source[27:0];
+        x_q_2 <= x_source[55:28];
+        x_sum_2 <= $signed(x_source[27:0]) + $signed(x_source[55:28]);
         c_2 <= angle[17:0];
         s_i_2 <= angle[35:18];
         s_q_2 <= angle[53:36];
+        s_difference_2 <= $signed(angle[35:18]) - $signed(angle[53:36]);
+        s_sum_2 <= $signed(angle[35:18]) + $signed(angle[53:36]);
     end
 
     // ROTATION PRODUCTS
-    wire signed [49:0] c_r_i;
-    wire signed [49:0] c_r_q;
-    wire signed [49:0] c_x_i;
-    wire signed [49:0] c_x_q;
-    wire signed [49:0] s_i_x_i;
-    wire signed [49:0] s_q_x_q;
-    wire signed [49:0] s_i_x_q;
-    wire signed [49:0] s_q_x_i;
-    wire signed [49:0] s_i_r_i;
-    wire signed [49:0] s_q_r_q;
-    wire signed [49:0] s_i_r_q;
-    wire signed [49:0] s_q_r_i;
+    // conj(s) x takes three real products: s_i (x_i + x_q), x_q (s_i - s_q) and x_i (s_i + s_q).
+    // s r keeps all four, because a pre-add of r would follow the SRAM read and its rounding
+    // in the same cycle.
+    wire signed [45:0] c_r_i;
+    wire signed [45:0] c_r_q;
+    wire signed [45:0] c_x_i;
+    wire signed [45:0] c_x_q;
+    wire signed [46:0] s_x_sum;
+    wire signed [46:0] x_q_difference;
+    wire signed [46:0] x_i_sum;
+    wire signed [45:0] s_i_r_i;
+    wire signed [45:0] s_q_r_q;
+    wire signed [45:0] s_i_r_q;
+    wire signed [45:0] s_q_r_i;
 
-    atc_qr_mult u_c_r_i (.clk(clk), .a(r_i_2), .b(c_2), .product(c_r_i));
-    atc_qr_mult u_c_r_q (.clk(clk), .a(r_q_2), .b(c_2), .product(c_r_q));
-    atc_qr_mult u_c_x_i (.clk(clk), .a(x_i_2), .b(c_2), .product(c_x_i));
-    atc_qr_mult u_c_x_q (.clk(clk), .a(x_q_2), .b(c_2), .product(c_x_q));
-    atc_qr_mult u_s_i_x_i (.clk(clk), .a(x_i_2), .b(s_i_2), .product(s_i_x_i));
-    atc_qr_mult u_s_q_x_q (.clk(clk), .a(x_q_2), .b(s_q_2), .product(s_q_x_q));
-    atc_qr_mult u_s_i_x_q (.clk(clk), .a(x_q_2), .b(s_i_2), .product(s_i_x_q));
-    atc_qr_mult u_s_q_x_i (.clk(clk), .a(x_i_2), .b(s_q_2), .product(s_q_x_i));
-    atc_qr_mult u_s_i_r_i (.clk(clk), .a(r_i_2), .b(s_i_2), .product(s_i_r_i));
-    atc_qr_mult u_s_q_r_q (.clk(clk), .a(r_q_2), .b(s_q_2), .product(s_q_r_q));
-    atc_qr_mult u_s_i_r_q (.clk(clk), .a(r_q_2), .b(s_i_2), .product(s_i_r_q));
-    atc_qr_mult u_s_q_r_i (.clk(clk), .a(r_i_2), .b(s_q_2), .product(s_q_r_i));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_r_i (.clk(clk), .a(r_i_2), .b(c_2), .product(c_r_i));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_r_q (.clk(clk), .a(r_q_2), .b(c_2), .product(c_r_q));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_x_i (.clk(clk), .a(x_i_2), .b(c_2), .product(c_x_i));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_x_q (.clk(clk), .a(x_q_2), .b(c_2), .product(c_x_q));
+    atc_qr_mult #(.A_WIDTH(29), .B_WIDTH(18)) u_s_x_sum (.clk(clk), .a(x_sum_2), .b(s_i_2), .product(s_x_sum));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(19)) u_x_q_difference (.clk(clk), .a(x_q_2), .b(s_difference_2), .product(x_q_difference));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(19)) u_x_i_sum (.clk(clk), .a(x_i_2), .b(s_sum_2), .product(x_i_sum));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_s_i_r_i (.clk(clk), .a(r_i_2), .b(s_i_2), .product(s_i_r_i));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_s_q_r_q (.clk(clk), .a(r_q_2), .b(s_q_2), .product(s_q_r_q));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_s_i_r_q (.clk(clk), .a(r_q_2), .b(s_i_2), .product(s_i_r_q));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_s_q_r_i (.clk(clk), .a(r_i_2), .b(s_q_2), .product(s_q_r_i));
 
     // SUMS
-    reg signed [51:0] sum_r_i;
-    reg signed [51:0] sum_r_q;
-    reg signed [51:0] sum_x_i;
-    reg signed [51:0] sum_x_q;
+    reg signed [49:0] sum_r_i;
+    reg signed [49:0] sum_r_q;
+    reg signed [49:0] sum_x_i;
+    reg signed [49:0] sum_x_q;
 
     always @(posedge clk) begin
-        sum_r_i <= c_r_i + s_i_x_i + s_q_x_q;
-        sum_r_q <= c_r_q + s_i_x_q - s_q_x_i;
+        sum_r_i <= c_r_i + s_x_sum - x_q_difference;
+        sum_r_q <= c_r_q + s_x_sum - x_i_sum;
         sum_x_i <= c_x_i - s_i_r_i + s_q_r_q;
         sum_x_q <= c_x_q - s_i_r_q - s_q_r_i;
     end
@@ -310,23 +331,37 @@ module atc_qr_unit #(
 
     // ROUND
     function [31:0] round_entry;
-        input [51:0] sum;
-        reg   [52:0] rounded;
+        input [49:0] sum;
+        reg   [50:0] rounded;
         begin
-            rounded = {sum[51], sum} + 53'd32768;
-            if (rounded[52] == 1'b0 && rounded[51:47] != 5'b00000)
+            rounded = {sum[49], sum} + 51'd2048;
+            if (rounded[50] == 1'b0 && rounded[49:43] != 7'd0)
                 round_entry = 32'h7FFFFFFF;
-            else if (rounded[52] == 1'b1 && rounded[51:47] != 5'b11111)
+            else if (rounded[50] == 1'b1 && rounded[49:43] != 7'h7F)
                 round_entry = 32'h80000000;
             else
-                round_entry = rounded[47:16];
+                round_entry = rounded[43:12];
+        end
+    endfunction
+
+    function [27:0] round_element;
+        input [49:0] sum;
+        reg   [50:0] rounded;
+        begin
+            rounded = {sum[49], sum} + 51'd32768;
+            if (rounded[50] == 1'b0 && rounded[49:43] != 7'd0)
+                round_element = 28'h7FFFFFF;
+            else if (rounded[50] == 1'b1 && rounded[49:43] != 7'h7F)
+                round_element = 28'h8000000;
+            else
+                round_element = rounded[43:16];
         end
     endfunction
 
     wire [31:0] new_r_i = round_entry(sum_r_i);
     wire [31:0] new_r_q = round_entry(sum_r_q);
-    wire [31:0] new_x_i = round_entry(sum_x_i);
-    wire [31:0] new_x_q = round_entry(sum_x_q);
+    wire [27:0] new_x_i = round_element(sum_x_i);
+    wire [27:0] new_x_q = round_element(sum_x_q);
     wire        diagonal_5 = (column_5 == level_5);
     wire [31:0] new_diagonal = new_r_i[31] ? 32'd0 : new_r_i;
 
@@ -345,7 +380,7 @@ module atc_qr_unit #(
             diag_file[level_5 / UNITS] <= new_diagonal;
 
     // X STORE
-    reg [63:0] store [0:STORE_DEPTH-1];
+    reg [55:0] store [0:STORE_DEPTH-1];
 
     always @(posedge clk)
         store[store_pointer] <= {new_x_q, new_x_i};
@@ -385,7 +420,7 @@ module atc_qr_unit #(
                                recip_wait ? recip_wait_level : level_5;
     wire        vector_first = load_valid ? load_first : (inject_valid ? inject_first : 1'b0);
     wire        vector_recip = ~row_load;
-    wire [63:0] vector_element = load_valid ? load_element : buffer_head;
+    wire [55:0] vector_element = load_valid ? load_element : buffer_head;
 
     wire [3:0]  diag_level;
     wire        angle_valid;
@@ -393,7 +428,7 @@ module atc_qr_unit #(
     wire [17:0] angle_c;
     wire [17:0] angle_s_i;
     wire [17:0] angle_s_q;
-    wire [25:0] angle_mantissa;
+    wire [19:0] angle_mantissa;
     wire [4:0]  angle_shift;
 
     atc_qr_vectoring u_vectoring (
@@ -419,6 +454,6 @@ module atc_qr_unit #(
         if (angle_valid)
             cs_file[angle_level / UNITS] <= {angle_shift, angle_mantissa, angle_s_q, angle_s_i, angle_c};
 
-    assign recip = {cs_file[recip_level / UNITS][84:80], cs_file[recip_level / UNITS][79:54]};
+    assign recip = {cs_file[recip_level / UNITS][78:54], 6'd0};
 
 endmodule

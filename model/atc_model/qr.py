@@ -4,15 +4,18 @@ COLUMNS = 13
 LEVELS = 12
 
 R_BITS = 32
-CS_BITS = 18
-CS_ONE = 1 << 16
+OPERAND_BITS = 28
+OPERAND_DROP = R_BITS - OPERAND_BITS
+NORMAL_BITS = 20
+CS_FRACTION = 16
+CS_ONE = 1 << CS_FRACTION
+RECIP_BITS = 20
 INTERNAL_COEF_BITS = 24
 NUMERATOR_BITS = 36
 COEF_BITS = 16
 
 TABLE_INDEX_LOW = 16
 TABLE_INDEX_HIGH = 63
-
 
 
 def saturate(value, bits):
@@ -33,10 +36,10 @@ def isqrt(value):
 
 
 def rsqrt_table():
-    """Segment ends of 1/sqrt(m) on [1/4, 1], Q2.24, rounded to nearest."""
+    """Segment ends of 1/sqrt(m) on [1/4, 1], Q2.18, rounded to nearest."""
     ends = {}
     for index in range(TABLE_INDEX_LOW, TABLE_INDEX_HIGH + 2):
-        ends[index] = (isqrt((1 << 56) // index) + 1) >> 1
+        ends[index] = (isqrt((1 << 44) // index) + 1) >> 1
     base = {}
     step = {}
     for index in range(TABLE_INDEX_LOW, TABLE_INDEX_HIGH + 1):
@@ -48,33 +51,51 @@ def rsqrt_table():
 TABLE_BASE, TABLE_STEP = rsqrt_table()
 
 
+def operand(value):
+    """A Q9.22 value rounded to the Q9.18 operand of the rotation and angle datapaths."""
+    return saturate((value + (1 << (OPERAND_DROP - 1))) >> OPERAND_DROP, OPERAND_BITS)
+
+
+def ones(value):
+    return ~value if value < 0 else value
+
+
 # VECTORING
 
 def vectoring(r, a_i, a_q):
-    """Rotation for the pair (r, a): returns c, s_i, s_q (Q2.16) and 1/sqrt(p) as (mantissa, shift)."""
-    power = r * r + a_i * a_i + a_q * a_q
-    if power == 0:
+    """Rotation for the diagonal r (Q9.22, not negative) and the element a (Q9.18 operands).
+    Returns c, s_i, s_q (Q2.16) and 1/r as (mantissa, shift) with 2^56 / r = mantissa * 2^shift.
+    All three are scaled by one common shift, so that the largest has 20 significant bits,
+    and 1/sqrt of their power comes from a table, linear interpolation and one Newton step."""
+    mask = r | ones(a_i << OPERAND_DROP) | ones(a_q << OPERAND_DROP)
+    if mask == 0:
         return CS_ONE, 0, 0, 0, 0
 
-    shift = (64 - power.bit_length()) >> 1
-    m = (power << (2 * shift)) >> 38
-    r_norm = (r << shift) >> 8
-    a_i_norm = (a_i << shift) >> 8
-    a_q_norm = (a_q << shift) >> 8
+    shift = 31 - mask.bit_length()
+    drop = R_BITS - NORMAL_BITS
+    r_norm = (r << shift) >> drop
+    a_i_norm = ((a_i << OPERAND_DROP) << shift) >> drop
+    a_q_norm = ((a_q << OPERAND_DROP) << shift) >> drop
 
-    index = m >> 20
-    fraction = (m >> 8) & 0xFFF
-    y0 = TABLE_BASE[index] - ((TABLE_STEP[index] * fraction) >> 12)
+    power = r_norm * r_norm + a_i_norm * a_i_norm + a_q_norm * a_q_norm
+    high = 1 if power >> (2 * NORMAL_BITS - 2) else 0
+    m = power >> (2 * NORMAL_BITS - 22 + 2 * high)
 
-    y0_square = (y0 * y0) >> 24
-    error = (m * y0_square) >> 26
-    correction = (3 << 24) - error
-    y1 = (y0 * correction) >> 25
+    index = m >> 14
+    fraction = (m >> 6) & 0xFF
+    y0 = TABLE_BASE[index] - ((TABLE_STEP[index] * fraction) >> 8)
 
-    c = saturate((r_norm * y1 + (1 << 31)) >> 32, CS_BITS)
-    s_i = saturate((a_i_norm * y1 + (1 << 31)) >> 32, CS_BITS)
-    s_q = saturate((a_q_norm * y1 + (1 << 31)) >> 32, CS_BITS)
-    return c, s_i, s_q, y1, shift
+    y0_square = (y0 * y0) >> 18
+    error = (m * y0_square) >> 20
+    correction = (3 << 18) - error
+    y1 = (y0 * correction) >> 19
+
+    drop = 17 + NORMAL_BITS - CS_FRACTION + high
+    half = 1 << (drop - 1)
+    c = (r_norm * y1 + half) >> drop
+    s_i = (a_i_norm * y1 + half) >> drop
+    s_q = (a_q_norm * y1 + half) >> drop
+    return c, s_i, s_q, y1 << (26 - RECIP_BITS), 1 + shift - high
 
 
 def reciprocal(r):
@@ -86,25 +107,32 @@ def reciprocal(r):
 # ROTATION
 
 def round_entry(value):
-    return saturate((value + (1 << 15)) >> 16, R_BITS)
+    return saturate((value + (1 << (CS_FRACTION - OPERAND_DROP - 1))) >> (CS_FRACTION - OPERAND_DROP), R_BITS)
+
+
+def round_element(value):
+    return saturate((value + (1 << (CS_FRACTION - 1))) >> CS_FRACTION, OPERAND_BITS)
 
 
 def rotate(entry, x, c, s_i, s_q):
-    r_i, r_q = entry
+    """R entry (Q9.22) and x (Q9.18) rotated by (c, s). The RTL forms conj(s) x with three
+    real multiplies, which gives the same integers as the four written here."""
+    r_i = operand(entry[0])
+    r_q = operand(entry[1])
     x_i, x_q = x
     new_r_i = c * r_i + s_i * x_i + s_q * x_q
     new_r_q = c * r_q + s_i * x_q - s_q * x_i
     new_x_i = c * x_i - s_i * r_i + s_q * r_q
     new_x_q = c * x_q - s_i * r_q - s_q * r_i
     return ((round_entry(new_r_i), round_entry(new_r_q)),
-            (round_entry(new_x_i), round_entry(new_x_q)))
+            (round_element(new_x_i), round_element(new_x_q)))
 
 
 def triangularize(rows):
     """R (12 rows, row i holds columns i..12 as (i, q)) after all rows, starting from R = 0."""
     matrix = [[(0, 0)] * (COLUMNS - level) for level in range(LEVELS)]
     for row in rows:
-        x = [tuple(element) for element in row]
+        x = [(operand(element[0]), operand(element[1])) for element in row]
         for level in range(LEVELS):
             r = matrix[level][0][0]
             c, s_i, s_q, _, _ = vectoring(r, x[level][0], x[level][1])

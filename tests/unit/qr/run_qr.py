@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Run the QR unit bench for one and two rotation units and compare with the model bit for bit."""
+"""Run the QR unit bench for one and two rotation units, compare with the model bit for bit and
+check the model's accuracy against floating point."""
 import argparse
 import cmath
 import os
@@ -20,6 +21,10 @@ SOURCES = [
 ]
 
 ONE = 1 << 22
+COEF_ONE = 1 << 14
+ERROR_LIMIT = 8.0   # Q2.14 LSB, any coefficient, I or Q
+ANGLE_LIMIT = 1.5   # Q2.16 LSB
+RECIP_LIMIT = 2.0 ** -16
 
 
 def basis_rows(count, seed):
@@ -41,6 +46,62 @@ def basis_rows(count, seed):
         row = [(round(v.real * ONE), round(v.imag * ONE)) for v in terms + [right]]
         rows.append(row)
     return rows
+
+
+def least_squares(rows):
+    """Double-precision solution of the rows' least-squares problem, by modified Gram-Schmidt
+    on the matrix with the right-hand side appended."""
+    columns = [[complex(row[k][0], row[k][1]) / ONE for row in rows] for k in range(13)]
+    upper = [[0j] * 13 for _ in range(12)]
+    for k in range(12):
+        norm = sum(abs(v) ** 2 for v in columns[k]) ** 0.5
+        upper[k][k] = norm
+        columns[k] = [v / norm for v in columns[k]]
+        for j in range(k + 1, 13):
+            dot = sum(q.conjugate() * v for q, v in zip(columns[k], columns[j]))
+            upper[k][j] = dot
+            columns[j] = [v - dot * q for q, v in zip(columns[k], columns[j])]
+    solution = [0j] * 12
+    for k in reversed(range(12)):
+        value = upper[k][12] - sum(upper[k][j] * solution[j] for j in range(k + 1, 12))
+        solution[k] = value / upper[k][k]
+    return solution
+
+
+def coefficient_error(coefs, reference):
+    """Largest distance of any coefficient part from the reference, in Q2.14 LSB."""
+    worst = 0.0
+    for (c_i, c_q), exact in zip(coefs, reference):
+        worst = max(worst, abs(c_i - exact.real * COEF_ONE), abs(c_q - exact.imag * COEF_ONE))
+    return worst
+
+
+def angle_error(count, seed):
+    """Worst error of c and s (Q2.16 LSB) and of 1/r (relative) from the model's angle pipeline,
+    over the range ends and random operands of every magnitude."""
+    rng = random.Random(seed)
+    top = (1 << 31) - 1
+    low = -(1 << (qr.OPERAND_BITS - 1))
+    cases = [(1, 0, 0), (top, 0, 0), (0, -1, 0), (0, 0, -1), (2, -1, -1), (0, low, 0),
+             (top, low, low), (0, -low - 1, -low - 1), (1, -1, 1)]
+    for _ in range(count):
+        a_i = rng.randrange(1 << rng.randrange(qr.OPERAND_BITS)) - (1 << rng.randrange(qr.OPERAND_BITS))
+        a_q = rng.randrange(1 << rng.randrange(qr.OPERAND_BITS)) - (1 << rng.randrange(qr.OPERAND_BITS))
+        cases.append((rng.randrange(1 << rng.randrange(1, 32)), a_i, a_q))
+    scale = 1 << qr.OPERAND_DROP
+    worst_angle = 0.0
+    worst_recip = 0.0
+    for r, a_i, a_q in cases:
+        c, s_i, s_q, _, _ = qr.vectoring(r, a_i, a_q)
+        length = float(r * r + (a_i * scale) ** 2 + (a_q * scale) ** 2) ** 0.5
+        if length == 0:
+            continue
+        for got, part in ((c, r), (s_i, a_i * scale), (s_q, a_q * scale)):
+            worst_angle = max(worst_angle, abs(got - part / length * qr.CS_ONE))
+        if r > 0:
+            mantissa, shift = qr.reciprocal(r)
+            worst_recip = max(worst_recip, abs(mantissa * 2.0 ** shift / 2.0 ** 56 * r - 1))
+    return worst_angle, worst_recip
 
 
 def word(entry):
@@ -129,12 +190,24 @@ def main():
     parser.add_argument("--seed", type=int, default=7)
     parser.add_argument("--floor", type=lambda v: int(v, 0), default=0x100)
     parser.add_argument("--gaps", type=int, default=0)
+    parser.add_argument("--error-limit", type=float, default=ERROR_LIMIT)
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "qr", "unit"))
     args = parser.parse_args()
 
     args.out = os.path.abspath(args.out)
     rows = basis_rows(args.rows, args.seed)
-    failed = False
+
+    # The model's coefficients are the RTL's, which compare() checks bit for bit below.
+    _, model_coefs = qr.back_substitute(qr.triangularize(rows), args.floor)
+    error = coefficient_error(model_coefs, least_squares(rows))
+    failed = not error <= args.error_limit
+    print("coefficient error against double-precision least squares: %.2f LSB (limit %.2f)"
+          % (error, args.error_limit))
+
+    angle, recip = angle_error(20000, args.seed)
+    failed = failed or not angle <= ANGLE_LIMIT or not recip <= RECIP_LIMIT
+    print("angle error %.2f LSB of Q2.16 (limit %.2f), reciprocal error %.1e (limit %.1e)"
+          % (angle, ANGLE_LIMIT, recip, RECIP_LIMIT))
     for units in args.units:
         lines = run(units, rows, args.floor, os.path.join(args.out, "units%d" % units), args.gaps)
         errors, cycles, coefs, ok_expected = compare(units, rows, args.floor, lines)

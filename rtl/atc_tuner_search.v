@@ -751,6 +751,8 @@ module atc_tuner_search (
     wire [3:0] accept_region = accept_state[6:3];
     wire [3:0] region_before = region_q[4 * accept_branch +: 4];
 
+    integer accept_slot;
+
     always @(posedge clk) begin
         if (rst) begin
             branch_state <= 28'd0;
@@ -763,10 +765,14 @@ module atc_tuner_search (
             export_set_q <= 6'd0;
         end else begin
             if (accept_valid) begin
-                branch_state[7 * accept_branch +: 7] <= accept_state;
+                for (accept_slot = 0; accept_slot < 4; accept_slot = accept_slot + 1) begin
+                    if (accept_branch == accept_slot) begin
+                        branch_state[7 * accept_slot +: 7] <= accept_state;
+                        region_q[4 * accept_slot +: 4] <= accept_region;
+                    end
+                end
                 known[accept_branch] <= 1'b1;
                 command_pending[accept_branch] <= 1'b0;
-                region_q[4 * accept_branch +: 4] <= accept_region;
                 region_valid[accept_branch] <= 1'b1;
             end
             if (decision_valid)

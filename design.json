@@ -73,7 +73,9 @@
       "+test=stale_scrub",
       "+test=second_review",
       "+test=arm",
-      "+test=after_reset"
+      "+test=after_reset",
+      "+test=reset_min +seed=2",
+      "+test=packets +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

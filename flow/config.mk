@@ -1,0 +1,83 @@
+export DESIGN_NAME     = cootehill_atc
+export DESIGN_NICKNAME = cootehill_atc
+export PLATFORM        = asap7
+
+FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_DIR := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+export FLOW_DIR
+
+# INPUTS
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.v))
+export SDC_FILE      = $(FLOW_DIR)/synth.sdc
+export FLOW_SDC_FILE = $(FLOW_DIR)/flow.sdc
+
+# MACROS
+MACRO_NAMES = fakeram_256x128 fakeram_256x64 fakeregfile_128x64 fakeram7_64x256
+MACRO_LEFS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+MACRO_LIBS  = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+
+export ADDITIONAL_LEFS = $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+
+# The kit has no layout for fakeregfile and fakeram7, so the GDS merge leaves them as empty cells.
+export GDS_ALLOW_EMPTY = fake.*
+
+# CORNERS
+# Synthesis maps at the slow corner. Placement and repair see both corners, the macros' typical
+# views standing in at each.
+export CORNER        = WC
+export CORNERS       = WC BC
+export WC_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export BC_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# The first Vt named gives the flops, ties and taps.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# SYNTHESIS
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export ABC_CLOCK_PERIOD_IN_PS  = 1000
+export POST_SYNTH_TCL          = $(FLOW_DIR)/scan_replace.tcl
+export SYNTH_HIERARCHICAL     ?= 0
+export SYNTH_MINIMUM_KEEP_SIZE ?= 0
+
+# FLOORPLAN
+# Core 112.05 x 560.25 um (1:5) inside a 1.08 um margin, sized from the first placement
+# (33,190 um2 of cells, taps and macros) for 53% utilization. The outline is frozen with the RTL.
+export DIE_AREA  = 0 0 114.21 562.41
+export CORE_AREA = 1.08 1.08 113.13 561.33
+
+export MACRO_PLACE_HALO  = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# PLACEMENT
+export PLACE_DENSITY        ?= 0.60
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
+
+# CLOCK TREE
+# SLVT tree buffers keep the core tree near 260 ps at SS, inside the 350 ps insertion limit.
+# Hold is repaired 15 ps past zero at both corners, for what extraction and flat timing add.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN     ?= 15
+export SETUP_SLACK_MARGIN    ?= 0
+
+# ROUTING
+# Signals stay on M1 to M7, because M8 and M9 carry only the grid.
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
+
+# FINISH
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl
+
+# The stock metrics report is skipped, because its path search can stall behind the clock
+# controllers' muxes. Each stage writes its own figures instead (figures_*.txt).
+export SKIP_REPORT_METRICS ?= 1

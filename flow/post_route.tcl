@@ -1,0 +1,3 @@
+source [file join $::env(FLOW_DIR) setup.tcl]
+
+atc_report_figures global_route

@@ -1,0 +1,41 @@
+==========
+Run table
+==========
+
+Each row is one run of the flow on the whole block at ROTATION_UNITS = 1. Slack is at the slow
+corner (SS) in func mode, with ideal clocks before the clock tree. Hold before the clock tree is
+not meaningful and is left out there. Area is standard cells without macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ns)
+     - Hold WNS (ps)
+     - GR overflow
+     - DRC
+     - Area (um2)
+   * - synth-01
+     - 3d4985e (first QR engine)
+     - synthesis
+     - 203,670
+     -
+     -
+     -
+     -
+     -
+     - about 25,400
+   * - place-01
+     - ce0ad8e
+     - detailed placement
+     - 185,982
+     - -650
+     - -1,299
+     - -12
+     - 167.5 (0.40% of tiles)
+     -
+     - 23,897

@@ -19,14 +19,22 @@ module atc_qr_engine #(
     input      [3:0]  rd_row,
     input      [3:0]  rd_col,
     output reg [63:0] rd_data,
-    output reg [30:0] rd_recip
+    output reg [30:0] rd_recip,
+
+    input      [27:0] mul_a_i,
+    input      [27:0] mul_a_q,
+    input      [34:0] mul_b_i,
+    input      [34:0] mul_b_q,
+    output     [57:0] mul_p_i,
+    output     [57:0] mul_p_q
 );
 
     localparam UNITS = ROTATION_UNITS;
     localparam FRAME = (UNITS == 1) ? 90 : 48;
-    localparam STORE_DEPTH = (UNITS == 1) ? 40 : 36;
+    localparam STORE_DEPTH = (UNITS == 1) ? 40 : 41;   // oldest x that the schedule reads
+    localparam STORE_NEAREST = 23;                     // youngest x that the schedule reads
     localparam HISTORY = 8;
-    localparam DONE_COUNT = (UNITS == 1) ? 399 : 357;   // last reciprocal written, from the schedule
+    localparam DONE_COUNT = (UNITS == 1) ? 434 : 409;   // last reciprocal written, from the schedule
 
     // ROW BUFFER
     // Elements are rounded to the Q9.18 rotation operand on the way in.
@@ -51,7 +59,6 @@ module atc_qr_engine #(
     reg               first_pending;
     reg               draining;
     reg [8:0]         drain_count;
-    reg [5:0]         store_pointer;
 
     wire frame_end = (slot == FRAME - 1);
     wire frame_open = frame_end & row_complete & ~draining;
@@ -134,13 +141,6 @@ module atc_qr_engine #(
         if (elem_take)
             row_buffer[elem_col] <= {round_operand(elem_data[63:32]), round_operand(elem_data[31:0])};
 
-    always @(posedge clk) begin
-        if (rst)
-            store_pointer <= 6'd0;
-        else
-            store_pointer <= (store_pointer == STORE_DEPTH - 1) ? 6'd0 : store_pointer + 6'd1;
-    end
-
     // MATRIX BANKS
     function [6:0] row_base;
         input [3:0] row;
@@ -208,7 +208,7 @@ module atc_qr_engine #(
     endgenerate
 
     // ROTATION UNITS
-    wire [6*UNITS-1:0]  peer_store_index;
+    wire [6*UNITS-1:0]  peer_store_tap;
     wire [56*UNITS-1:0] store_data;
     wire [UNITS-1:0]    feed_valid;
     wire [4*UNITS-1:0]  feed_level;
@@ -217,6 +217,8 @@ module atc_qr_engine #(
     wire [31*UNITS-1:0] unit_recip;
     wire [4*UNITS-1:0]  unit_buffer_column;
     wire [UNITS-1:0]    unit_buffer_take;
+    wire [58*UNITS-1:0] unit_product_i;
+    wire [58*UNITS-1:0] unit_product_q;
 
     reg        rd_pending;
     reg [3:0]  rd_row_q;
@@ -232,6 +234,7 @@ module atc_qr_engine #(
                 .UNITS       (UNITS),
                 .FRAME       (FRAME),
                 .STORE_DEPTH (STORE_DEPTH),
+                .STORE_NEAREST (STORE_NEAREST),
                 .HISTORY     (HISTORY)
             ) u_unit (
                 .clk              (clk),
@@ -240,7 +243,6 @@ module atc_qr_engine #(
                 .frame_valid      (frame_valid),
                 .frame_first      (frame_first),
                 .frame_last       (frame_last),
-                .store_pointer    (store_pointer),
                 .buffer_column    (unit_buffer_column[4*unit +: 4]),
                 .buffer_take      (unit_buffer_take[unit]),
                 .buffer_data      (row_buffer[unit_buffer_column[4*unit +: 4]]),
@@ -254,9 +256,9 @@ module atc_qr_engine #(
                 .write_bank       (unit_write_bank[unit]),
                 .write_address    (unit_write_address[7*unit +: 7]),
                 .write_data       (unit_write_data[64*unit +: 64]),
-                .peer_store_index (peer_store_index[6*unit +: 6]),
+                .peer_store_tap   (peer_store_tap[6*unit +: 6]),
                 .peer_store_data  (store_data[56*PEER +: 56]),
-                .store_index      (peer_store_index[6*NEXT +: 6]),
+                .store_tap        (peer_store_tap[6*NEXT +: 6]),
                 .store_data       (store_data[56*unit +: 56]),
                 .feed_valid       (feed_valid[unit]),
                 .feed_level       (feed_level[4*unit +: 4]),
@@ -267,12 +269,21 @@ module atc_qr_engine #(
                 .load_first       (feed_first[PEER]),
                 .load_element     (feed_element[56*PEER +: 56]),
                 .recip_level      (rd_row_q),
-                .recip            (unit_recip[31*unit +: 31])
+                .recip            (unit_recip[31*unit +: 31]),
+                .lend            ((unit == 0) & ~busy),
+                .mul_a_i          (mul_a_i),
+                .mul_a_q          (mul_a_q),
+                .mul_b_i          (mul_b_i),
+                .mul_b_q          (mul_b_q),
+                .mul_p_i          (unit_product_i[58*unit +: 58]),
+                .mul_p_q          (unit_product_q[58*unit +: 58])
             );
         end
     endgenerate
 
     assign buffer_column = unit_buffer_column[3:0];
+    assign mul_p_i = unit_product_i[57:0];
+    assign mul_p_q = unit_product_q[57:0];
     assign buffer_take = unit_buffer_take[0];
 
     // READ PORT

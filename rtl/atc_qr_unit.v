@@ -4,6 +4,7 @@ module atc_qr_unit #(
     parameter UNITS = 1,
     parameter FRAME = 90,
     parameter STORE_DEPTH = 40,
+    parameter STORE_NEAREST = 23,
     parameter HISTORY = 5
 ) (
     input              clk,
@@ -13,7 +14,6 @@ module atc_qr_unit #(
     input  [HISTORY-1:0] frame_valid,
     input  [HISTORY-1:0] frame_first,
     input  [HISTORY-1:0] frame_last,
-    input  [5:0]       store_pointer,
 
     output [3:0]       buffer_column,
     output             buffer_take,
@@ -31,9 +31,9 @@ module atc_qr_unit #(
     output reg [6:0]   write_address,
     output reg [63:0]  write_data,
 
-    output [5:0]       peer_store_index,
+    output [5:0]       peer_store_tap,
     input  [55:0]      peer_store_data,
-    input  [5:0]       store_index,
+    input  [5:0]       store_tap,
     output [55:0]      store_data,
 
     output             feed_valid,
@@ -46,7 +46,15 @@ module atc_qr_unit #(
     input  [55:0]      load_element,
 
     input  [3:0]       recip_level,
-    output [30:0]      recip
+    output [30:0]      recip,
+
+    input              lend,
+    input  [27:0]      mul_a_i,
+    input  [27:0]      mul_a_q,
+    input  [34:0]      mul_b_i,
+    input  [34:0]      mul_b_q,
+    output reg [57:0]  mul_p_i,
+    output reg [57:0]  mul_p_q
 );
 
     localparam LEVELS = 12 / UNITS;
@@ -54,41 +62,60 @@ module atc_qr_unit #(
     // SCHEDULE
     // Issue time of the first op of each level within a row's schedule. Each level issues its
     // feeder (column level + 1), its diagonal, then columns level + 2 to 12 in consecutive slots.
-    // The bases fill every slot of the frame once and keep at least 25 cycles between levels for
-    // the x forward (5) and the angle pipeline (20). They were found by search and are checked,
+    // The bases fill every slot of the frame once, keep at least 29 cycles between levels for
+    // the x forward (5) and the angle pipeline (24) and keep angle loads three cycles apart. They were found by search and are checked,
     // with every pipeline distance and storage lifetime, by the schedule check of the model.
     function integer level_base;
         input integer level;
         begin
             if (UNITS == 1) begin
                 case (level)
-                0: level_base = 20;
-                1: level_base = 54;
-                2: level_base = 84;
-                3: level_base = 123;
-                4: level_base = 156;
-                5: level_base = 185;
-                6: level_base = 223;
-                7: level_base = 258;
-                8: level_base = 285;
-                9: level_base = 320;
-                10: level_base = 345;
-                default: level_base = 373;
+                0: level_base = 26;
+                1: level_base = 63;
+                2: level_base = 94;
+                3: level_base = 136;
+                4: level_base = 169;
+                5: level_base = 198;
+                6: level_base = 236;
+                7: level_base = 268;
+                8: level_base = 309;
+                9: level_base = 345;
+                10: level_base = 375;
+                default: level_base = 404;
                 endcase
             end else begin
                 case (level)
-                0: level_base = 20;
-                1: level_base = 45;
-                2: level_base = 81;
-                3: level_base = 106;
-                4: level_base = 140;
-                5: level_base = 165;
-                6: level_base = 197;
-                7: level_base = 222;
-                8: level_base = 252;
-                9: level_base = 277;
-                10: level_base = 305;
-                default: level_base = 331;
+                0: level_base = 24;
+                1: level_base = 53;
+                2: level_base = 90;
+                3: level_base = 119;
+                4: level_base = 149;
+                5: level_base = 178;
+                6: level_base = 209;
+                7: level_base = 238;
+                8: level_base = 277;
+                9: level_base = 306;
+                10: level_base = 350;
+                default: level_base = 379;
+                endcase
+            end
+        end
+    endfunction
+
+    // Cycles that the reciprocal reload of a level waits after its last diagonal op, so that it
+    // keeps the angle pipeline's load spacing against every row load.
+    function [2:0] recip_delay;
+        input [3:0] level;
+        begin
+            if (UNITS == 1) begin
+                recip_delay = (level == 4'd11) ? 3'd0 : 3'd2;
+            end else begin
+                case (level)
+                4'd0: recip_delay = 3'd1;
+                4'd1: recip_delay = 3'd2;
+                4'd5: recip_delay = 3'd5;
+                4'd6: recip_delay = 3'd3;
+                default: recip_delay = 3'd0;
                 endcase
             end
         end
@@ -117,7 +144,7 @@ module atc_qr_unit #(
     reg [3:0]  fetch_level;
     reg [3:0]  fetch_column;
     reg [2:0]  fetch_delay;
-    reg [5:0]  fetch_age;
+    reg [5:0]  fetch_tap;
     reg [6:0]  fetch_address;
 
     integer n;
@@ -133,7 +160,7 @@ module atc_qr_unit #(
         fetch_level = 4'd0;
         fetch_column = 4'd0;
         fetch_delay = 3'd0;
-        fetch_age = 6'd0;
+        fetch_tap = 6'd0;
         fetch_address = 7'd0;
         slot_value = slot;
         for (n = 0; n < LEVELS; n = n + 1) begin
@@ -157,13 +184,13 @@ module atc_qr_unit #(
                 fetch_column = column;
                 fetch_delay = (base + offset) / FRAME;
                 if (column == level + 1 && level != 11)
-                    fetch_age = gap - 6;
+                    fetch_tap = gap - 6 - STORE_NEAREST;
                 else if (column == level && level == 11)
-                    fetch_age = gap - 4;
+                    fetch_tap = gap - 4 - STORE_NEAREST;
                 else if (column == level)
-                    fetch_age = gap - 3;
+                    fetch_tap = gap - 3 - STORE_NEAREST;
                 else
-                    fetch_age = gap - 5;
+                    fetch_tap = gap - 5 - STORE_NEAREST;
                 fetch_address = bank_base(level) + column - level;
             end
         end
@@ -175,7 +202,7 @@ module atc_qr_unit #(
     reg        op_last;
     reg [3:0]  op_level;
     reg [3:0]  op_column;
-    reg [5:0]  op_age;
+    reg [5:0]  op_tap;
     reg [6:0]  op_address;
     reg        inject_valid;
     reg        inject_first;
@@ -192,7 +219,7 @@ module atc_qr_unit #(
         op_last <= frame_last[fetch_delay];
         op_level <= fetch_level;
         op_column <= fetch_column;
-        op_age <= fetch_age;
+        op_tap <= fetch_tap;
         op_address <= fetch_address;
         inject_first <= frame_first[0];
     end
@@ -206,7 +233,7 @@ module atc_qr_unit #(
     reg        stage1_last;
     reg [3:0]  stage1_level;
     reg [3:0]  stage1_column;
-    reg [5:0]  stage1_age;
+    reg [5:0]  stage1_tap;
     reg [6:0]  stage1_address;
 
     always @(posedge clk) begin
@@ -218,7 +245,7 @@ module atc_qr_unit #(
         stage1_last <= op_last;
         stage1_level <= op_level;
         stage1_column <= op_column;
-        stage1_age <= op_age;
+        stage1_tap <= op_tap;
         stage1_address <= op_address;
     end
 
@@ -227,10 +254,8 @@ module atc_qr_unit #(
     reg [31:0] diag_file [0:LEVELS-1];
 
     wire [63:0] sram_data = stage1_level[0] ? read_data_odd : read_data_even;
-    wire [6:0] store_offset = {1'b0, store_pointer} - {1'b0, stage1_age};
-    wire [6:0] store_wrapped = store_offset[6] ? store_offset + STORE_DEPTH : store_offset;
 
-    assign peer_store_index = store_wrapped[5:0];
+    assign peer_store_tap = stage1_tap;
     assign buffer_column = stage1_column;
     assign buffer_take = stage1_valid && (stage1_level == 4'd0);
 
@@ -256,33 +281,50 @@ module atc_qr_unit #(
     reg signed [27:0] x_i_2;
     reg signed [27:0] x_q_2;
     reg signed [28:0] x_sum_2;
-    reg signed [17:0] c_2;
+    reg        [16:0] c_2;              // c is never negative
     reg signed [17:0] s_i_2;
     reg signed [17:0] s_q_2;
     reg signed [18:0] s_difference_2;   // s_i - s_q
     reg signed [18:0] s_sum_2;          // s_i + s_q
 
+    // While the engine is idle the back substitution borrows the multipliers for complex products
+    // a b, with b split into a signed high part b[34:17] and an unsigned low part b[16:0]. The
+    // operands are placed so that the rotation sums give the low part of the product directly
+    // and the high part after one correction, see the solver product below.
     always @(posedge clk) begin
-        r_i_2 <= r_i_1;
-        r_q_2 <= r_q_1;
-        x_i_2 <= x_source[27:0];
-        x_q_2 <= x_source[55:28];
-        x_sum_2 <= $signed(x_source[27:0]) + $signed(x_source[55:28]);
-        c_2 <= angle[17:0];
-        s_i_2 <= angle[35:18];
-        s_q_2 <= angle[53:36];
-        s_difference_2 <= $signed(angle[35:18]) - $signed(angle[53:36]);
-        s_sum_2 <= $signed(angle[35:18]) + $signed(angle[53:36]);
+        if (lend) begin
+            r_i_2 <= mul_a_i;
+            r_q_2 <= mul_a_q;
+            x_i_2 <= -mul_a_i;
+            x_q_2 <= mul_a_q;
+            x_sum_2 <= 29'd0;
+            c_2 <= mul_b_i[16:0];
+            s_i_2 <= mul_b_i[34:17];
+            s_q_2 <= mul_b_q[34:17];
+            s_difference_2 <= {2'b0, mul_b_q[16:0]};
+            s_sum_2 <= {2'b0, mul_b_q[16:0]};
+        end else begin
+            r_i_2 <= r_i_1;
+            r_q_2 <= r_q_1;
+            x_i_2 <= x_source[27:0];
+            x_q_2 <= x_source[55:28];
+            x_sum_2 <= $signed(x_source[27:0]) + $signed(x_source[55:28]);
+            c_2 <= angle[16:0];
+            s_i_2 <= angle[35:18];
+            s_q_2 <= angle[53:36];
+            s_difference_2 <= $signed(angle[35:18]) - $signed(angle[53:36]);
+            s_sum_2 <= $signed(angle[35:18]) + $signed(angle[53:36]);
+        end
     end
 
     // ROTATION PRODUCTS
     // conj(s) x takes three real products: s_i (x_i + x_q), x_q (s_i - s_q) and x_i (s_i + s_q).
     // s r keeps all four, because a pre-add of r would follow the SRAM read and its rounding
     // in the same cycle.
-    wire signed [45:0] c_r_i;
-    wire signed [45:0] c_r_q;
-    wire signed [45:0] c_x_i;
-    wire signed [45:0] c_x_q;
+    wire signed [44:0] c_r_i;
+    wire signed [44:0] c_r_q;
+    wire signed [44:0] c_x_i;
+    wire signed [44:0] c_x_q;
     wire signed [46:0] s_x_sum;
     wire signed [46:0] x_q_difference;
     wire signed [46:0] x_i_sum;
@@ -291,10 +333,10 @@ module atc_qr_unit #(
     wire signed [45:0] s_i_r_q;
     wire signed [45:0] s_q_r_i;
 
-    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_r_i (.clk(clk), .a(r_i_2), .b(c_2), .product(c_r_i));
-    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_r_q (.clk(clk), .a(r_q_2), .b(c_2), .product(c_r_q));
-    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_x_i (.clk(clk), .a(x_i_2), .b(c_2), .product(c_x_i));
-    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(18)) u_c_x_q (.clk(clk), .a(x_q_2), .b(c_2), .product(c_x_q));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(17), .B_SIGNED(0)) u_c_r_i (.clk(clk), .a(r_i_2), .b(c_2), .product(c_r_i));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(17), .B_SIGNED(0)) u_c_r_q (.clk(clk), .a(r_q_2), .b(c_2), .product(c_r_q));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(17), .B_SIGNED(0)) u_c_x_i (.clk(clk), .a(x_i_2), .b(c_2), .product(c_x_i));
+    atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(17), .B_SIGNED(0)) u_c_x_q (.clk(clk), .a(x_q_2), .b(c_2), .product(c_x_q));
     atc_qr_mult #(.A_WIDTH(29), .B_WIDTH(18)) u_s_x_sum (.clk(clk), .a(x_sum_2), .b(s_i_2), .product(s_x_sum));
     atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(19)) u_x_q_difference (.clk(clk), .a(x_q_2), .b(s_difference_2), .product(x_q_difference));
     atc_qr_mult #(.A_WIDTH(28), .B_WIDTH(19)) u_x_i_sum (.clk(clk), .a(x_i_2), .b(s_sum_2), .product(x_i_sum));
@@ -314,6 +356,24 @@ module atc_qr_unit #(
         sum_r_q <= c_r_q + s_x_sum - x_i_sum;
         sum_x_i <= c_x_i - s_i_r_i + s_q_r_q;
         sum_x_q <= c_x_q - s_i_r_q - s_q_r_i;
+    end
+
+    // SOLVER PRODUCT
+    // With the solver operands, sum_r is the low part a b_low and c_x - sum_x the high part a b_high.
+    reg signed [44:0] c_x_i_4;
+    reg signed [44:0] c_x_q_4;
+
+    always @(posedge clk) begin
+        c_x_i_4 <= c_x_i;
+        c_x_q_4 <= c_x_q;
+    end
+
+    wire signed [57:0] high_i = {{13{c_x_i_4[44]}}, c_x_i_4} - {{8{sum_x_i[49]}}, sum_x_i};
+    wire signed [57:0] high_q = {{13{c_x_q_4[44]}}, c_x_q_4} - {{8{sum_x_q[49]}}, sum_x_q};
+
+    always @(posedge clk) begin
+        mul_p_i <= (high_i <<< 17) + {{8{sum_r_i[49]}}, sum_r_i};
+        mul_p_q <= (high_q <<< 17) + {{8{sum_r_q[49]}}, sum_r_q};
     end
 
     wire        valid_5;
@@ -380,12 +440,31 @@ module atc_qr_unit #(
             diag_file[level_5 / UNITS] <= new_diagonal;
 
     // X STORE
+    // The store is a shift register, so an x of age k sits at entry k - 1 and no entry needs a
+    // write enable. The schedule reads only ages STORE_NEAREST to STORE_DEPTH, so the read
+    // multiplexer spans just those entries, and the tap counts from the nearest.
+    localparam WINDOW = STORE_DEPTH - STORE_NEAREST + 1;
+
     reg [55:0] store [0:STORE_DEPTH-1];
 
-    always @(posedge clk)
-        store[store_pointer] <= {new_x_q, new_x_i};
+    integer store_index;
 
-    assign store_data = store[store_index];
+    always @(posedge clk) begin
+        store[0] <= {new_x_q, new_x_i};
+        for (store_index = 1; store_index < STORE_DEPTH; store_index = store_index + 1)
+            store[store_index] <= store[store_index - 1];
+    end
+
+    wire [55:0] store_window [0:WINDOW-1];
+
+    genvar window_index;
+    generate
+        for (window_index = 0; window_index < WINDOW; window_index = window_index + 1) begin : window
+            assign store_window[window_index] = store[STORE_NEAREST - 1 + window_index];
+        end
+    endgenerate
+
+    assign store_data = store_window[store_tap];
 
     // FEEDER
     assign feed_valid = valid_5 && (column_5 == level_5 + 4'd1) && (level_5 != 4'd11);
@@ -395,29 +474,38 @@ module atc_qr_unit #(
 
     // ANGLE PIPELINE
     // After the last row every diagonal op also reloads its level with a = 0, so that the angle
-    // pipeline leaves 1/R_ii of the final matrix in the angle file for back substitution. A row
-    // load in the same cycle wins, and the reload waits one or more cycles in recip_wait.
-    wire recip_new = valid_5 && diagonal_5 && last_5;
-    wire row_load = load_valid | inject_valid;
+    // pipeline leaves 1/R_ii of the final matrix in the angle file for back substitution. The
+    // reload waits a fixed number of cycles from the schedule, which keeps it clear of row loads.
+    wire       recip_new = valid_5 && diagonal_5 && last_5;
+    wire [2:0] recip_new_delay = recip_delay(level_5);
+    wire       row_load = load_valid | inject_valid;
 
     reg       recip_wait;
+    reg [2:0] recip_count;
     reg [3:0] recip_wait_level;
 
-    wire recip_fire = ~row_load & (recip_wait | recip_new);
+    wire recip_due = recip_wait && (recip_count == 3'd1);
+    wire recip_fire = recip_due | (recip_new && (recip_new_delay == 3'd0));
 
     always @(posedge clk) begin
         if (rst)
             recip_wait <= 1'b0;
-        else
-            recip_wait <= row_load ? (recip_wait | recip_new) : (recip_wait & recip_new);
-        if (recip_new && (row_load || recip_wait))
+        else if (recip_new && recip_new_delay != 3'd0)
+            recip_wait <= 1'b1;
+        else if (recip_due)
+            recip_wait <= 1'b0;
+        if (recip_new) begin
+            recip_count <= recip_new_delay;
             recip_wait_level <= level_5;
+        end else if (recip_wait) begin
+            recip_count <= recip_count - 3'd1;
+        end
     end
 
     wire        vector_valid = row_load | recip_fire;
     wire [3:0]  vector_level = load_valid ? load_level :
                                inject_valid ? 4'd0 :
-                               recip_wait ? recip_wait_level : level_5;
+                               recip_due ? recip_wait_level : level_5;
     wire        vector_first = load_valid ? load_first : (inject_valid ? inject_first : 1'b0);
     wire        vector_recip = ~row_load;
     wire [55:0] vector_element = load_valid ? load_element : buffer_head;

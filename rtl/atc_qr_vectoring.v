@@ -83,28 +83,42 @@ module atc_qr_vectoring (
     reg [4:0]  shift_2;
     reg        zero_2;
 
+    // Loads are at least three cycles apart (the issue schedule guarantees it), so every shared
+    // multiplier below serves one angle in up to three consecutive cycles. The operand registers
+    // hold until the next load for the same reason.
+    always @(posedge clk)
+        if (valid_1) begin
+            r_2 <= r_shifted[31:12];
+            a_i_2 <= a_i_shifted[31:12];
+            a_q_2 <= a_q_shifted[31:12];
+            shift_2 <= leading;
+            zero_2 <= (mask == 32'd0);
+        end
+
+    reg [20:0] track;   // track[k]: an angle is in stage 2 + k
+
     always @(posedge clk) begin
-        r_2 <= r_shifted[31:12];
-        a_i_2 <= a_i_shifted[31:12];
-        a_q_2 <= a_q_shifted[31:12];
-        shift_2 <= leading;
-        zero_2 <= (mask == 32'd0);
+        if (rst)
+            track <= 21'd0;
+        else
+            track <= {track[19:0], valid_1};
     end
 
     // SQUARES
-    wire [39:0] r_square;
-    wire [39:0] a_i_square;
-    wire [39:0] a_q_square;
+    // One multiplier squares r, a_i and a_q in turn.
+    wire [19:0] square_in = track[0] ? r_2 : (track[1] ? a_i_2 : a_q_2);
+    wire [39:0] square;
 
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20)) u_r_square (.clk(clk), .a(r_2), .b(r_2), .product(r_square));
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20)) u_a_i_square (.clk(clk), .a(a_i_2), .b(a_i_2), .product(a_i_square));
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20)) u_a_q_square (.clk(clk), .a(a_q_2), .b(a_q_2), .product(a_q_square));
+    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .SQUARE(1)) u_square (.clk(clk), .a(square_in), .b(20'd0), .product(square));
 
     // POWER
-    reg [39:0] power_5;
+    reg [39:0] power_partial;
+    reg [39:0] power_7;
 
-    always @(posedge clk)
-        power_5 <= r_square + a_i_square + a_q_square;
+    always @(posedge clk) begin
+        power_partial <= (track[2] ? 40'd0 : power_partial) + square;
+        power_7 <= power_partial + square;
+    end
 
     // TABLE
     function [33:0] table_entry;
@@ -164,95 +178,99 @@ module atc_qr_vectoring (
         end
     endfunction
 
-    wire        high_5 = |power_5[39:38];
-    wire [19:0] m_5 = high_5 ? power_5[39:20] : power_5[37:18];
+    wire        high_7 = |power_7[39:38];
+    wire [19:0] m_7 = high_7 ? power_7[39:20] : power_7[37:18];
 
-    reg [19:0] m_6;
-    reg        high_6;
-    reg [19:0] base_6;
-    reg [13:0] step_6;
-    reg [7:0]  fraction_6;
+    reg [19:0] m_8;
+    reg        high_8;
+    reg [19:0] base_8;
+    reg [13:0] step_8;
+    reg [7:0]  fraction_8;
 
     always @(posedge clk) begin
-        m_6 <= m_5;
-        high_6 <= high_5;
-        {base_6, step_6} <= table_entry(m_5[19:14]);
-        fraction_6 <= m_5[13:6];
+        m_8 <= m_7;
+        high_8 <= high_7;
+        {base_8, step_8} <= table_entry(m_7[19:14]);
+        fraction_8 <= m_7[13:6];
     end
 
     // INTERPOLATE
     wire [21:0] slope;
 
     atc_qr_mult #(.A_WIDTH(14), .B_WIDTH(8), .A_SIGNED(0), .B_SIGNED(0)) u_slope (
-        .clk(clk), .a(step_6), .b(fraction_6), .product(slope));
+        .clk(clk), .a(step_8), .b(fraction_8), .product(slope));
 
-    wire [19:0] base_8;
+    wire [19:0] base_10;
 
-    atc_qr_delay #(.WIDTH(20), .DEPTH(2)) u_base_8 (.clk(clk), .rst(rst), .in(base_6), .out(base_8));
+    atc_qr_delay #(.WIDTH(20), .DEPTH(2)) u_base_10 (.clk(clk), .rst(rst), .in(base_8), .out(base_10));
 
-    reg [19:0] y0_9;
+    reg [19:0] y0_11;
 
     always @(posedge clk)
-        y0_9 <= base_8 - slope[21:8];
+        y0_11 <= base_10 - slope[21:8];
 
     // NEWTON STEP
-    wire [39:0] y0_square;
+    // y0^2 and m y0^2 share one multiplier, two cycles apart.
+    wire [19:0] m_13;
 
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .A_SIGNED(0), .B_SIGNED(0)) u_y0_square (
-        .clk(clk), .a(y0_9), .b(y0_9), .product(y0_square));
+    atc_qr_delay #(.WIDTH(20), .DEPTH(5)) u_m_13 (.clk(clk), .rst(rst), .in(m_8), .out(m_13));
 
-    wire [19:0] m_11;
+    wire [40:0] newton_product;
+    wire [19:0] newton_a = track[9] ? y0_11 : m_13;
+    wire [20:0] newton_b = track[9] ? {1'b0, y0_11} : newton_product[38:18];
 
-    atc_qr_delay #(.WIDTH(20), .DEPTH(5)) u_m_11 (.clk(clk), .rst(rst), .in(m_6), .out(m_11));
+    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(21), .A_SIGNED(0), .B_SIGNED(0)) u_newton (
+        .clk(clk), .a(newton_a), .b(newton_b), .product(newton_product));
 
-    wire [40:0] error_product;
-
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(21), .A_SIGNED(0), .B_SIGNED(0)) u_error (
-        .clk(clk), .a(m_11), .b(y0_square[38:18]), .product(error_product));
-
-    reg [19:0] correction_14;
+    reg [19:0] correction_16;
 
     always @(posedge clk)
-        correction_14 <= 20'd786432 - error_product[39:20];
+        correction_16 <= 20'd786432 - newton_product[39:20];
 
-    wire [19:0] y0_14;
+    wire [19:0] y0_16;
 
-    atc_qr_delay #(.WIDTH(20), .DEPTH(5)) u_y0_14 (.clk(clk), .rst(rst), .in(y0_9), .out(y0_14));
+    atc_qr_delay #(.WIDTH(20), .DEPTH(5)) u_y0_16 (.clk(clk), .rst(rst), .in(y0_11), .out(y0_16));
 
     wire [39:0] y1_product;
 
     atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .A_SIGNED(0), .B_SIGNED(0)) u_y1 (
-        .clk(clk), .a(y0_14), .b(correction_14), .product(y1_product));
+        .clk(clk), .a(y0_16), .b(correction_16), .product(y1_product));
 
     wire [19:0] y1 = y1_product[38:19];
 
     // ANGLE
-    wire [59:0] normal_16;
+    // One multiplier forms c, s_i and s_q in turn, and the results are collected for one write.
+    // The stage 2 operands hold for three cycles, so one delay line serves all three products.
+    wire [59:0] normal_18;
 
-    atc_qr_delay #(.WIDTH(60), .DEPTH(14)) u_normal_16 (.clk(clk), .rst(rst), .in({r_2, a_q_2, a_i_2}), .out(normal_16));
+    atc_qr_delay #(.WIDTH(60), .DEPTH(16)) u_normal_18 (.clk(clk), .rst(rst), .in({r_2, a_q_2, a_i_2}), .out(normal_18));
 
-    wire [39:0] c_product;
-    wire [39:0] s_q_product;
-    wire [39:0] s_i_product;
+    reg [19:0] y1_19;
+    reg [19:0] y1_20;
+    reg [19:0] y1_21;
+    reg [19:0] y1_22;
 
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .B_SIGNED(0)) u_c (
-        .clk(clk), .a(normal_16[59:40]), .b(y1), .product(c_product));
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .B_SIGNED(0)) u_s_q (
-        .clk(clk), .a(normal_16[39:20]), .b(y1), .product(s_q_product));
-    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .B_SIGNED(0)) u_s_i (
-        .clk(clk), .a(normal_16[19:0]), .b(y1), .product(s_i_product));
+    always @(posedge clk) begin
+        y1_19 <= y1;
+        y1_20 <= y1_19;
+        y1_21 <= y1_20;
+        y1_22 <= y1_21;
+    end
 
-    wire [19:0] y1_18;
-    wire [5:0]  shift_18;
-    wire        high_18;
-    wire [3:0]  level_18;
-    wire        valid_18;
+    wire [19:0] angle_a = track[16] ? normal_18[59:40] : (track[17] ? normal_18[19:0] : normal_18[39:20]);
+    wire [19:0] angle_b = track[16] ? y1 : (track[17] ? y1_19 : y1_20);
+    wire [39:0] angle_product;
 
-    atc_qr_delay #(.WIDTH(20), .DEPTH(2)) u_y1_18 (.clk(clk), .rst(rst), .in(y1), .out(y1_18));
-    atc_qr_delay #(.WIDTH(6), .DEPTH(16)) u_shift_18 (.clk(clk), .rst(rst), .in({zero_2, shift_2}), .out(shift_18));
-    atc_qr_delay #(.WIDTH(1), .DEPTH(12)) u_high_18 (.clk(clk), .rst(rst), .in(high_6), .out(high_18));
-    atc_qr_delay #(.WIDTH(4), .DEPTH(17)) u_level_18 (.clk(clk), .rst(rst), .in(level_1), .out(level_18));
-    atc_qr_delay #(.WIDTH(1), .DEPTH(17), .CLEAR(1)) u_valid_18 (.clk(clk), .rst(rst), .in(valid_1), .out(valid_18));
+    atc_qr_mult #(.A_WIDTH(20), .B_WIDTH(20), .B_SIGNED(0)) u_angle (
+        .clk(clk), .a(angle_a), .b(angle_b), .product(angle_product));
+
+    wire [5:0]  shift_22;
+    wire        high_20;
+    wire [3:0]  level_22;
+
+    atc_qr_delay #(.WIDTH(6), .DEPTH(20)) u_shift_22 (.clk(clk), .rst(rst), .in({zero_2, shift_2}), .out(shift_22));
+    atc_qr_delay #(.WIDTH(1), .DEPTH(12)) u_high_20 (.clk(clk), .rst(rst), .in(high_8), .out(high_20));
+    atc_qr_delay #(.WIDTH(4), .DEPTH(21)) u_level_22 (.clk(clk), .rst(rst), .in(level_1), .out(level_22));
 
     // ROUND
     // c and |s| never exceed 1 by more than the rounding, so the 18-bit results need no saturation.
@@ -271,19 +289,32 @@ module atc_qr_vectoring (
         end
     endfunction
 
-    wire zero_18 = shift_18[5];
+    reg        high_21;
+    reg [17:0] c_21;
+    reg [17:0] s_i_22;
+
+    always @(posedge clk) begin
+        if (track[18]) begin
+            high_21 <= high_20;
+            c_21 <= round_angle(angle_product, high_20);
+        end
+        if (track[19])
+            s_i_22 <= round_angle(angle_product, high_21);
+    end
+
+    wire zero_22 = shift_22[5];
 
     always @(posedge clk) begin
         if (rst)
             out_valid <= 1'b0;
         else
-            out_valid <= valid_18;
-        out_level <= level_18;
-        out_c <= zero_18 ? 18'd65536 : round_angle(c_product, high_18);
-        out_s_i <= zero_18 ? 18'd0 : round_angle(s_i_product, high_18);
-        out_s_q <= zero_18 ? 18'd0 : round_angle(s_q_product, high_18);
-        out_mantissa <= zero_18 ? 20'd0 : y1_18;
-        out_shift <= zero_18 ? 5'd0 : 5'd1 + shift_18[4:0] - {4'd0, high_18};
+            out_valid <= track[20];
+        out_level <= level_22;
+        out_c <= zero_22 ? 18'd65536 : c_21;
+        out_s_i <= zero_22 ? 18'd0 : s_i_22;
+        out_s_q <= zero_22 ? 18'd0 : round_angle(angle_product, high_21);
+        out_mantissa <= zero_22 ? 20'd0 : y1_22;
+        out_shift <= zero_22 ? 5'd0 : 5'd1 + shift_22[4:0] - {4'd0, high_21};
     end
 
 endmodule

@@ -316,6 +316,12 @@ module cootehill_atc #(
     wire [3:0]  rd_col;
     wire [63:0] rd_r_data;
     wire [30:0] rd_recip;
+    wire [27:0] solve_a_i;
+    wire [27:0] solve_a_q;
+    wire [34:0] solve_b_i;
+    wire [34:0] solve_b_q;
+    wire [57:0] solve_p_i;
+    wire [57:0] solve_p_q;
 
     atc_qr_engine #(.ROTATION_UNITS(ROTATION_UNITS)) u_qr (
         .clk        (core_clk_tree),
@@ -332,7 +338,13 @@ module cootehill_atc #(
         .rd_row     (rd_row),
         .rd_col     (rd_col),
         .rd_data    (rd_r_data),
-        .rd_recip   (rd_recip)
+        .rd_recip   (rd_recip),
+        .mul_a_i    (solve_a_i),
+        .mul_a_q    (solve_a_q),
+        .mul_b_i    (solve_b_i),
+        .mul_b_q    (solve_b_q),
+        .mul_p_i    (solve_p_i),
+        .mul_p_q    (solve_p_q)
     );
 
     wire [3:0]   capture_region;
@@ -353,6 +365,12 @@ module cootehill_atc #(
         .rd_col     (rd_col),
         .rd_data    (rd_r_data),
         .rd_recip   (rd_recip),
+        .mul_a_i    (solve_a_i),
+        .mul_a_q    (solve_a_q),
+        .mul_b_i    (solve_b_i),
+        .mul_b_q    (solve_b_q),
+        .mul_p_i    (solve_p_i),
+        .mul_p_q    (solve_p_q),
         .set_valid  (set_valid),
         .set_index  (set_index),
         .coef       (set_coef),

@@ -11,7 +11,7 @@ CS_FRACTION = 16
 CS_ONE = 1 << CS_FRACTION
 RECIP_BITS = 20
 INTERNAL_COEF_BITS = 24
-NUMERATOR_BITS = 36
+NUMERATOR_BITS = 35
 COEF_BITS = 16
 
 TABLE_INDEX_LOW = 16
@@ -178,14 +178,24 @@ def back_substitute(matrix, diag_floor):
 # ISSUE SCHEDULE
 
 FEEDER_TO_LOAD = 5
-LOAD_TO_ROTATION = 20
+LOAD_TO_ROTATION = 24
+LOAD_SPACING = 3
 X_FORWARD = 5
 
 # Issue time of the first op of each level, relative to the frame start. A level issues its
 # feeder (column level + 1), its diagonal and then columns level + 2 to 12 in consecutive slots.
+# After the last row, the reload of each level for its reciprocal waits the given cycles.
 LEVEL_BASES = {
-    1: (90, 40, [20, 54, 84, 123, 156, 185, 223, 258, 285, 320, 345, 373]),
-    2: (48, 36, [20, 45, 81, 106, 140, 165, 197, 222, 252, 277, 305, 331]),
+    1: (90, 40, [26, 63, 94, 136, 169, 198, 236, 268, 309, 345, 375, 404]),
+    2: (48, 41, [24, 53, 90, 119, 149, 178, 209, 238, 277, 306, 350, 379]),
+}
+
+# The x store is read only between these ages, so its read multiplexer spans that window.
+STORE_NEAREST = 23
+
+RECIP_WAITS = {
+    1: [2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 2, 0],
+    2: [1, 2, 0, 0, 0, 5, 3, 0, 0, 0, 0, 0],
 }
 
 
@@ -210,12 +220,35 @@ def schedule(units):
     for level in range(LEVELS):
         for offset, column in enumerate(level_columns(level)):
             times[(level, column)] = bases[level] + offset
-    finish = check_schedule(units, frame, depth, times)
+    finish = check_schedule(units, frame, depth, times, RECIP_WAITS[units])
     return frame, depth, times, finish
 
 
-def check_schedule(units, frame, depth, times):
-    """Raise if the schedule breaks a pipeline distance, a slot or a storage lifetime."""
+def load_times(units, frame, times):
+    loads = {0: 0}
+    for level in range(LEVELS - 1):
+        loads[level + 1] = times[(level, level + 1)] + FEEDER_TO_LOAD
+    return loads
+
+
+def recip_loads(units, frame, times, waits):
+    """Reload time of every level after the last row, and the loads they must keep clear of: the
+    row loads of the last row and of every row before it."""
+    loads = load_times(units, frame, times)
+    busy = []
+    for level, time in loads.items():
+        while time > -frame * 8:
+            busy.append((level % units, time))
+            time -= frame
+    reloads = {}
+    for level in range(LEVELS):
+        reloads[level] = times[(level, level)] + FEEDER_TO_LOAD + waits[level]
+    return busy, reloads
+
+
+def check_schedule(units, frame, depth, times, waits):
+    """Raise if the schedule breaks a pipeline distance, a slot, a storage lifetime or the load
+    spacing of the angle pipeline. Returns the cycle after the last reciprocal is written."""
     slots = set()
     for (level, column), time in times.items():
         key = (level % units, time % frame)
@@ -223,15 +256,16 @@ def check_schedule(units, frame, depth, times):
             raise ValueError("two ops in slot %d of unit %d" % (time % frame, level % units))
         slots.add(key)
 
-    loads = {0: 0}
-    for level in range(LEVELS - 1):
-        loads[level + 1] = times[(level, level + 1)] + FEEDER_TO_LOAD
-    load_slots = set()
+    # The angle pipeline shares its multipliers over LOAD_SPACING cycles, so two loads of one
+    # unit must be at least that far apart, around the frame as well.
+    loads = load_times(units, frame, times)
     for level, time in loads.items():
-        key = (level % units, time % frame)
-        if key in load_slots:
-            raise ValueError("two angle loads in slot %d of unit %d" % (time % frame, level % units))
-        load_slots.add(key)
+        for other, other_time in loads.items():
+            if other == level or other % units != level % units:
+                continue
+            distance = (time - other_time) % frame
+            if min(distance, frame - distance) < LOAD_SPACING:
+                raise ValueError("angle loads of levels %d and %d too close" % (level, other))
 
     for (level, column), time in times.items():
         if level == 0 and time > frame - 4:
@@ -242,32 +276,23 @@ def check_schedule(units, frame, depth, times):
             raise ValueError("op (%d, %d) reads an angle already replaced" % (level, column))
         if level > 0:
             age = time - times[(level - 1, column)] - X_FORWARD + 1
-            if age < 1 or age > depth:
+            if age < STORE_NEAREST or age > depth:
                 raise ValueError("op (%d, %d) reads x at age %d" % (level, column, age))
 
     for level in range(LEVELS):
         if times[(level, level)] + 5 > loads[level] + frame:
             raise ValueError("diagonal of level %d written after the next angle load read it" % level)
 
-    # After the last row each diagonal op reloads its level with a = 0 for the reciprocal. A load of
-    # an earlier row in the same cycle wins and the reload waits in a one-entry register.
-    busy = set()
-    for level, time in loads.items():
-        while time > -frame * 8:
-            busy.add((level % units, time))
-            time -= frame
-    waiting = {}
+    # After the last row each diagonal op reloads its level with a = 0 for the reciprocal, a fixed
+    # number of cycles later, clear of every row load and of the other reloads.
+    busy, reloads = recip_loads(units, frame, times, waits)
     finish = 0
     for level in range(LEVELS):
         unit = level % units
-        time = times[(level, level)] + FEEDER_TO_LOAD
-        start = time
-        while (unit, time) in busy:
-            time += 1
-        if time != start and waiting.get(unit, -1) >= start:
-            raise ValueError("two reciprocal reloads wait in unit %d" % unit)
-        if time != start:
-            waiting[unit] = time
-        busy.add((unit, time))
+        time = reloads[level]
+        for other_unit, other_time in busy:
+            if other_unit == unit and abs(time - other_time) < LOAD_SPACING:
+                raise ValueError("reciprocal reload of level %d too close to a load" % level)
+        busy.append((unit, time))
         finish = max(finish, time + LOAD_TO_ROTATION)
     return finish

@@ -209,6 +209,14 @@ def main():
     print("angle error %.2f LSB of Q2.16 (limit %.2f), reciprocal error %.1e (limit %.1e)"
           % (angle, ANGLE_LIMIT, recip, RECIP_LIMIT))
     for units in args.units:
+        try:
+            frame, depth, _, finish = qr.schedule(units)
+        except ValueError as problem:
+            print("units %d: schedule check failed: %s" % (units, problem))
+            failed = True
+            continue
+        print("units %d: schedule checked, frame %d, x store depth %d, reciprocals in %d cycles"
+              % (units, frame, depth, finish))
         lines = run(units, rows, args.floor, os.path.join(args.out, "units%d" % units), args.gaps)
         errors, cycles, coefs, ok_expected = compare(units, rows, args.floor, lines)
         print("units %d rows %d: %d mismatches, qr %s cycles from first element to done, "

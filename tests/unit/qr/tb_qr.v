@@ -28,8 +28,14 @@ module tb_qr;
     wire [3:0]  rd_col;
     wire [63:0] rd_data;
     wire [30:0] rd_recip;
+    wire [27:0] mul_a_i;
+    wire [27:0] mul_a_q;
+    wire [34:0] mul_b_i;
+    wire [34:0] mul_b_q;
+    wire [57:0] mul_p_i;
+    wire [57:0] mul_p_q;
 
-    reg         bs_start = 1'b0;
+    wire        bs_start;
     wire        bs_busy;
     wire        set_valid;
     wire [5:0]  set_index;
@@ -47,12 +53,16 @@ module tb_qr;
         .elem_valid(elem_valid), .elem_data(elem_data), .elem_col(elem_col), .elem_last(elem_last),
         .elem_ready(elem_ready),
         .rd_enable(rd_enable | dump_enable), .rd_row(dump_enable ? dump_row : rd_row),
-        .rd_col(dump_enable ? dump_col : rd_col), .rd_data(rd_data), .rd_recip(rd_recip));
+        .rd_col(dump_enable ? dump_col : rd_col), .rd_data(rd_data), .rd_recip(rd_recip),
+        .mul_a_i(mul_a_i), .mul_a_q(mul_a_q), .mul_b_i(mul_b_i), .mul_b_q(mul_b_q),
+        .mul_p_i(mul_p_i), .mul_p_q(mul_p_q));
 
     atc_back_subst bs (
         .clk(clk), .rst(rst), .start(bs_start), .start_set(6'd37), .diag_floor(diag_floor),
         .busy(bs_busy), .rd_enable(rd_enable), .rd_row(rd_row), .rd_col(rd_col),
-        .rd_data(rd_data), .rd_recip(rd_recip), .set_valid(set_valid), .set_index(set_index),
+        .rd_data(rd_data), .rd_recip(rd_recip), .mul_a_i(mul_a_i), .mul_a_q(mul_a_q),
+        .mul_b_i(mul_b_i), .mul_b_q(mul_b_q), .mul_p_i(mul_p_i), .mul_p_q(mul_p_q),
+        .set_valid(set_valid), .set_index(set_index),
         .coef(coef), .refused(refused), .done(bs_done));
 
     // STIMULUS
@@ -104,12 +114,22 @@ module tb_qr;
     end
 
     // RESULTS
+    // Back substitution starts on done, as in the block, so that it reads the reciprocals at the
+    // earliest cycle the engine allows. R is dumped after it has finished.
+    assign bs_start = done;
+
     initial begin
         @(negedge rst);
         @(posedge done);
         @(posedge clk);
         done_cycle = cycle;
         $display("CYCLES qr %0d", done_cycle - first_cycle);
+        @(posedge bs_done);
+        #0.1;
+        $display("CYCLES bs %0d", cycle - done_cycle);
+        $display("SET %0d %0d %0d", set_valid, refused, set_index);
+        for (index = 0; index < 12; index = index + 1)
+            $display("COEF %0d %h", index, coef[32*index +: 32]);
         for (row = 0; row < 12; row = row + 1)
             for (column = row; column < 13; column = column + 1) begin
                 dump_enable <= 1'b1;
@@ -124,16 +144,6 @@ module tb_qr;
                 if (column == row)
                     $display("RECIP %0d %h", row, rd_recip);
             end
-        bs_start <= 1'b1;
-        @(posedge clk);
-        bs_start <= 1'b0;
-        done_cycle = cycle;
-        @(posedge bs_done);
-        #0.1;
-        $display("CYCLES bs %0d", cycle - done_cycle);
-        $display("SET %0d %0d %0d", set_valid, refused, set_index);
-        for (index = 0; index < 12; index = index + 1)
-            $display("COEF %0d %h", index, coef[32*index +: 32]);
         $finish;
     end
 

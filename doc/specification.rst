@@ -681,7 +681,7 @@ needs are prefetched during the capture.
    * - Multiply
      - 2
    * - Accumulate
-     - 1
+     - 2
    * - Normalize
      - 1
    * - Divide (18-bit quotient for a rounded, saturated Q1.15 result)
@@ -699,10 +699,10 @@ needs are prefetched during the capture.
    * - ``tc_`` output register
      - 1
    * - Total
-     - 21
+     - 22
 
-The first stage is loaded by the pop edge itself, so ``tc_valid`` rises 20 edges after it and
-TUNE_LATENCY reads 20 when ``tc_`` is free. That leaves 4 cycles of margin.
+The first stage is loaded by the pop edge itself, so ``tc_valid`` rises 21 edges after it and
+TUNE_LATENCY reads 21 when ``tc_`` is free. That leaves 3 cycles of margin.
 
 Refit time
 ----------

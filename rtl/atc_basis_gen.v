@@ -1,4 +1,5 @@
 // Memory-polynomial basis rows from the gain-normalized replay stream.
+(* keep_hierarchy *) // mapped alone, so that area recovery cannot stretch its carry chains
 module atc_basis_gen (
     input          clk,
     input          rst,

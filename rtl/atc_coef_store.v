@@ -264,12 +264,16 @@ module atc_coef_store (
         end
     end
 
+    // cx_ready arrives late in the cycle, so the word is chosen without it and cx_ready only
+    // enables the pin register. The skid word is loaded on every take, because a take never
+    // finds the skid stage full.
+    wire        pin_load = hold_valid | port_take;
+    wire [63:0] pin_word = hold_valid ? hold_data : slice_word[63:0];
+
     always @(posedge clk) begin
-        if (port_free & hold_valid)
-            cx_data_q <= hold_data;
-        else if (port_free & port_take)
-            cx_data_q <= slice_word[63:0];
-        if (~port_free & port_take)
+        if ((~cx_valid_q | cx_ready) & pin_load)
+            cx_data_q <= pin_word;
+        if (port_take)
             hold_data <= slice_word[63:0];
     end
 

@@ -1,4 +1,5 @@
 // Forward and reverse coupler correlator on six shared multipliers.
+(* keep_hierarchy *) // mapped alone, so that area recovery cannot stretch its carry chains
 module atc_correlator (
     input          clk,
     input          rst,
@@ -124,7 +125,10 @@ module atc_correlator (
     reg multiply_first;
     reg multiply_last;
     reg product_valid;
+    reg product_first;
     reg product_last;
+    reg pair_valid;
+    reg pair_last;
 
     always @(posedge clk) begin
         if (rst | flush) begin
@@ -135,7 +139,10 @@ module atc_correlator (
             multiply_first <= 1'b0;
             multiply_last <= 1'b0;
             product_valid <= 1'b0;
+            product_first <= 1'b0;
             product_last <= 1'b0;
+            pair_valid <= 1'b0;
+            pair_last <= 1'b0;
         end else begin
             operand_valid <= tuning_take;
             operand_first <= tuning_take & expect_first;
@@ -144,33 +151,51 @@ module atc_correlator (
             multiply_first <= operand_first;
             multiply_last <= operand_last;
             product_valid <= multiply_valid;
+            product_first <= multiply_first;
             product_last <= multiply_last;
+            pair_valid <= product_valid;
+            pair_last <= product_last;
         end
     end
 
-    assign sum_complete = product_valid & product_last;
+    assign sum_complete = pair_valid & pair_last;
+
+    // PRODUCT PAIRS
+    // Each pair of products is summed into a register of its own, so that every accumulator
+    // sees a single registered operand and its add is a plain two-input carry chain.
+    wire [32:0] product_0 = {mul_p[31], mul_p[31:0]};
+    wire [32:0] product_1 = {mul_p[63], mul_p[63:32]};
+    wire [32:0] product_2 = {mul_p[95], mul_p[95:64]};
+    wire [32:0] product_3 = {mul_p[127], mul_p[127:96]};
+    wire [32:0] product_4 = {1'b0, mul_p[159:128]};
+    wire [32:0] product_5 = {1'b0, mul_p[191:160]};
+
+    reg [32:0] pair_rf_i;
+    reg [32:0] pair_rf_q;
+    reg [32:0] pair_ff;
+
+    always @(posedge clk) begin
+        if (product_valid) begin
+            pair_rf_i <= product_0 + product_1;
+            pair_rf_q <= product_2 - product_3;
+            pair_ff <= product_4 + product_5;
+        end
+    end
 
     // ACCUMULATE
-    wire [43:0] product_0 = {{12{mul_p[31]}}, mul_p[31:0]};
-    wire [43:0] product_1 = {{12{mul_p[63]}}, mul_p[63:32]};
-    wire [43:0] product_2 = {{12{mul_p[95]}}, mul_p[95:64]};
-    wire [43:0] product_3 = {{12{mul_p[127]}}, mul_p[127:96]};
-    wire [43:0] product_4 = {12'b0, mul_p[159:128]};
-    wire [43:0] product_5 = {12'b0, mul_p[191:160]};
-
-    // The clear comes from the multiply stage, one cycle ahead of the first product, so the
-    // adders start straight from the accumulator flops.
-    wire clear = multiply_valid & multiply_first;
+    // The clear comes from the product stage, one cycle ahead of the first pair, so the adders
+    // start straight from the accumulator flops.
+    wire clear = product_valid & product_first;
 
     always @(posedge clk) begin
         if (rst | flush | clear) begin
             acc_rf_i <= 44'b0;
             acc_rf_q <= 44'b0;
             acc_ff <= 44'b0;
-        end else if (product_valid) begin
-            acc_rf_i <= acc_rf_i + product_0 + product_1;
-            acc_rf_q <= acc_rf_q + product_2 - product_3;
-            acc_ff <= acc_ff + product_4 + product_5;
+        end else if (pair_valid) begin
+            acc_rf_i <= acc_rf_i + {{11{pair_rf_i[32]}}, pair_rf_i};
+            acc_rf_q <= acc_rf_q + {{11{pair_rf_q[32]}}, pair_rf_q};
+            acc_ff <= acc_ff + {11'b0, pair_ff};
         end
     end
 

@@ -1,4 +1,5 @@
 // Reflection coefficient divider, gamma = rf / ff in Q1.15, fixed 11-cycle latency.
+(* keep_hierarchy *) // mapped alone, so that area recovery cannot stretch its carry chains
 module atc_divider (
     input         clk,
     input         rst,

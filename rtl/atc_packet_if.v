@@ -1,4 +1,5 @@
 // Request parser, register file and response generator on the AXI4-Stream ports.
+(* keep_hierarchy *) // mapped alone, so that area recovery cannot stretch its carry chains
 module atc_packet_if (
     input              clk,
     input              rst,

@@ -206,8 +206,6 @@ module atc_sequencer (
             capture_branch <= 2'd0;
             last_result <= 4'd0;
             last_branch <= 2'd0;
-            refit_written <= 16'd0;
-            refit_refused <= 16'd0;
             cmd_ack <= 1'b0;
             cmd_status <= ST_OK;
             capture_start <= 1'b0;
@@ -295,10 +293,6 @@ module atc_sequencer (
                 capture_abort <= (finish_result == RESULT_TIMEOUT) |
                                  (finish_result == RESULT_CANCELLED) |
                                  (finish_result == RESULT_ABORTED_RESET);
-                if (finish_result == RESULT_DONE)
-                    refit_written <= refit_written + 16'd1;
-                if (finish_result == RESULT_DIAG_FLOOR)
-                    refit_refused <= refit_refused + 16'd1;
             end
 
             // Packet commands
@@ -321,6 +315,34 @@ module atc_sequencer (
                     end
                 end
             end
+        end
+    end
+
+    // REFIT COUNTERS
+    // The counts are bumped on the edge after the capture ends, so that their carry chains start
+    // from a flop rather than from the status crossing.
+    reg count_written;
+    reg count_refused;
+
+    always @(posedge clk) begin
+        if (rst) begin
+            count_written <= 1'b0;
+            count_refused <= 1'b0;
+        end else begin
+            count_written <= finish_result == RESULT_DONE;
+            count_refused <= finish_result == RESULT_DIAG_FLOOR;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            refit_written <= 16'd0;
+            refit_refused <= 16'd0;
+        end else begin
+            if (count_written)
+                refit_written <= refit_written + 16'd1;
+            if (count_refused)
+                refit_refused <= refit_refused + 16'd1;
         end
     end
 

@@ -1,4 +1,5 @@
 // Tuner search: state table, gradient step, scrub, post-reset sweep and tuner command port.
+(* keep_hierarchy *) // mapped alone, so that area recovery cannot stretch its carry chains
 module atc_tuner_search (
     input             clk,
     input             rst,
@@ -560,14 +561,41 @@ module atc_tuner_search (
         end
     end
 
+    // SCORE OPERANDS
+    // The neighbour operand is picked a cycle ahead into a register of its own, which keeps the
+    // four-way select off the squarers. Only the score pass pays for it, never the gamma path.
+    reg        score_operand_valid;
+    reg [1:0]  score_operand_slot;
+    reg        score_operand_present;
+    reg        score_operand_eligible;
+    reg [15:0] score_operand_i;
+    reg [15:0] score_operand_q;
+
+    always @(posedge clk) begin
+        if (rst)
+            score_operand_valid <= 1'b0;
+        else
+            score_operand_valid <= score_busy;
+    end
+
+    always @(posedge clk) begin
+        if (score_busy) begin
+            score_operand_i <= neighbour_gamma_i[16 * score_step +: 16];
+            score_operand_q <= neighbour_gamma_q[16 * score_step +: 16];
+        end
+        score_operand_slot <= score_step;
+        score_operand_present <= neighbour_present[score_step];
+        score_operand_eligible <= neighbour_valid[score_step] & ~neighbour_stale[score_step];
+    end
+
     // SQUARE OPERANDS
     reg [15:0] square_in_i;
     reg [15:0] square_in_q;
 
     always @* begin
-        if (score_busy) begin
-            square_in_i = neighbour_gamma_i[16 * score_step +: 16];
-            square_in_q = neighbour_gamma_q[16 * score_step +: 16];
+        if (score_operand_valid) begin
+            square_in_i = score_operand_i;
+            square_in_q = score_operand_q;
         end else if (gamma_pending) begin
             square_in_i = gamma_i_q;
             square_in_q = gamma_q_q;
@@ -597,12 +625,12 @@ module atc_tuner_search (
             part_score <= 1'b0;
         end else begin
             part_gamma <= gamma_issue;
-            part_score <= score_busy;
+            part_score <= score_operand_valid;
         end
     end
 
     always @(posedge clk) begin
-        if (score_busy | gamma_issue) begin
+        if (score_operand_valid | gamma_issue) begin
             part_high_high_i <= high_high_i[14:0];
             part_high_high_q <= high_high_q[14:0];
             part_high_low_i <= high_low_i;
@@ -610,10 +638,10 @@ module atc_tuner_search (
             part_low_low_i <= low_low_i;
             part_low_low_q <= low_low_q;
         end
-        part_slot <= score_step;
-        part_present <= neighbour_present[score_step];
-        part_eligible <= neighbour_valid[score_step] & ~neighbour_stale[score_step];
-        part_last <= (score_step == 2'd3);
+        part_slot <= score_operand_slot;
+        part_present <= score_operand_present;
+        part_eligible <= score_operand_eligible;
+        part_last <= (score_operand_slot == 2'd3);
     end
 
     // MAGNITUDE
@@ -728,13 +756,13 @@ module atc_tuner_search (
             tc_valid_q <= search_valid | set_valid;
     end
 
+    // The word is chosen before tc_ready arrives, which then only enables the load.
+    wire tc_load = (search_valid | set_valid) & tc_free;
+
     always @(posedge clk) begin
-        if (tc_load_search) begin
-            tc_data_q <= {search_branch, search_codes};
-            tc_state <= search_state;
-        end else if (tc_load_set) begin
-            tc_data_q <= {set_branch, set_codes};
-            tc_state <= set_state;
+        if (tc_load) begin
+            tc_data_q <= search_valid ? {search_branch, search_codes} : {set_branch, set_codes};
+            tc_state <= search_valid ? search_state : set_state;
         end
     end
 
@@ -806,12 +834,18 @@ module atc_tuner_search (
     end
 
     // TUNE LATENCY
+    // The stop is registered to keep tc_ready off the counter, so the count runs one cycle past
+    // the command load and is copied as it stands then, which is the same figure.
+    reg latency_stop;
+
     always @(posedge clk) begin
         if (rst) begin
             latency_run <= 1'b0;
+            latency_stop <= 1'b0;
             latency_count <= 8'd0;
             latency_q <= 8'd0;
         end else begin
+            latency_stop <= latency_run & ~latency_stop & tc_load_search;
             if (last_pop & capture_open & ~gamma_taken & ~latency_run) begin
                 latency_run <= 1'b1;
                 latency_count <= 8'd1;
@@ -821,9 +855,9 @@ module atc_tuner_search (
                 if (abort_accept | (gamma_take & gamma_low))
                     latency_run <= 1'b0;
             end
-            if (latency_run & tc_load_search) begin
+            if (latency_stop) begin
                 latency_run <= 1'b0;
-                latency_q <= (latency_count == 8'hFF) ? 8'hFF : latency_count + 8'd1;
+                latency_q <= latency_count;
             end
         end
     end

@@ -20,7 +20,7 @@ RTL_FILES = ["atc_clock_gate.v", "atc_pipe.v", "atc_corr_mult.v", "atc_correlato
 MODEL_FILES = [ROOT / "tests" / "models" / "ICGx1_ASAP7_75t_R.v"]
 FWD_FLOOR_RESET = 0x100000
 DIVIDER_LATENCY = 11
-POP_TO_ACC = 4
+POP_TO_ACC = 5
 LOAN_LATENCY = 3
 ROW_PERIOD_TWO_UNITS = 45
 BASIS_ABORT_AT = 100
@@ -28,8 +28,8 @@ BASIS_ABORT_AT = 100
 # Each mutant is one small fault in a copy of the RTL, used to show that the checks catch it.
 MUTANTS = {
     "divider_truncates": ("atc_div_channel.v", "{1'b0, quotient} + 19'd1", "{1'b0, quotient} + 19'd0"),
-    "correlator_sign": ("atc_correlator.v", "acc_rf_q + product_2 - product_3",
-                        "acc_rf_q + product_2 + product_3"),
+    "correlator_sign": ("atc_correlator.v", "pair_rf_q <= product_2 - product_3",
+                        "pair_rf_q <= product_2 + product_3"),
     "basis_rounding": ("atc_basis_gen.v", "sum_q <= {{2{product_3[31]}}, product_3} + 34'd8192",
                        "sum_q <= {{2{product_3[31]}}, product_3} + 34'd8191"),
     "divider_latency": ("atc_divider.v", "(step == 4'd8)", "(step == 4'd9)"),

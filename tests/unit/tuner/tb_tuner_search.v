@@ -217,7 +217,16 @@ module tb_tuner_search;
     reg latency_measuring = 1'b0;
     integer latency_count = 0;
     integer latency_worst = 0;
+    reg latency_register_due = 1'b0;
     always @(posedge clk) begin
+        // The register is written on the edge after the one that raises tc_valid.
+        if (latency_register_due) begin
+            latency_register_due = 1'b0;
+            if (tune_latency != latency_count) begin
+                fail("tune_latency register");
+                $display("  register %0d measured %0d", tune_latency, latency_count);
+            end
+        end
         if (latency_armed && last_pop) begin
             latency_measuring = 1'b1;
             latency_count = 0;
@@ -232,10 +241,7 @@ module tb_tuner_search;
                     fail("latency from last_pop to tc_valid");
                     $display("  measured %0d", latency_count);
                 end
-                if (tune_latency != latency_count) begin
-                    fail("tune_latency register");
-                    $display("  register %0d measured %0d", tune_latency, latency_count);
-                end
+                latency_register_due = 1'b1;
             end else if (latency_count > 255) begin
                 latency_measuring = 1'b0;
                 fail("no tc_ command after last_pop");

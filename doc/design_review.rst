@@ -168,7 +168,7 @@ planned name a run of the flow or a test that does not exist yet.
 
 The reviewers also checked and agreed the capture and FIFO widths, the 44-bit accumulators, 90
 rotations per row, the growth of R within Q9.22, the bank capacities, the coefficient set layout,
-the tuner latency (21 of 24 cycles), the refit tail, the macro area of 9,292 um², the pin counts
+the tuner latency (22 of 24 cycles), the refit tail, the macro area of 9,292 um², the pin counts
 per edge, the repeated-wire delays, the SRAM clock-to-output with derate, the drift of the
 shift-mode balance, the FIFO's sustained rate at 983.04 MHz, and the locked periods,
 uncertainties, port budgets, modes, layers, IR limit, SRAM powers and goals. They did not check

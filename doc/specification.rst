@@ -147,7 +147,8 @@ The QR engine applies Givens rotations, one issued per cycle per rotation unit. 
 hidden and the schedule never stalls in steady state. R starts from zero in each refit and its
 diagonal stays real and non-negative.
 
-Back substitution solves c_i = (y_i − Σ_{j>i} R_ij c_j) / R_ii from i = 11 down to 0, reusing the
+Back substitution solves c_i = (y_i − Σ_{j>i} R_ij c_j) / R_ii from i = 11 down to 0, one complex
+product per cycle on the multipliers of rotation unit 0 while the engine is idle, reusing the
 rotation unit's reciprocal, and rounds and saturates each coefficient to Q2.14. It writes the set
 only if every diagonal element is at least DIAG_FLOOR (Q9.22, compared unsigned). Otherwise the
 capture ends as DIAG_FLOOR and the stored set is kept.
@@ -711,10 +712,10 @@ With one rotation unit the rows cost 512 x 90 = 46,080 cycles. Two units work on
 so the frame is set by the even levels' 13 + 11 + 9 + 7 + 5 + 3 = 48 rotations and the rows cost
 512 x 48 = 24,576 cycles. We planned 340 to 550 cycles on top for pipeline fill, the last row's
 drain, the basis generator's start-up and back substitution. In its unit simulation the QR engine
-signals done 46,404 cycles after the first element (324 beyond the rows, and 24,900 in all with two
-units), and back substitution takes 167 cycles. That leaves 47,000 − 46,404 − 167 = 429 cycles of
+signals done 46,439 cycles after the first element (359 beyond the rows, and 24,952 in all with two
+units), and back substitution takes 184 cycles. That leaves 47,000 − 46,439 − 184 = 377 cycles of
 the goal for the delay of the first element after ``tc_valid`` and for the export's SRAM read and
-two slices, which take under 100 cycles. The margin is less than one cycle per row, so the rotation
+two slices, which take under 100 cycles. The workload run measures 46,706 cycles. The margin is less than one cycle per row, so the rotation
 schedule may never stall in steady state.
 
 Clock insertion

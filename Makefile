@@ -8,6 +8,10 @@ RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FLOW_VARIANT)
 REPORTS   = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 SIGNOFF   = signoff/$(DESIGN).toml
 
+# The timing ECO works on the routed variant and writes its own, which holds the final views.
+ECO_VARIANT = $(FLOW_VARIANT)_eco
+FINAL       = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+
 # The platform sets its own don't-use list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -22,10 +26,11 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -no_splash -threads 1 \
 	scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts route final gds image ci ci-place ci-signoff ci-early \
-	check-floorplan test-check-floorplan signoff
+.PHONY: all synth floorplan place cts route final eco gds image ci ci-place ci-signoff ci-early \
+	check-floorplan test-check-floorplan check-power-sources test-check-power-sources power-sources signoff \
+	ci-occ ci-reset4 clock-report clock-report-cts slvt-share utilization reset4 scan-flush test-own-checks own-checks
 
-all: final
+all: eco
 
 # FLOW STAGES
 synth:
@@ -46,7 +51,15 @@ route:
 final:
 	$(ORFS) finish
 
-gds: final
+# Sizing and buffering on the routed block with extracted parasitics, then incremental routing,
+# fill, and the flow's own final report and GDS in the ECO variant.
+eco: final
+	rm -f $(FINAL)/6_1_fill.odb $(FINAL)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+gds: eco
 
 # Any other stage target of the flow, for example orfs-clean_place or orfs-3_3_place_gp.
 orfs-%:
@@ -69,11 +82,64 @@ test-check-floorplan:
 		status=$$?; grep FAIL $(FLOW_WORK)/check/macro_turned.txt; \
 		test $$status -ne 0 && grep -q "^FAIL orientation" $(FLOW_WORK)/check/macro_turned.txt
 
+# The IR-drop feed points in the sign-off configuration must sit on the grid's M9 straps, so
+# they follow the outline.
+POWER_SOURCES = openroad -exit -no_init -no_splash -threads 1 scripts/power_sources.tcl
+
+check-power-sources:
+	POWER_ODB=$(RESULTS)/3_place.odb POWER_TOML=$(SIGNOFF) $(POWER_SOURCES)
+
+# Prints the [power] source lines for the sign-off configuration.
+power-sources:
+	@POWER_ODB=$(RESULTS)/3_place.odb $(POWER_SOURCES)
+
+# One feed point moved off its strap must fail the check.
+test-check-power-sources:
+	mkdir -p $(FLOW_WORK)/check
+	POWER_ODB=$(RESULTS)/3_place.odb POWER_TOML=tests/cases/power_sources_moved.toml $(POWER_SOURCES) \
+		> $(FLOW_WORK)/check/power_sources_moved.txt; \
+		status=$$?; grep FAIL $(FLOW_WORK)/check/power_sources_moved.txt; \
+		test $$status -ne 0 && grep -q "is on no M9 strap" $(FLOW_WORK)/check/power_sources_moved.txt
+
+# OWN CHECKS
+OWN_OPENROAD = openroad -exit -no_init -no_splash
+
+clock-report:
+	CLOCK_ODB=$(FINAL)/6_final.odb CLOCK_SPEF=$(FINAL)/6_final.spef $(OWN_OPENROAD) -threads 2 scripts/clock_report.tcl
+
+clock-report-cts:
+	CLOCK_ODB=$(RESULTS)/4_cts.odb $(OWN_OPENROAD) -threads 2 scripts/clock_report.tcl
+
+slvt-share:
+	SLVT_ODB=$(FINAL)/6_final.odb $(OWN_OPENROAD) -threads 1 scripts/slvt_share.tcl
+
+utilization:
+	UTIL_ODB=$(RESULTS)/3_place.odb $(OWN_OPENROAD) -threads 1 scripts/utilization.tcl
+
+reset4:
+	tests/reset4/run_reset4.sh
+	tests/reset4/run_reset4.sh --netlist $(RESULTS)/1_2_yosys.v
+
+scan-flush:
+	tests/scan/run_scan.sh --netlist $(FINAL)/6_final.v
+
+test-own-checks:
+	tests/reset4/run_reset4.sh --selftest
+	tests/scan/run_scan.sh --selftest --netlist $(FINAL)/6_final.v
+
+own-checks: clock-report slvt-share utilization reset4 scan-flush
+
 # CONTINUOUS INTEGRATION
-ci: ci-signoff ci-place ci-early check-floorplan
+ci: ci-signoff ci-occ ci-reset4 ci-place ci-early check-floorplan check-power-sources
+
+ci-occ:
+	tests/occ/run_occ.sh
+
+ci-reset4:
+	tests/reset4/run_reset4.sh
 
 ci-signoff:
-	signoff run $(SIGNOFF) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 # Through detailed placement, so that the keep-out and tap checks see legal positions.
 ci-place:
@@ -83,5 +149,9 @@ ci-early:
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # SIGN-OFF
-signoff: final
-	signoff run $(SIGNOFF) --out build/signoff/$(DESIGN)
+# Both the sign-off command and the project's own checks run even when the other fails.
+signoff: eco check-power-sources
+	status=0; \
+	signoff run $(SIGNOFF) --out build/signoff/$(DESIGN) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

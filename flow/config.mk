@@ -42,10 +42,11 @@ export SYNTH_HIERARCHICAL     ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE ?= 0
 
 # FLOORPLAN
-# Core 112.05 x 560.25 um (1:5) inside a 1.08 um margin, sized from the first placement
-# (33,190 um2 of cells, taps and macros) for 53% utilization. The outline is frozen with the RTL.
-export DIE_AREA  = 0 0 114.21 562.41
-export CORE_AREA = 1.08 1.08 113.13 561.33
+# Core 104.004 x 520.02 um (1:5) inside a 1.08 um margin, sized from the second placement
+# (about 28,900 um2 of cells, taps and macros with the faster QR multipliers) for 53% utilization.
+# The outline is frozen with the RTL.
+export DIE_AREA  = 0 0 106.164 522.18
+export CORE_AREA = 1.08 1.08 105.084 521.10
 
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2
@@ -60,14 +61,16 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/post_place.tcl
 
 # CLOCK TREE
-# SLVT tree buffers keep the core tree near 260 ps at SS, inside the 350 ps insertion limit.
-# Hold is repaired 15 ps past zero at both corners, for what extraction and flat timing add.
+# The tree uses SLVT buffers only, because insertion is the binding clock target. Hold is
+# repaired 15 ps past zero at both corners, for what extraction and flat timing add.
+# CTS_REPAIR lists the repairs after the tree (setup, hold, or none).
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN     ?= 15
 export SETUP_SLACK_MARGIN    ?= 0
+export CTS_REPAIR            ?= setup hold
 
 # ROUTING
 # Signals stay on M1 to M7, because M8 and M9 carry only the grid.

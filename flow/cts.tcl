@@ -5,6 +5,8 @@ set block [atc_block]
 # CLOCK ROOTS
 # Each controller goes beside its clock pin at mid-south, so both trees start where the clocks
 # enter. Detailed placement then legalizes the moved cells.
+set ::atc_root_nets {}
+set ::atc_root_cells {}
 foreach {domain port} $::atc_domain_clocks {
     set box [[$block findBTerm $port] getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -18,8 +20,57 @@ foreach {domain port} $::atc_domain_clocks {
         $inst setPlacementStatus PLACED
     }
     utl::info FLW 931 "Moved [llength $cells] cells of the $domain clock controller beside $port."
+    dict set ::atc_root_nets $domain [[atc_clock_root_net $port] getName]
+    lappend ::atc_root_cells {*}$cells
 }
 detailed_placement
+
+# The tree builder moves a clock driver to the middle of its sinks, which took the core
+# controller's output mux 290 um up the strip. The controllers stay FIRM until after the tree.
+foreach inst $::atc_root_cells {
+    $inst setPlacementStatus FIRM
+}
+
+# CLOCK GATES
+# The RTL's ICGx1 drove branches of up to 400 registers, and the tree builder left branches of
+# about 100 without buffers. The gates below the controllers are upsized in their own Vt.
+set gates 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![regexp {^ICGx[0-9p]+(?:DC)?_(ASAP7_75t_[A-Z]+)$} $master_name -> suffix]
+            || [lsearch -exact $::atc_root_cells $inst] >= 0} {
+        continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster ICGx4_$suffix]
+    incr gates
+}
+utl::info FLW 934 "Upsized $gates clock gates to ICGx4."
+
+# MACRO CLOCK PINS
+# Left on the root nets, the SRAMs get a macro tree of their own that clocks them well ahead of
+# the registers around them. Their clock pins are taken off here and joined to the register
+# tree beside each macro once the tree is built (post_cts.tcl).
+set ::atc_macro_clock_pins {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin_name [[$iterm getMTerm] getName]
+        set lib_pin [lindex [get_lib_pins -quiet [$master getName]/$pin_name] 0]
+        if {$lib_pin eq "" || ![get_property $lib_pin is_clock]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            utl::error FLW 932 "Clock pin $pin_name of [$inst getName] is unconnected."
+        }
+        lappend ::atc_macro_clock_pins [list [$inst getName] $pin_name [$net getName]]
+        $iterm disconnect
+    }
+}
+utl::info FLW 933 "Took [llength $::atc_macro_clock_pins] macro clock pins off the root nets."
 
 # CLOCK WIRES
 # The platform estimates clock wires at 51 ohm/um. The trees are routed on M5 and above,

@@ -1,5 +1,7 @@
 source [file join $::env(FLOW_DIR) setup.tcl]
 
+set block [atc_block]
+
 # PROPAGATED CLOCKS
 # Before the tree the constraints assume an insertion delay. Read again with
 # clock_tree_built set, they time every path on the propagated tree.
@@ -7,10 +9,276 @@ set_wire_rc -clock -layer M5
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+proc sta_pin {iterm} {
+    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Arrivals are read straight from the timing graph, which is brought up to date first.
+proc arrival_ps {iterm} {
+    sta::find_timing_cmd 0
+    set pin [sta_pin $iterm]
+    if {$pin eq "NULL" || $pin eq ""} {
+        return ""
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+        return ""
+    }
+    return [sta::time_sta_ui [$path arrival]]
+}
+
+proc mean_arrival_ps {iterms} {
+    set total 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [arrival_ps $iterm]
+        if {$arrival ne ""} {
+            set total [expr {$total + $arrival}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 940 "No clock arrival on any of [llength $iterms] sinks."
+    }
+    return [expr {$total / $count}]
+}
+
+# Case analysis of one mode on top of the flow's constraints, which leave the test inputs free.
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in shift the gates'
+# test enables are released.
+set ::mode_pins {}
+proc set_mode {mode} {
+    if {[llength $::mode_pins] > 0} {
+        unset_case_analysis $::mode_pins
+        set ::mode_pins {}
+    }
+    if {$mode eq "free"} {
+        return
+    }
+    set value [dict get {func 0 shift 1} $mode]
+    set_case_analysis $value [get_ports {test_mode scan_en}]
+    lappend ::mode_pins {*}[get_ports {test_mode scan_en}]
+    set gate_test_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
+        -filter "lib_pin_name == SE"]
+    if {$mode eq "shift" && [llength $gate_test_pins] > 0} {
+        set_case_analysis 0 $gate_test_pins
+        lappend ::mode_pins {*}$gate_test_pins
+    }
+}
+
+# LATENCY BALANCING
+# The tree builder put chains of up to 20 delay buffers (about 300 ps at SS) ahead of the register
+# tree and of every gated branch, which took the core tree from about 500 to 800 ps. The chains
+# are taken out, each buffer's loads moving to its input net.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![string match delaybuf_* [$inst getName]]} {
+        continue
+    }
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$output_net getITerms] {
+        $iterm disconnect
+        $iterm connect $input_net
+    }
+    odb::dbNet_destroy $output_net
+    incr removed
+}
+utl::info FLW 946 "Removed $removed delay buffers of the tree builder."
+
+# TREE SINKS
+set register_sinks {}
+dict for {domain root_name} $::atc_root_nets {
+    dict set register_sinks $domain [lmap iterm [atc_tree_sinks [$block findNet $root_name]] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+    }]
+}
+
+# MACRO CLOCK PINS
+# Each SRAM clock pin joins the leaf net of the nearest register below its own root, outside the
+# clock gates, so the macro is clocked with the registers that talk to it.
+foreach entry $::atc_macro_clock_pins {
+    lassign $entry inst_name pin_name root_name
+    set iterm [[$block findInst $inst_name] findITerm $pin_name]
+    lassign [atc_iterm_center $iterm] x y
+    set nearest ""
+    set best_distance 0
+    foreach sink [atc_tree_sinks [$block findNet $root_name] 0] {
+        if {[[[$sink getInst] getMaster] isBlock]} {
+            continue
+        }
+        lassign [atc_iterm_center $sink] sink_x sink_y
+        set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+        if {$nearest eq "" || $distance < $best_distance} {
+            set nearest $sink
+            set best_distance $distance
+        }
+    }
+    if {$nearest eq ""} {
+        utl::error FLW 941 "No register below $root_name for $inst_name/$pin_name."
+    }
+    $iterm connect [$nearest getNet]
+    utl::info FLW 942 [format "%s/%s joins %s, %.1f um away." $inst_name $pin_name \
+        [[$nearest getNet] getName] [atc_um $best_distance]]
+}
+estimate_parasitics -placement
+
+# NORTH PORT REGISTERS
+# The tc_, m_axis_ and s_axis_tready outputs are timed from the clock at the pin, so their
+# registers take the clock one buffer early, from the net ahead of their leaf buffer. A register
+# moves only if it then stays within port_early_ps of the tree's mean, inside the port-skew
+# allowance at sign-off.
+set port_early_ps 40.0
+set port_registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || ![string match {tc_*} [$bterm getName]] &&
+            ![string match {m_axis_*} [$bterm getName]] && [$bterm getName] ne "s_axis_tready"} {
+        continue
+    }
+    set net [$bterm getNet]
+    for {set step 0} {$step < 4 && $net ne "NULL"} {incr step} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {[atc_is_sequential [$inst getMaster]]} {
+            lappend port_registers $inst
+            break
+        }
+        set inputs [lmap iterm [$inst getITerms] {
+            expr {[$iterm isInputSignal] ? $iterm : [continue]}
+        }]
+        if {[llength $inputs] != 1} {
+            break
+        }
+        set net [[lindex $inputs 0] getNet]
+    }
+}
+set port_registers [lsort -unique $port_registers]
+if {[llength $port_registers] == 0} {
+    utl::error FLW 947 "No register found behind the north outputs."
+}
+
+set_mode func
+set core_mean [mean_arrival_ps [dict get $register_sinks core]]
+set moved 0
+foreach inst $port_registers {
+    set clock_pin [$inst findITerm CLK]
+    set leaf_driver [[$clock_pin getNet] getFirstOutput]
+    if {$leaf_driver eq "NULL" || ![string match BUF* [[[$leaf_driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set parent_net [[[$leaf_driver getInst] findITerm A] getNet]
+    set early [arrival_ps [[$leaf_driver getInst] findITerm A]]
+    if {$early eq "" || $early < $core_mean - $port_early_ps} {
+        continue
+    }
+    $clock_pin connect $parent_net
+    incr moved
+}
+estimate_parasitics -placement
+set arrivals [lmap inst $port_registers { arrival_ps [$inst findITerm CLK] }]
+utl::info FLW 943 [format "North port registers: %d of %d clocked early, arrival %.1f to %.1f ps against a core mean of %.1f ps." \
+    $moved [llength $port_registers] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+    [mean_arrival_ps [dict get $register_sinks core]]]
+
+# SHIFT BALANCE
+# In shift both trees run on scan_clk, and the fb tree is the shorter one. Buffers go on the
+# scan_clk input of the fb controller until the two trees' mean arrivals agree, which leaves the
+# functional fb tree as it is.
+set fb_root [$block findNet [dict get $::atc_root_nets fb]]
+set core_root [$block findNet [dict get $::atc_root_nets core]]
+
+proc backward_cone {net} {
+    set cells [dict create]
+    set pending [list $net]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set inst [$driver getInst]
+        if {[dict exists $cells [$inst getName]] || [atc_is_sequential [$inst getMaster]]} {
+            continue
+        }
+        dict set cells [$inst getName] 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    return $cells
+}
+
+set fb_cone [backward_cone $fb_root]
+set core_cone [backward_cone $core_root]
+set delay_pin ""
+set pending [list [[$block findBTerm scan_clk] getNet]]
+while {$delay_pin eq "" && [llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set name [[$iterm getInst] getName]
+        if {![$iterm isInputSignal] || ![dict exists $fb_cone $name]} {
+            continue
+        }
+        if {![dict exists $core_cone $name]} {
+            set delay_pin $iterm
+            break
+        }
+        foreach output [[$iterm getInst] getITerms] {
+            if {[$output isOutputSignal]} {
+                lappend pending [$output getNet]
+            }
+        }
+    }
+}
+if {$delay_pin eq ""} {
+    utl::error FLW 944 "No scan_clk input found that only the fb controller uses."
+}
+
+set_mode shift
+set delay_master BUFx2_ASAP7_75t_R
+set fb_sinks [dict get $register_sinks fb]
+set core_sinks [dict get $register_sinks core]
+set gap [expr {[mean_arrival_ps $core_sinks] - [mean_arrival_ps $fb_sinks]}]
+set initial_gap $gap
+lassign [atc_iterm_center $delay_pin] x y
+set load_pin [sta::find_pin [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName]]
+set step 20.0
+set added 0
+while {$gap > $step / 2 && $added < 24} {
+    insert_buffer -buffer_cell $delay_master -load_pins $load_pin \
+        -location [list [atc_um $x] [atc_um $y]] \
+        -buffer_name scan_balance_buffer_$added -net_name scan_balance_net_$added
+    incr added
+    estimate_parasitics -placement
+    set new_gap [expr {[mean_arrival_ps $core_sinks] - [mean_arrival_ps $fb_sinks]}]
+    set step [expr {max($gap - $new_gap, 1.0)}]
+    set gap $new_gap
+}
+estimate_parasitics -placement
+utl::info FLW 945 [format "Shift balance: %d buffers on %s, core mean minus fb mean %.1f ps, %.1f ps before." \
+    $added [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName] $gap $initial_gap]
+set_mode free
+foreach inst $::atc_root_cells {
+    $inst setPlacementStatus PLACED
+}
+detailed_placement
 estimate_parasitics -placement
 
 # TIMING REPAIR
-repair_timing_helper
+# CTS_REPAIR lists what is repaired here: setup, hold or both. Setup repair can be left out while
+# the RTL is still far from closing, where it runs for hours and changes little.
+foreach kind {setup hold} {
+    if {[lsearch -exact $::env(CTS_REPAIR) $kind] >= 0} {
+        repair_timing_helper -$kind
+    }
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

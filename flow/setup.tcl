@@ -162,6 +162,88 @@ proc atc_clock_root_cells {port} {
     return $cells
 }
 
+# Net that feeds a domain's tree: the widest net behind the clock port before the tree is built.
+proc atc_clock_root_net {port} {
+    set root NULL
+    set widest 0
+    set pending [list [[[atc_block] findBTerm $port] getNet]]
+    set visited {}
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $visited [$net getId]]} {
+            continue
+        }
+        dict set visited [$net getId] 1
+        set loads [llength [$net getITerms]]
+        if {$loads > $widest} {
+            set root $net
+            set widest $loads
+        }
+        if {$loads > 32} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [atc_is_sequential [$load getMaster]]} {
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal]} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    if {$root eq "NULL"} {
+        utl::error FLW 905 "No clock net found behind $port."
+    }
+    return $root
+}
+
+# Register and macro clock pins below a tree net, through buffers and, unless told otherwise,
+# through clock gates as well.
+proc atc_tree_sinks {root {through_gates 1}} {
+    set sinks {}
+    set pending [list $root]
+    while {[llength $pending] > 0} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [atc_is_sequential $master]} {
+                lappend sinks $iterm
+                continue
+            }
+            set is_gate [atc_is_clock_gate $master]
+            if {!([string match BUF* [$master getName]] || ($is_gate && $through_gates))} {
+                continue
+            }
+            if {$is_gate && [[$iterm getMTerm] getName] ne "CLK"} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    return $sinks
+}
+
+proc atc_iterm_center {iterm} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+    } else {
+        set box [$inst getBBox]
+    }
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
 # Stage figures: worst setup and hold slack over both corners, utilization and Vt mix.
 proc atc_report_figures {stage} {
     set block [atc_block]

@@ -39,3 +39,33 @@ not meaningful and is left out there. Area is standard cells without macros.
      - 167.5 (0.40% of tiles)
      -
      - 23,897
+   * - cts-01
+     - ce0ad8e
+     - clock tree, no repair after it
+     - 187,791
+     - -688
+     - -1,480
+     - -618
+     -
+     -
+     - 24,343
+   * - grt-01
+     - ce0ad8e
+     - global route, no repair
+     - 187,791
+     - -738
+     - -1,666
+     - -638
+     - 0
+     -
+     - 24,343
+   * - drt-01
+     - ce0ad8e
+     - detailed route, stopped out of memory at 49 GB
+     - 187,791
+     -
+     -
+     -
+     - 0
+     - 12,694 at 70% of the first iteration
+     - 24,343

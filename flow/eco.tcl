@@ -1,0 +1,120 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source [file join $::env(FLOW_DIR) setup.tcl]
+
+# ROUTED DESIGN
+# The routed block of ECO_FROM is read in place, and the result goes to this variant, which
+# the flow's final report and GDS steps then finish.
+set source_dir ../$::env(ECO_FROM)
+load_design $source_dir/6_final.odb $source_dir/6_final.sdc
+set block [atc_block]
+
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# Each corner reads its own SPEF, because one read serves only the first corner and left
+# fast-corner hold a few ps off sign-off.
+foreach corner $::env(CORNERS) {
+    set variable ECO_SPEF_$corner
+    set spef [expr {[env_var_exists_and_non_empty $variable] ? $::env($variable) :
+        "$::env(RESULTS_DIR)/$source_dir/6_final.spef"}]
+    if {![file exists $spef]} {
+        utl::error FLW 950 "No parasitics for corner $corner at $spef."
+    }
+    read_spef -corner $corner $spef
+}
+atc_report_figures eco_before
+
+# SNAPSHOT
+# Masters, locations and pin counts before the repair, to find what it touched.
+set old_masters [dict create]
+set old_locations [dict create]
+foreach inst [$block getInsts] {
+    dict set old_masters [$inst getName] [[$inst getMaster] getName]
+    dict set old_locations [$inst getName] [$inst getLocation]
+}
+set old_pin_counts [dict create]
+foreach net [$block getNets] {
+    dict set old_pin_counts [$net getName] [llength [$net getITerms]]
+}
+
+# REPAIR
+# Sizing and buffering only. Buffer removal is left out, because it would merge routed nets.
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+repair_timing_helper -setup -skip_buffer_removal
+repair_timing_helper -hold -skip_buffer_removal
+
+# Cells that kept their master stay where they are while the new and resized ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# TOUCHED NETS
+# Nets of every new, resized or moved cell, and nets that gained or lost pins, lose their
+# wires so that the router lays them again.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+            && [dict get $old_locations $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+        continue
+    }
+    if {![dict exists $old_pin_counts $name] || [dict get $old_pin_counts $name] != [llength [$net getITerms]]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+utl::info FLW 951 "ECO touched [dict size $touched] nets."
+
+# ROUTING
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+if {![design_is_routed]} {
+    utl::error FLW 952 "The ECO left nets unrouted."
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+estimate_parasitics -global_routing
+atc_report_figures eco
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

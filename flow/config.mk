@@ -42,11 +42,11 @@ export SYNTH_HIERARCHICAL     ?= 0
 export SYNTH_MINIMUM_KEEP_SIZE ?= 0
 
 # FLOORPLAN
-# Core 104.004 x 520.02 um (1:5) inside a 1.08 um margin, sized from the second placement
-# (about 28,900 um2 of cells, taps and macros with the faster QR multipliers) for 53% utilization.
+# Core 101.736 x 508.68 um (1:5) inside a 1.08 um margin, sized from the third placement
+# (27,430 um2 of cells, taps and macros) for 53% utilization.
 # The outline is frozen with the RTL.
-export DIE_AREA  = 0 0 106.164 522.18
-export CORE_AREA = 1.08 1.08 105.084 521.10
+export DIE_AREA  = 0 0 103.896 510.84
+export CORE_AREA = 1.08 1.08 102.816 509.76
 
 export MACRO_PLACE_HALO  = 2 2
 export MACRO_ROWS_HALO_X = 2

@@ -69,3 +69,33 @@ not meaningful and is left out there. Area is standard cells without macros.
      - 0
      - 12,694 at 70% of the first iteration
      - 24,343
+   * - place-02
+     - 5bdabc0
+     - detailed placement (core 112.05 x 560.25 um)
+     - 150,308
+     - -431
+     - -335
+     - -12
+     -
+     -
+     - 19,960
+   * - place-03
+     - 1731bcd
+     - detailed placement (core 104.00 x 520.02 um)
+     - 127,663
+     - -107
+     - -9.6
+     - -15
+     -
+     -
+     - 18,133
+   * - place-04
+     - 1731bcd
+     - detailed placement (core 101.74 x 508.68 um)
+     - 127,210
+     - -94
+     - -7.8
+     - -15
+     -
+     -
+     - 18,079

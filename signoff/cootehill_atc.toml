@@ -4,8 +4,147 @@ patience = 2
 
 [files]
 synth = "build/flow/results/asap7/cootehill_atc/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/cootehill_atc/base/6_final.odb"
-gds = "build/flow/results/asap7/cootehill_atc/base/6_final.gds"
+odb = "build/flow/results/asap7/cootehill_atc/base_eco/6_final.odb"
+gds = "build/flow/results/asap7/cootehill_atc/base_eco/6_final.gds"
+
+# POWER
+# Feed points every 40 um along each M9 strap of both rails, written by 'make power-sources'
+# from the grid and held to it by 'make check-power-sources'.
+[power]
+sources.VDD = [
+    ["M9", 10.28, 20.00],
+    ["M9", 10.28, 60.00],
+    ["M9", 10.28, 100.00],
+    ["M9", 10.28, 140.00],
+    ["M9", 10.28, 180.00],
+    ["M9", 10.28, 220.00],
+    ["M9", 10.28, 260.00],
+    ["M9", 10.28, 300.00],
+    ["M9", 10.28, 340.00],
+    ["M9", 10.28, 380.00],
+    ["M9", 10.28, 420.00],
+    ["M9", 10.28, 460.00],
+    ["M9", 10.28, 500.00],
+    ["M9", 30.28, 20.00],
+    ["M9", 30.28, 60.00],
+    ["M9", 30.28, 100.00],
+    ["M9", 30.28, 140.00],
+    ["M9", 30.28, 180.00],
+    ["M9", 30.28, 220.00],
+    ["M9", 30.28, 260.00],
+    ["M9", 30.28, 300.00],
+    ["M9", 30.28, 340.00],
+    ["M9", 30.28, 380.00],
+    ["M9", 30.28, 420.00],
+    ["M9", 30.28, 460.00],
+    ["M9", 30.28, 500.00],
+    ["M9", 50.28, 20.00],
+    ["M9", 50.28, 60.00],
+    ["M9", 50.28, 100.00],
+    ["M9", 50.28, 140.00],
+    ["M9", 50.28, 180.00],
+    ["M9", 50.28, 220.00],
+    ["M9", 50.28, 260.00],
+    ["M9", 50.28, 300.00],
+    ["M9", 50.28, 340.00],
+    ["M9", 50.28, 380.00],
+    ["M9", 50.28, 420.00],
+    ["M9", 50.28, 460.00],
+    ["M9", 50.28, 500.00],
+    ["M9", 70.28, 20.00],
+    ["M9", 70.28, 60.00],
+    ["M9", 70.28, 100.00],
+    ["M9", 70.28, 140.00],
+    ["M9", 70.28, 180.00],
+    ["M9", 70.28, 220.00],
+    ["M9", 70.28, 260.00],
+    ["M9", 70.28, 300.00],
+    ["M9", 70.28, 340.00],
+    ["M9", 70.28, 380.00],
+    ["M9", 70.28, 420.00],
+    ["M9", 70.28, 460.00],
+    ["M9", 70.28, 500.00],
+    ["M9", 90.28, 20.00],
+    ["M9", 90.28, 60.00],
+    ["M9", 90.28, 100.00],
+    ["M9", 90.28, 140.00],
+    ["M9", 90.28, 180.00],
+    ["M9", 90.28, 220.00],
+    ["M9", 90.28, 260.00],
+    ["M9", 90.28, 300.00],
+    ["M9", 90.28, 340.00],
+    ["M9", 90.28, 380.00],
+    ["M9", 90.28, 420.00],
+    ["M9", 90.28, 460.00],
+    ["M9", 90.28, 500.00],
+]
+sources.VSS = [
+    ["M9", 7.08, 20.00],
+    ["M9", 7.08, 60.00],
+    ["M9", 7.08, 100.00],
+    ["M9", 7.08, 140.00],
+    ["M9", 7.08, 180.00],
+    ["M9", 7.08, 220.00],
+    ["M9", 7.08, 260.00],
+    ["M9", 7.08, 300.00],
+    ["M9", 7.08, 340.00],
+    ["M9", 7.08, 380.00],
+    ["M9", 7.08, 420.00],
+    ["M9", 7.08, 460.00],
+    ["M9", 7.08, 500.00],
+    ["M9", 27.08, 20.00],
+    ["M9", 27.08, 60.00],
+    ["M9", 27.08, 100.00],
+    ["M9", 27.08, 140.00],
+    ["M9", 27.08, 180.00],
+    ["M9", 27.08, 220.00],
+    ["M9", 27.08, 260.00],
+    ["M9", 27.08, 300.00],
+    ["M9", 27.08, 340.00],
+    ["M9", 27.08, 380.00],
+    ["M9", 27.08, 420.00],
+    ["M9", 27.08, 460.00],
+    ["M9", 27.08, 500.00],
+    ["M9", 47.08, 20.00],
+    ["M9", 47.08, 60.00],
+    ["M9", 47.08, 100.00],
+    ["M9", 47.08, 140.00],
+    ["M9", 47.08, 180.00],
+    ["M9", 47.08, 220.00],
+    ["M9", 47.08, 260.00],
+    ["M9", 47.08, 300.00],
+    ["M9", 47.08, 340.00],
+    ["M9", 47.08, 380.00],
+    ["M9", 47.08, 420.00],
+    ["M9", 47.08, 460.00],
+    ["M9", 47.08, 500.00],
+    ["M9", 67.08, 20.00],
+    ["M9", 67.08, 60.00],
+    ["M9", 67.08, 100.00],
+    ["M9", 67.08, 140.00],
+    ["M9", 67.08, 180.00],
+    ["M9", 67.08, 220.00],
+    ["M9", 67.08, 260.00],
+    ["M9", 67.08, 300.00],
+    ["M9", 67.08, 340.00],
+    ["M9", 67.08, 380.00],
+    ["M9", 67.08, 420.00],
+    ["M9", 67.08, 460.00],
+    ["M9", 67.08, 500.00],
+    ["M9", 87.08, 20.00],
+    ["M9", 87.08, 60.00],
+    ["M9", 87.08, 100.00],
+    ["M9", 87.08, 140.00],
+    ["M9", 87.08, 180.00],
+    ["M9", 87.08, 220.00],
+    ["M9", 87.08, 260.00],
+    ["M9", 87.08, 300.00],
+    ["M9", 87.08, 340.00],
+    ["M9", 87.08, 380.00],
+    ["M9", 87.08, 420.00],
+    ["M9", 87.08, 460.00],
+    ["M9", 87.08, 500.00],
+]
 
 # MODES
 [[mode]]

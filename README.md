@@ -10,25 +10,34 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Placed layout](doc/images/placed.png)
 
-The picture shows run place-01 (commit ce0ad8e): macros in two columns along the long edges with
-their pins facing the middle, the capture memories at the south end, the QR engine in the middle
-and the tuner tables and packet interface at the north end.
+The picture shows run place-04 (commit 1731bcd, outline 101.74 x 508.68 um core): macros in two
+columns along the long edges with their pins facing the middle, the capture memories at the south
+end (bottom), the QR engine in the middle, and the tuner tables and packet interface at the north end.
 
 ## Status
 
+The block is taken through detailed placement on the current RTL. It has no clock tree, routing or
+GDS yet, and it is not signed off. What is open stands in `signoff/pending`, and the run records are
+in `runs/`.
+
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells as placed | about 48,000 | 185,982 (not met) | place-01, ce0ad8e |
-| Utilization before the clock tree | 53% | 52.87% | place-01, ce0ad8e |
-| Setup at SS, func, placed (ideal clocks) | 0 ps | WNS -650 ps (not met) | place-01, ce0ad8e |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 20 | bench workload, d572eb0 |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,671 | bench workload, d572eb0 |
-| Bench, coverage | all runs pass, 90% lines and branches | pass | signoff lock,design,bench,coverage, d572eb0 |
-| Setup and hold in func, shift, capture at SS and FF | met | not run (no clock tree yet) | |
-| Skew, insertion delay, SLVT share, IR drop | 80 ps, 350 ps, 32%, 3% | not run | |
+| Cells as placed | about 48,000 | 127,210 (not met) | place-04, 1731bcd |
+| Utilization before the clock tree | 53% | 52.89% | place-04, 1731bcd |
+| Setup at SS, func, placed (ideal clocks) | within 5% of the period | WNS -94 ps, TNS -7.8 ns (not met) | place-04, 1731bcd |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains | place-04, 1731bcd |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | bench workload, 1731bcd |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | bench workload, 1731bcd |
+| Bench and mutants | pass | pass | signoff bench,mutants, ec75b49 |
+| Coverage | 90% of lines and branches | 97.6% lines, 96.7% branches | signoff coverage, d572eb0 |
+| Clock insertion, skew in each domain, skew across trees in shift | 350, 80, 80 ps | 624, 186, 193 ps at SS (not met) | cts-01, ce0ad8e (older netlist) |
+| Setup and hold in func, shift, capture at SS and FF | met | not run on a routed block | |
+| SLVT share | 32% | 7.64% at placement | place-04, 1731bcd |
+| Static IR drop | 3% | not run | |
 
-The design is not signed off. What is open stands in `signoff/pending`, and the run records are in
-`runs/`.
+The size is the largest miss. Eleven 28 x 18 rotation multipliers, which one rotation per cycle
+needs, take about 35,000 cells alone, and the QR engine with back substitution is about 65,000.
+The first detailed route of an older, larger netlist ran out of memory (run drt-01).
 
 ## Layout of the repository
 
@@ -57,8 +66,10 @@ The test command, run by CI on a clean checkout:
 
     make ci
 
-It runs `signoff run signoff/cootehill_atc.toml --only lock,design,bench` (testbench on the RTL),
-the clock controller simulation, the four-state reset simulation, synthesis through placement, the
-early sign-off run on the placed database and the floorplan and scan check.
+It runs `signoff run signoff/cootehill_atc.toml --only lock,design,bench,coverage,mutants`
+(testbench, coverage and mutants on the RTL), the clock controller simulation, the four-state reset
+simulation, synthesis through detailed placement, the early sign-off run on the placed database,
+the floorplan and scan check and the check of the IR feed points against the grid. It takes about
+an hour on 8 threads.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make signoff`.

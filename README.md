@@ -28,7 +28,7 @@ in `runs/`.
 | Floorplan and scan targets (CI check) | pass | pass, 8 chains | place-04, 1731bcd |
 | Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | bench workload, 1731bcd |
 | Refit (`refit_cycles`) | 47,000 cycles | 46,706 | bench workload, 1731bcd |
-| Bench and mutants | pass | pass | signoff bench,mutants, ec75b49 |
+| Bench and mutants | pass | pass | signoff bench,mutants, 01141cd |
 | Coverage | 90% of lines and branches | 97.6% lines, 96.7% branches | signoff coverage, d572eb0 |
 | Clock insertion, skew in each domain, skew across trees in shift | 350, 80, 80 ps | 624, 186, 193 ps at SS (not met) | cts-01, ce0ad8e (older netlist) |
 | Setup and hold in func, shift, capture at SS and FF | met | not run on a routed block | |

@@ -61,17 +61,25 @@ set setup_moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -max_iterations $::env(ECO_SETUP_ITERATIONS)]
 # The output ports miss by the clock insertion, so a first pass leaves them out and spends its
 # moves on the internal paths.
+# A repair that stops on a net whose stored global route misses a pin (RSZ-0074 in eco-01) keeps
+# the moves made before it, and the ECO goes on with the next repair.
+proc eco_repair {what args} {
+    if {[catch {repair_timing_helper {*}$args} message]} {
+        utl::warn FLW 959 "The $what repair stopped ($message); its moves so far are kept."
+    }
+}
+
 set_false_path -setup -to [all_outputs]
-repair_timing_helper -setup {*}$setup_moves
+eco_repair "first setup" -setup {*}$setup_moves
 unset_path_exceptions -setup -to [all_outputs]
 # A second bounded pass with the outputs in sizes the stages of the output paths (as after the
 # tree, cts-07).
-repair_timing_helper -setup {*}$setup_moves
+eco_repair "second setup" -setup {*}$setup_moves
 
 # The HB delay cells are freed for hold repair, as after the tree.
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 unset_dont_use $hold_cells
-repair_timing_helper -hold -skip_buffer_removal
+eco_repair hold -hold -skip_buffer_removal
 set_dont_use $hold_cells
 
 # Cells that kept their master stay where they are while the new and resized ones are legalized.
@@ -93,7 +101,7 @@ check_placement -verbose
 # TOUCHED NETS
 # Nets of every new, resized, moved or rewired cell, and nets that gained or lost pins, lose their
 # wires so that the router lays them again.
-set touched [dict create]
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
@@ -101,6 +109,10 @@ foreach inst [$block getInsts] {
             && [dict get $old_pin_nets $name] eq [inst_pin_nets $inst]} {
         continue
     }
+    lappend changed $inst
+}
+set touched [dict create]
+foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -117,18 +129,86 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+
+# NEIGHBOUR NETS
+# A kept wire can end on a pin whose access point a new or resized neighbour has taken, and the
+# router then stops with DRT-1231 on a net that was not touched. Signal nets of the cells within
+# 0.3 um of each changed cell in its row are rerouted as well. Clock nets keep their wires unless
+# touched.
+proc eco_neighbour_nets {block changed margin_um rows} {
+    set row_height [[lindex [$block getRows] 0] getSite]
+    set row_height [$row_height getHeight]
+    set margin [atc_dbu $margin_um]
+    set bin_width [atc_dbu 2.0]
+    set bins [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        for {set bin [expr {[$box xMin] / $bin_width}]} {$bin <= [$box xMax] / $bin_width} {incr bin} {
+            dict lappend bins "$row,$bin" $inst
+        }
+    }
+    set nets [dict create]
+    foreach inst $changed {
+        set box [$inst getBBox]
+        set row [expr {[$box yMin] / $row_height}]
+        set first [expr {([$box xMin] - $margin) / $bin_width}]
+        set last [expr {([$box xMax] + $margin) / $bin_width}]
+        for {set r [expr {$row - $rows}]} {$r <= $row + $rows} {incr r} {
+            for {set bin $first} {$bin <= $last} {incr bin} {
+                if {![dict exists $bins "$r,$bin"]} {
+                    continue
+                }
+                foreach neighbour [dict get $bins "$r,$bin"] {
+                    set other [$neighbour getBBox]
+                    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} {
+                        continue
+                    }
+                    foreach iterm [$neighbour getITerms] {
+                        set net [$iterm getNet]
+                        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                            dict set nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+    return $nets
+}
+
+proc eco_destroy_wires {nets} {
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
     }
 }
-utl::info FLW 951 "ECO touched [dict size $touched] nets."
+
+set neighbours [eco_neighbour_nets $block $changed 0.3 0]
+utl::info FLW 951 "ECO changed [llength $changed] cells and touched [dict size $touched] nets;\
+    [dict size $neighbours] neighbour nets are rerouted with them."
+eco_destroy_wires $touched
+eco_destroy_wires $neighbours
 
 # ROUTING
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
+
+# If the router still finds a pin without access, the neighbourhood is widened to 4 um and the
+# rows above and below, and the routing is run once more.
+if {[catch {detailed_route {*}$route_args} message]} {
+    utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting a wider neighbourhood."
+    set neighbours [eco_neighbour_nets $block $changed 4.0 1]
+    utl::info FLW 958 "[dict size $neighbours] neighbour nets within 4 um and one row are rerouted."
+    eco_destroy_wires $neighbours
+    detailed_route {*}$route_args
+}
 if {![design_is_routed]} {
     utl::error FLW 952 "The ECO left nets unrouted."
 }

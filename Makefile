@@ -37,7 +37,7 @@ CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
 	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views \
-	occ-routed test-occ-routed
+	occ-routed test-occ-routed formal
 
 all: eco
 
@@ -299,7 +299,11 @@ test-occ-routed:
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff ci-occ ci-unit ci-reset4 ci-place ci-early check-floorplan check-power-sources \
-	check-shift-exceptions test-check-shift-exceptions
+	check-shift-exceptions test-check-shift-exceptions formal
+
+# The proof behind the multicycle path of the back substitution (doc/constraints.rst).
+formal:
+	tests/formal/run_formal.sh
 
 ci-occ:
 	tests/occ/run_occ.sh

@@ -10,3 +10,4 @@ set_case_analysis 0 [get_ports scan_en]
 
 source [file join $constraint_dir interfaces.tcl]
 source [file join $constraint_dir crossings.tcl]
+source [file join $constraint_dir multicycle.tcl]

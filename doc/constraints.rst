@@ -26,8 +26,8 @@ analysis of the mode, and then sources the port budgets and the crossing bounds.
      - each functional clock through its pulse gate
 
 The shared files are ``clocks.tcl`` (clocks, uncertainty, derates, drive and load),
-``interfaces.tcl`` (port budgets by edge) and ``crossings.tcl`` (bounds between the domains and
-on the asynchronous inputs). The flow reads ``func.sdc``. All times are in ps and loads in fF,
+``interfaces.tcl`` (port budgets by edge), ``crossings.tcl`` (bounds between the domains and
+on the asynchronous inputs) and ``multicycle.tcl`` (multicycle paths inside ``core_clk``). The flow reads ``func.sdc``. All times are in ps and loads in fF,
 the units of the ASAP7 Liberty files.
 
 Clocks
@@ -224,6 +224,29 @@ a placed or routed database, by default ``3_place.odb`` of the base variant::
 The output of the capture request synchronizer is moved onto the SI pin of a capture flop, and
 the SE pin of one sequencer flop that the status code reaches is tied low. The check must fail on
 both.
+
+Multicycle paths
+----------------
+
+One group of paths inside ``core_clk`` has two cycles, in every mode. In the back substitution
+the shift field of the reciprocal (``u_back_subst.recip``) sets how far each scale product is
+shifted before it is rounded and stored in ``internal_i`` and ``internal_q``. The reciprocal is
+loaded with the diagonal in phase 1 of a 15-cycle read step, and the scale product of that row
+is stored near the end of the step, so the reciprocal has been stable for 12 edges whenever a
+scale result is stored. The path gets ``set_multicycle_path -setup 2`` and ``-hold 1``, which
+keeps the hold check on the launching edge. At global route of signoff-04 these were 396 of the
+605 core endpoints more than 20 ps short at SS.
+
+``tests/formal/back_subst_recip.sby`` proves the property on ``atc_back_subst`` with its outputs
+left open. A checker bound into the module asserts that no scale result is stored within one
+edge of a reciprocal load. ``make formal`` runs three tasks. The proof (PDR) must pass, a cover
+must reach a stored scale result, and the same assertion over 13 edges must fail, since the
+schedule gives 12.
+
+In capture mode the pair of pulses is one functional period apart, so an at-speed pattern that
+loads a new reciprocal and stores a scale result on the capture pulse would fail on silicon. The
+pattern generator must read ``capture.sdc`` with this exception and mask such captures, as the
+integration notes say.
 
 Scan enable
 -----------

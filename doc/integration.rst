@@ -144,6 +144,10 @@ Both functional clocks run throughout. For each pattern:
 ``scan_en`` and ``test_cap_*`` pass through synchronizers inside the controllers, so the tester
 needs no timing relation between them and the functional clocks.
 
+The pattern generator must read ``capture.sdc`` with its exceptions. The path from the back
+substitution's reciprocal to its stored scale results has two cycles, and a pattern that launches
+on it and captures one period later must mask the capture.
+
 Power
 =====
 

@@ -8,6 +8,7 @@ source [file join $constraint_dir clocks.tcl]
 # shift paths and the paths between both trees on scan_clk, and fixes their hold.
 source [file join $constraint_dir interfaces.tcl]
 source [file join $constraint_dir crossings.tcl]
+source [file join $constraint_dir multicycle.tcl]
 
 # TEST CLOCK
 # Each controller passes either scan_clk or its functional clock, never both at once, so no path

@@ -98,8 +98,8 @@ together are under 80 GB. That needs root; without it the step fails and says wh
 ## Tools
 
 The flow needs the machine's EDA image: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the
-ASAP7 platform, Yosys, Verilator 5, Icarus Verilog 13, KLayout, Python 3, and the `signoff` command,
-which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
+ASAP7 platform, Yosys, SymbiYosys with Yices, Verilator 5, Icarus Verilog 13, KLayout, Python 3,
+and the `signoff` command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 ## Testing
 
@@ -111,9 +111,9 @@ It runs `signoff run signoff/cootehill_atc.toml --only lock,design,bench,coverag
 (testbench, coverage and mutants on the RTL), the clock controller simulation, the four-state reset
 simulation, the unit tests of the capture path, top, tuner and correlator, synthesis through
 detailed placement, the early sign-off run on the placed database,
-the floorplan and scan check, the proof of the shift-mode hold false paths on the placed database
-and the check of the IR feed points against the grid, each of the project's checks also on a bad
-input. It took 69 minutes on a clean clone of 10fe8c3 with an empty HOME, beside a flow run of six
+the floorplan and scan check, the proof of the shift-mode hold false paths on the placed database,
+the check of the IR feed points against the grid and the formal proof behind the multicycle path
+of the back substitution (`make formal`), each of the project's checks also on a bad input. It took 69 minutes on a clean clone of 10fe8c3 with an empty HOME, beside a flow run of six
 threads (29 minutes on an idle machine at 204169f).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`

@@ -90,14 +90,16 @@ image-routed:
 check-floorplan:
 	CHECK_ODB=$(RESULTS)/3_place.odb $(CHECK_FLOORPLAN)
 
-# The checker must reject a placed design with one macro turned, and say why.
+# The checker must reject a placed design with one macro turned and the core pulse gate's SE on
+# scan_en, and say why.
 test-check-floorplan:
 	mkdir -p $(FLOW_WORK)/check
 	CHECK_ODB=$(RESULTS)/3_place.odb BAD_ODB=$(FLOW_WORK)/check/macro_turned.odb \
 		openroad -exit -no_init -no_splash -threads 1 tests/cases/floorplan_macro_turned.tcl
 	CHECK_ODB=$(FLOW_WORK)/check/macro_turned.odb $(CHECK_FLOORPLAN) > $(FLOW_WORK)/check/macro_turned.txt; \
 		status=$$?; grep FAIL $(FLOW_WORK)/check/macro_turned.txt; \
-		test $$status -ne 0 && grep -q "^FAIL orientation" $(FLOW_WORK)/check/macro_turned.txt
+		test $$status -ne 0 && grep -q "^FAIL orientation" $(FLOW_WORK)/check/macro_turned.txt && \
+		grep -q "^FAIL clock gates: SE of pulse gate u_occ_core" $(FLOW_WORK)/check/macro_turned.txt
 
 # The IR-drop feed points in the sign-off configuration must sit on the grid's M9 straps, so
 # they follow the outline.
@@ -299,7 +301,7 @@ test-occ-routed:
 
 # CONTINUOUS INTEGRATION
 ci: ci-signoff ci-occ ci-unit ci-reset4 ci-place ci-early check-floorplan check-power-sources \
-	check-shift-exceptions test-check-shift-exceptions formal
+	check-shift-exceptions test-check-shift-exceptions test-check-floorplan test-check-power-sources formal
 
 # The proof behind the multicycle path of the back substitution (doc/constraints.rst).
 formal:

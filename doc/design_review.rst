@@ -296,8 +296,11 @@ with SE tied low were checked and agreed.
      - SE is tied low in the RTL, and the specification says so and that scan insertion must
        keep it tied.
      - The controller simulation, on the wrapper with cell models and ``scan_en`` falling at
-       random phases. Passed. A ``dont_touch`` on the wrapper and a netlist query that SE is tied
-       low are planned.
+       random phases. Passed. The floorplan and scan check requires a tie-low cell on the SE pin
+       of both pulse gates of the placed netlist and ``scan_en`` on every other gate's SE. It
+       passes on the placed database of signoff-04 and fails when the core pulse gate's SE is
+       moved to ``scan_en`` (``make test-check-floorplan``). A ``dont_touch`` on the wrapper is
+       not done.
    * - OB-4
      - No listed run fills a spare register. Loading the output register from the pushed word
        instead of the spare word, or resetting the spare register with ``rst``, passes every run.

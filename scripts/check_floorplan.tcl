@@ -386,6 +386,29 @@ if {[llength $scan_flops] == 0} {
     fail "scan: the design has no scan flops"
 }
 
+# CLOCK GATES
+# The controllers' pulse gates keep SE tied low, so that shift never opens them (a fall of scan_en
+# in a high phase would pass a truncated pulse). Every other gate takes SE from scan_en.
+set pulse_gates 0
+foreach inst $cells {
+    if {![atc_is_clock_gate [$inst getMaster]]} {
+        continue
+    }
+    set se [$inst findITerm SE]
+    if {[string match u_occ_*.u_pulse_gate.* [$inst getName]]} {
+        incr pulse_gates
+        set driver [expr {[$se getNet] eq "NULL" ? "NULL" : [[$se getNet] getFirstOutput]}]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            fail "clock gates: SE of pulse gate [$inst getName] is not tied low"
+        }
+    } elseif {![reaches_port $se scan_en]} {
+        fail "clock gates: SE of [$inst getName] is not driven from scan_en"
+    }
+}
+if {$pulse_gates != 2} {
+    fail "clock gates: $pulse_gates pulse gates found, the two controllers have one each"
+}
+
 if {[info exists ::env(CHECK_STAGE)] && $::env(CHECK_STAGE) eq "floorplan"} {
     puts "chains: not checked before stitching"
 } else {

@@ -518,8 +518,9 @@ Clocks, modes and resets
      - Test controller, shift only, through both clock controllers.
 
 Both functional clocks enter at mid-south. Each drives its tree through its own ``atc_occ``,
-placed beside the clock pins. ``scan_clk`` enters at the south end of the west edge and reaches
-both controllers by one short net. There are no generated or divided clocks.
+placed beside the clock pins. ``scan_clk`` enters at the south end of the west edge, and one
+SLVT buffer beside its pin drives the 52 um net to both controllers. There are no generated or
+divided clocks.
 
 .. list-table::
    :header-rows: 1

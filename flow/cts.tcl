@@ -59,6 +59,31 @@ foreach {domain port} $::atc_domain_clocks {
         utl::info FLW 936 "Buffered $count controller register clock pins on $port."
     }
 }
+# SCAN CLOCK BUFFER
+# scan_clk enters at the south end of the west edge, and its port driver reached both
+# controllers' muxes over 52 um of wire in 37 ps, which put shift insertion 7 ps over 350 at SS
+# (signoff-04 tree). One SLVT buffer beside the pin drives that wire instead, 11 ps faster in an
+# estimate on the same tree.
+set scan_box [[$block findBTerm scan_clk] getBBox]
+set scan_loads {}
+foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend scan_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+}
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $scan_loads \
+    -location [list [atc_um [expr {[[$block getCoreArea] xMin] + [atc_dbu 1.0]}]] \
+        [atc_um [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]]] \
+    -buffer_name scan_clk_buffer -net_name scan_clk_buffered
+set scan_buffer [[[$block findBTerm scan_clk] getNet] getITerms]
+if {[llength $scan_buffer] != 1 || ![string match scan_clk_buffer* [[[lindex $scan_buffer 0] getInst] getName]]} {
+    utl::error FLW 960 "The scan_clk buffer was not inserted."
+}
+set scan_buffer [[lindex $scan_buffer 0] getInst]
+[[$scan_buffer findITerm Y] getNet] setSigType CLOCK
+lappend ::atc_root_cells $scan_buffer
+utl::info FLW 961 "Buffered scan_clk to [llength $scan_loads] controller inputs with [$scan_buffer getName]."
+
 # CONTROLLER GATES IN SLVT
 # Synthesis mapped the controllers' clock muxes to RVT gates of drive 1 and 2 (NAND2x1, OA211x2),
 # which took 107 ps of the 190 ps by which scan_clk reaches the fb tree later than fb_clk in

@@ -132,6 +132,40 @@ if {[info exists ::tap_nets]} {
 }
 utl::info FLW 956 "Took out $tap_roots root buffers under the trunk taps."
 
+# ROOT BUFFERS
+# The tree builder left the fb controller's mux (AO22x2) driving a single buffer 74 um up the
+# strip, whose input then took 98 ps of slew (signoff-04 tree). A root net whose nearest load
+# lies more than root_reach_um from the mux gets an SLVT buffer beside the mux, which cut the fb
+# mean by 16 ps in an estimate on that tree. The core trunk already has its root buffer there.
+set root_reach_um 20.0
+dict for {domain root_name} $::atc_root_nets {
+    set root_net [$block findNet $root_name]
+    set mux [[$root_net getFirstOutput] getInst]
+    lassign [atc_iterm_center [$root_net getFirstOutput]] mux_x mux_y
+    set loads [lmap iterm [$root_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+    set nearest ""
+    foreach iterm $loads {
+        lassign [atc_iterm_center $iterm] x y
+        set distance [atc_um [expr {abs($x - $mux_x) + abs($y - $mux_y)}]]
+        if {$nearest eq "" || $distance < $nearest} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq "" || $nearest <= $root_reach_um} {
+        continue
+    }
+    set root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    set buffered [clock_branch_buffer ${domain}_root_buffer ${domain}_root_buffered $root_master \
+        $mux_x [[$mux getBBox] yMax] $root_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $buffered
+    }
+    utl::info FLW 962 [format "Root buffer beside the %s mux, whose nearest load was %.1f um away." \
+        $domain $nearest]
+}
+estimate_parasitics -placement
+
 # TREE SINKS
 set register_sinks {}
 dict for {domain root_name} $::atc_root_nets {

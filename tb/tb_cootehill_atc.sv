@@ -153,6 +153,7 @@ module tb_cootehill_atc;
   int cx_ready_percent = 100;
   int smp_valid_percent = 100;
   bit idle_markers = 1'b0;
+  int reset_ready_edge = 0;                  // core reset: 0 ready high, else low to this edge
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -211,6 +212,20 @@ module tb_cootehill_atc;
     return chance(stream, setting);
   endfunction
 
+  // READY IN RESET
+  // By default the far ends raise ready as soon as core_rst_n falls. A nonzero reset_ready_edge
+  // holds ready low in the reset until that rising edge after the fall, so a beat and its spare
+  // can be held into the reset.
+  longint core_fall_cycle = 0;
+
+  always @(negedge core_rst_n) core_fall_cycle = core_cycle;
+
+  // Called at rising edge n after the fall, where core_cycle still reads core_fall_cycle + n - 1.
+  function automatic bit ready_in_reset();
+    if (reset_ready_edge == 0) return 1'b1;
+    return core_cycle - core_fall_cycle + 2 >= longint'(reset_ready_edge);
+  endfunction
+
   // HANDSHAKE WINDOW IN RESET
   // No port may complete a handshake from the 4th rising edge after the reset input falls up to
   // and including the 4th rising edge after it rises. The fb domain has no handshake port.
@@ -247,6 +262,19 @@ module tb_cootehill_atc;
         fail("m_axis handshake while core domain in reset");
       if (cx_valid && cx_ready) fail("cx handshake while core domain in reset");
       if (tc_valid && tc_ready) fail("tc handshake while core domain in reset");
+      if (m_axis_tvalid) fail("m_axis_tvalid high while core domain in reset");
+      if (cx_valid) fail("cx_valid high while core domain in reset");
+      if (tc_valid) fail("tc_valid high while core domain in reset");
+    end else if (core_reset_seen && !core_release_seen && core_edges_since_fall <= 3) begin
+      if (m_axis_tvalid && m_axis_tready)
+        $display("NOTE m_axis beat %016h taken at edge %0d of the core reset", m_axis_tdata,
+                 core_edges_since_fall);
+      if (cx_valid && cx_ready)
+        $display("NOTE cx_ beat %016h taken at edge %0d of the core reset", cx_data,
+                 core_edges_since_fall);
+      if (tc_valid && tc_ready)
+        $display("NOTE tc_ command %04h taken at edge %0d of the core reset", tc_data,
+                 core_edges_since_fall);
     end
   end
 
@@ -403,7 +431,7 @@ module tb_cootehill_atc;
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       response_beats.delete();
-      m_axis_tready <= 1'b1;
+      m_axis_tready <= ready_in_reset();
     end else begin
       if (m_axis_tvalid && m_axis_tready) begin
         response_beat_count++;
@@ -442,7 +470,7 @@ module tb_cootehill_atc;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
-      tc_ready <= 1'b1;
+      tc_ready <= ready_in_reset();
       offer_seen = 1'b0;
       offer_taken = 1'b0;
       search_tc_free = 1'b0;
@@ -492,7 +520,7 @@ module tb_cootehill_atc;
     if (!core_rst_n) begin
       export_beats.delete();
       export_started <= 1'b0;
-      cx_ready <= 1'b1;
+      cx_ready <= ready_in_reset();
     end else begin
       if (cx_valid && !export_started && export_beats.size() == 0) begin
         export_started <= 1'b1;
@@ -776,6 +804,7 @@ module tb_cootehill_atc;
       4: cx_ready_percent = value;
       5: smp_valid_percent = value;
       6: idle_markers = (value != 0);
+      7: reset_ready_edge = value;
       default: fail($sformatf("unknown mode %0d", word[47:32]));
     endcase
   endtask

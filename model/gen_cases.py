@@ -38,9 +38,14 @@ MODE_TC_READY = 3
 MODE_CX_READY = 4
 MODE_SMP_VALID = 5
 MODE_IDLE_MARKERS = 6
+MODE_RESET_READY = 7
 READY_TOGGLE_EVEN = 101
 READY_TOGGLE_ODD = 102
 READY_MODES = (MODE_MAXIS_READY, MODE_TC_READY, MODE_CX_READY)
+# Ready during a core reset: high from edge 1, or low until the given edge after the fall.
+RESET_READY_HIGH = 0
+RESET_READY_AT_PORT_EDGE = 3
+RESET_READY_LOW = 1000
 
 LINK_MAXIS = 1
 LINK_TC = 2
@@ -51,6 +56,7 @@ EVENT_EXPORT_BEATS = 2
 EVENT_REQUEST_BEATS = 3
 EVENT_RESPONSE_BEATS = 4
 EVENT_COMMANDS = 5
+EVENT_TC_OFFERS = 6
 
 RESET_CORE = 1
 RESET_FB = 2
@@ -226,11 +232,11 @@ class Script:
             self.expect_export(branch, region, beats, refit=from_refit)
 
     # BLOCK OPERATIONS
-    def set_state(self, branch, state):
+    def set_state(self, branch, state, wait=True):
         command, exports = self.block.set_state(branch, state)
         self.expect_command(command)
         self.expect_exports(exports)
-        self.packet(top.SET_STATE, (branch << 7) | state, wait=True)
+        self.packet(top.SET_STATE, (branch << 7) | state, wait=wait)
 
     def table_word(self, branch, state, magnitude, angle):
         series_code = (state >> 3) * 8 + self.rng.randrange(8)
@@ -909,6 +915,248 @@ def run_ready(buffers):
     return script
 
 
+def away_state(state):
+    """The same shunt index one series step away, so the state is in another region."""
+    return state + 0o10 if state < 0o170 else state - 0o10
+
+
+def run_buffers(buffers):
+    script = Script("buffers", buffers, 12)
+    script.prologue()
+    start = [0o21, 0o35, 0o12, 0o63]
+    for branch in range(4):
+        script.set_state(branch, start[branch])
+    script.drain()
+    script.mode(MODE_SAXIS_VALID, 100)
+
+    # Ready held low past 64 cycles with the source still pushing, then each toggle phase, then
+    # random at 50% and 10%. The source is kept full, so at a toggle every transfer finds both
+    # entries full.
+    patterns = [0, READY_TOGGLE_EVEN, READY_TOGGLE_ODD, 50, 10]
+
+    # M_AXIS
+    for setting in patterns:
+        script.phase()
+        script.mode(MODE_MAXIS_READY, setting)
+        for k in range(6):
+            script.coef_read((11 * k + setting) & 63)
+            script.tbl_read(top.entry_index(k % 4, 8 * k + 1))
+            script.reg_read(top.ID)
+        if setting == 0:
+            script.emit(OP_WAIT_CORE, b=100)
+            script.mode(MODE_MAXIS_READY, 100)
+        script.drain()
+        script.stalls(LINK_MAXIS)
+    script.mode(MODE_MAXIS_READY, 100)
+
+    # CX
+    # The second EXPORT waits behind the first, and a third would be refused, so sets go in pairs.
+    for setting in patterns:
+        script.phase()
+        script.mode(MODE_CX_READY, setting)
+        for k in range(3):
+            for set_index in ((13 * k + setting) & 63, (13 * k + setting + 32) & 63):
+                script.expect_export(set_index >> 4, set_index & 15, script.block.sets[set_index])
+                script.packet(top.EXPORT, set_index)
+                script.emit(OP_WAIT_CORE, b=20)
+            if setting == 0:
+                script.emit(OP_WAIT_CORE, b=100)
+                script.mode(MODE_CX_READY, 100)
+            script.drain()
+            script.mode(MODE_CX_READY, setting)
+        script.stalls(LINK_CX)
+    script.mode(MODE_CX_READY, 100)
+
+    # TC
+    # One command per branch, lowest branch first, so that their region exports follow in the
+    # same order. Three commands fill the output register, the spare register and the SET_STATE
+    # slot, and the fourth waits in the packet path. The toggle phases start from that pile.
+    for setting in patterns:
+        script.phase()
+        if setting in (0, READY_TOGGLE_EVEN, READY_TOGGLE_ODD):
+            script.mode(MODE_TC_READY, 0)
+        else:
+            script.mode(MODE_TC_READY, setting)
+        for branch in range(4):
+            script.set_state(branch, away_state(script.block.state[branch]), wait=False)
+        if setting in (0, READY_TOGGLE_EVEN, READY_TOGGLE_ODD):
+            script.emit(OP_WAIT_CORE, b=100)
+            script.mode(MODE_TC_READY, 100 if setting == 0 else setting)
+        script.drain()
+        script.stalls(LINK_TC)
+    script.mode(MODE_TC_READY, 100)
+    script.reg_read(top.STATUS, mask=STATUS_MASK)
+    script.finish()
+    return script
+
+
+def held_capture(script, branch, buffer):
+    """A capture whose search command waits on tc_, expected but not yet accepted."""
+    result = script.block.capture(branch, script.buffers[BUFFER[buffer]])
+    script.expect_command(result.command, bound=True)
+    script.expect_exports(result.exports, refit_too=False)
+    script.packet(top.CAPTURE, branch, wait=True)
+    script.emit(OP_PLAY, a=BUFFER[buffer], b=ARM_DELAY_FB)
+    return result
+
+
+def held_status(script, unknown):
+    """STATUS while commands wait: the branches named are not known."""
+    known = list(script.block.state_known)
+    for branch in unknown:
+        script.block.state_known[branch] = False
+    word = script.block.status_word()
+    script.block.state_known = known
+    return word
+
+
+def run_arm_held(buffers):
+    script = Script("arm_held", buffers, 13)
+    script.inv_gain = [0x2AAB, 0x2DB7, 0x2800, 0x2C2C]
+    script.prologue()
+    script.set_state(0, 0o31)
+    script.set_state(1, 0o35)
+    script.drain()
+
+    # SEARCH COMMAND IN THE OUTPUT REGISTER
+    # tc_ready stays low through the whole refit. The step stays in the region, so the refitted
+    # set is exported whether or not the command has left.
+    script.phase()
+    steer(script, 0, 0o31, 0o32)
+    script.drain()
+    script.mode(MODE_TC_READY, 0)
+    result = held_capture(script, 0, "branch0")
+    script.wait_event(EVENT_TC_OFFERS, 1)
+    script.packet(top.CAPTURE, 0, status=top.BUSY)
+    branch, region, beats = result.refit
+    script.block.finish_refit(result)
+    script.expect_export(branch, region, beats)
+    script.wait_idle()
+    script.poll(top.STATUS, held_status(script, [0]), STATUS_MASK, 2000)
+    script.packet(top.CAPTURE, 0, status=top.STATE_UNKNOWN)
+    script.emit(OP_WAIT_CORE, b=300)
+    script.packet(top.CAPTURE, 0, status=top.STATE_UNKNOWN)
+    script.mode(MODE_TC_READY, 100)
+    script.wait_event(EVENT_COMMANDS, 1)
+    script.poll(top.STATUS, script.block.status_word(), STATUS_MASK, 2000)
+
+    # The next capture searches from the new state and writes its entry back.
+    steer(script, 0, 0o32, 0o33)
+    script.capture(0, "second0")
+
+    # SEARCH COMMAND IN THE SPARE REGISTER
+    # A SET_STATE for branch 1 holds the output register, so the search command waits beside it.
+    script.phase()
+    steer(script, 0, 0o33, 0o34)
+    script.drain()
+    script.mode(MODE_TC_READY, 0)
+    script.set_state(1, 0o36)
+    result = held_capture(script, 0, "branch0")
+    script.emit(OP_WAIT_FB, b=1200)
+    branch, region, beats = result.refit
+    script.block.finish_refit(result)
+    script.expect_export(branch, region, beats)
+    script.wait_idle()
+    script.poll(top.STATUS, held_status(script, [0, 1]), STATUS_MASK, 2000)
+    script.packet(top.CAPTURE, 0, status=top.STATE_UNKNOWN)
+    script.packet(top.CAPTURE, 1, status=top.STATE_UNKNOWN)
+    script.mode(MODE_TC_READY, 100)
+    script.wait_event(EVENT_COMMANDS, 2)
+    script.poll(top.STATUS, script.block.status_word(), STATUS_MASK, 2000)
+    steer(script, 0, 0o34, 0o35)
+    script.capture(0, "second0")
+    script.finish()
+    return script
+
+
+def run_reset_held(buffers):
+    script = Script("reset_held", buffers, 14)
+    script.inv_gain = [0x2AAB, 0x2DB7, 0x2800, 0x2C2C]
+    script.prologue()
+    states = [0o21, 0o35, 0o12, 0o63]
+    for branch in range(4):
+        script.set_state(branch, states[branch])
+    script.drain()
+    script.mode(MODE_SAXIS_VALID, 100)
+    used = sorted({index for branch in range(4)
+                   for state in (states[branch], away_state(states[branch]))
+                   for index in neighbourhood(branch, state)})
+
+    # After the reset the link's ready stays low for a while, so that a word left in either entry
+    # would be offered, then toggles. No state is known and no region is in force, so every
+    # branch's first command exports its set, also in the region of a dropped command.
+    def after_reset(selector):
+        script.mode(MODE_RESET_READY, RESET_READY_HIGH)
+        script.emit(OP_WAIT_CORE, b=100)
+        script.mode(selector, READY_TOGGLE_ODD)
+        script.packet(top.REG_READ, top.STATUS, expect=[(0, 0)], wait=False)
+        script.wait_idle(timeout=5000)
+        script.poll(top.STATUS, script.block.status_word(), STATUS_MASK, 2000)
+        for branch in range(4):
+            script.packet(top.CAPTURE, branch, status=top.STATE_UNKNOWN)
+        for branch in range(4):
+            script.reg_write(top.INV_GAIN + branch, script.inv_gain[branch])
+        for index in used:
+            script.tbl_write(index, script.block.table[index].fields() & ~(1 << 63))
+        for branch in range(4):
+            script.set_state(branch, script.saved_states[branch])
+        script.coef_read(5)
+        script.expect_export(1, 2, script.block.sets[0o22])
+        script.packet(top.EXPORT, 0o22)
+        script.drain()
+        script.mode(selector, 100)
+
+    for reset_ready in (RESET_READY_LOW, RESET_READY_AT_PORT_EDGE):
+        # TC, SET_STATE COMMANDS
+        # Each branch is commanded into another region, so a dropped command that took effect
+        # would leave that region in force and stop the export after the reset.
+        script.phase()
+        script.mode(MODE_TC_READY, 0)
+        for branch in range(4):
+            script.set_state(branch, away_state(script.block.state[branch]), wait=False)
+        script.emit(OP_WAIT_CORE, b=100)
+        script.mode(MODE_RESET_READY, reset_ready)
+        script.reset(RESET_CORE)
+        after_reset(MODE_TC_READY)
+
+        # TC, SEARCH COMMAND
+        script.phase()
+        branch = 2
+        state = script.block.state[branch]
+        steer(script, branch, state, away_state(state))
+        script.drain()
+        script.mode(MODE_TC_READY, 0)
+        held_capture(script, branch, "branch2")
+        script.wait_event(EVENT_TC_OFFERS, 1)
+        script.emit(OP_WAIT_CORE, b=50)
+        script.mode(MODE_RESET_READY, reset_ready)
+        script.reset(RESET_CORE)
+        after_reset(MODE_TC_READY)
+
+        # M_AXIS
+        script.phase()
+        script.mode(MODE_MAXIS_READY, 0)
+        for k in range(4):
+            script.coef_read(9 * k + 2)
+        script.emit(OP_WAIT_CORE, b=60)
+        script.mode(MODE_RESET_READY, reset_ready)
+        script.reset(RESET_CORE)
+        after_reset(MODE_MAXIS_READY)
+
+        # CX
+        script.phase()
+        script.mode(MODE_CX_READY, 0)
+        script.packet(top.EXPORT, 0o47)
+        script.emit(OP_WAIT_CORE, b=20)
+        script.packet(top.EXPORT, 0o13)
+        script.emit(OP_WAIT_CORE, b=60)
+        script.mode(MODE_RESET_READY, reset_ready)
+        script.reset(RESET_CORE)
+        after_reset(MODE_CX_READY)
+    script.finish()
+    return script
+
+
 def run_shift(buffers):
     """Shift mode from the start, with no packets: the bench watches s_axis_tready leave reset."""
     script = Script("shift", buffers, 11)
@@ -918,7 +1166,8 @@ def run_shift(buffers):
 
 
 RUNS = [run_workload, run_packets, run_reset_traffic, run_reset_min, run_low_signal,
-        run_stale_scrub, run_second_review, run_arm, run_after_reset, run_ready, run_shift]
+        run_stale_scrub, run_second_review, run_arm, run_after_reset, run_ready, run_shift,
+        run_buffers, run_arm_held, run_reset_held]
 
 
 def main():

@@ -3,6 +3,9 @@ set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_OUT:-$root/build/tb/bench}
+
+# The sign-off bench in design.json holds the first twelve, the most it takes, so the output
+# buffer runs after them are simulated here and not yet by the sign-off.
 runs="+test=workload
 +test=packets
 +test=reset_traffic
@@ -14,7 +17,10 @@ runs="+test=workload
 +test=after_reset
 +test=reset_min +seed=2
 +test=packets +seed=3
-+test=ready"
++test=ready
++test=buffers
++test=arm_held
++test=reset_held"
 
 # The sign-off configuration adds these as an extra bench, which the gate-level runs skip,
 # because the shift run has no meaning on a netlist with stitched chains.
@@ -23,6 +29,11 @@ extra_runs="+test=ready +seed=2
 if [ "${BENCH_EXTRA:-1}" = 1 ]; then
   runs="$runs
 $extra_runs"
+fi
+
+# Runs named on the command line replace the lists, one run per argument.
+if [ $# -gt 0 ]; then
+  runs=$(printf '%s\n' "$@")
 fi
 
 mkdir -p "$out"

@@ -216,6 +216,57 @@ patch = "tests/cases/fault_shift_no_clock.patch"
 command = "sh tb/run_bench.sh"
 says = "FAIL: BENCH FAIL"
 
+# OUTPUT BUFFER FAULTS
+# Each patch breaks the RTL behind the output buffers, where no port shows it directly. The buffer
+# runs are not in the sign-off bench, so each fault runs its own through tb/run_bench.sh.
+[[fault]]
+name = "maxis_spare_word"
+patch = "tests/cases/fault_maxis_spare_word.patch"
+command = "sh tb/run_bench.sh +test=buffers"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "cx_spare_word"
+patch = "tests/cases/fault_cx_spare_word.patch"
+command = "sh tb/run_bench.sh +test=buffers"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "tc_spare_word"
+patch = "tests/cases/fault_tc_spare_word.patch"
+command = "sh tb/run_bench.sh +test=buffers"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "maxis_spare_kept"
+patch = "tests/cases/fault_maxis_spare_kept.patch"
+command = "sh tb/run_bench.sh +test=reset_held"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "cx_spare_kept"
+patch = "tests/cases/fault_cx_spare_kept.patch"
+command = "sh tb/run_bench.sh +test=reset_held"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "tc_spare_kept"
+patch = "tests/cases/fault_tc_spare_kept.patch"
+command = "sh tb/run_bench.sh +test=reset_held"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "region_over_reset"
+patch = "tests/cases/fault_region_over_reset.patch"
+command = "sh tb/run_bench.sh +test=reset_held"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "pending_ignored"
+patch = "tests/cases/fault_pending_ignored.patch"
+command = "sh tb/run_bench.sh +test=arm_held"
+says = "FAIL: BENCH FAIL"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

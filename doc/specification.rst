@@ -1143,9 +1143,22 @@ interface document, are:
      - ``m_axis_tready``, ``tc_ready`` and ``cx_ready`` high in every even cycle, then in every
        odd cycle, then at random, through four captures with refits, exports and SET_STATE
        commands, and both figures
+   * - ``buffers``
+     - Each link alone with its ready held low for 100 cycles while the source keeps pushing,
+       then in every even and every odd cycle after a pile-up, then at random at 50% and 10%
+   * - ``arm_held``
+     - A search command held in the ``tc_`` output register through its refit, then one held in
+       the spare register behind a SET_STATE command, with each ARM refused and the next capture
+       searching from the new state
+   * - ``reset_held``
+     - A core reset with both entries of one link full, on each link in turn, with ready low
+       through the reset and with ready high on the ``rst_port`` edge. On ``tc_`` the held words
+       are SET_STATE commands, then a search command.
 
-The sign-off configuration adds an extra bench of two more runs, which count for coverage and
-mutants but not at a release and are not simulated on the netlists:
+The last three runs are simulated by tb/run_bench.sh but are not yet in the sign-off bench,
+which takes at most twelve runs. The sign-off configuration adds an extra bench of two more
+runs, which count for coverage and mutants but not at a release and are not simulated on the
+netlists:
 
 - ``ready`` with seed 2, for another random draw of the three readys.
 - ``shift``, which holds ``test_mode`` and ``scan_en`` high from reset on and clocks only
@@ -1164,6 +1177,12 @@ and not taken must stay, with its data, until it is taken. In the ``ready`` run 
 requires that every link took at least one beat that had waited on its ready, once after the two
 toggle phases and once after the two random ones, so a pattern that never stalls fails. The
 figures printed by ``workload`` and ``ready`` must hold their goals in the bench too.
+
+In every run ``m_axis_tvalid``, ``cx_valid`` and ``tc_valid`` must be low from the 4th rising
+edge after ``core_rst_n`` falls through the 4th after it rises. The far ends raise their readys
+as soon as a core reset starts, except in ``reset_held``, which holds them low through the whole
+reset, or only up to edge 3 so that the first beat taken is the one on the pins at the
+``rst_port`` edge. The bench prints a note for every beat taken at edges 1 to 3 of a reset.
 
 Each of these checks was seen to fail on a bad input. The sign-off configuration plants six
 patches from tests/cases in a copy of the project, and each must fail its run:
@@ -1204,23 +1223,79 @@ packet) and ``FIGURE refit_cycles N`` (core cycles from ``tc_valid`` to the firs
 the new set). Their goals are 24 and 47,000. Every run also fails a TUNE_LATENCY above 24 when
 the search command found ``tc_`` empty.
 
-The output buffers need runs of their own on all three links (``m_axis_``, ``cx_`` and ``tc_``).
-No run in the table above fills a spare register, so until they are added these cases are not
-covered:
+The runs ``buffers``, ``arm_held`` and ``reset_held`` fill the spare registers on all three
+links. A full spare register does not show at the pins, so we ran each of them on RTL patches,
+applied one at a time to a copy of the RTL:
 
-- Ready held high, toggling every cycle, random at 50% and at 10%, and held low for more than 64
-  cycles. With ready toggling and the logic behind always full, each link must carry exactly one
-  word every two cycles, and with ready held high one word per cycle.
-- A core reset with both entries full, with ready low and with ready high on the ``rst_port``
-  edge, and a push in the first cycle after the reset ends.
-- At the ports, valid never falls without a transfer except on the ``rst_port`` edge, data stays
-  stable while valid is high and ready low, and every word is delivered once, in model order.
-- On ``tc_``, the branch state changes once per accepted command and never for a word that a
-  reset cleared.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
 
-The tuner's unit test (``tests/unit/tuner/run.sh``) also arms a branch whose search command is
-held in ``tc_`` by ``tc_ready`` low, then again in the cycle right after the transfer. It expects
-both arms refused and the next capture to search from the new state. The bench has no such run.
+   * - Patch
+     - ``buffers``
+     - ``arm_held``
+     - ``reset_held``
+   * - The ``m_axis_`` output register takes the pushed word while the spare register is full
+     - fails
+     - passes
+     - fails
+   * - The same on ``cx_``
+     - fails
+     - passes
+     - fails
+   * - The same on ``tc_``
+     - fails
+     - fails
+     - passes
+   * - ``spare_valid`` kept through a core reset, on each link
+     - passes
+     - passes
+     - fails
+   * - ``spare_valid`` cleared by ``rst`` instead of ``rst_port``, on each link
+     - passes
+     - passes
+     - passes
+   * - ``command_pending`` left out of ``state_known``
+     - passes
+     - fails
+     - passes
+   * - ``region_q`` and ``region_valid`` kept over reset and loaded on every acceptance
+     - passes
+     - passes
+     - fails
+   * - ``out_valid``, ``cx_valid_q`` or ``tc_valid_q`` cleared by ``rst`` instead of ``rst_port``
+     - passes
+     - passes
+     - fails
+
+The pushed-word patches repeat one beat and lose another, and the kept spare flags offer a stale
+word after the reset, so each fails the model comparison of its link. Without ``command_pending``
+the block reports the branch known while its command waits. The region patch takes the command
+dropped by the first reset as accepted, so branch 0 exports nothing after that reset. The valid
+patches fail the check of the reset window.
+
+The patch that clears ``spare_valid`` with ``rst`` changes no port, and no run can fail it.
+``rst_port`` is the OR of the second synchronizer flop and ``rst``, so it is high in every cycle
+of ``rst`` and in one cycle before. In that cycle ``rst_port`` already holds the output register
+empty and stops the logic behind from pushing, so a spare flag that clears one edge later has no
+effect. The earlier runs already fail the pushed-word patch on every link (``ready`` and
+``packets`` on ``m_axis_``, ``ready``, ``packets`` and ``reset_traffic`` on ``cx_``, ``arm`` on
+``tc_``), but all of them pass the kept spare flags.
+
+Eight of the patches are kept in tests/cases as faults of the sign-off configuration: the
+pushed word and the kept spare flag on each link, the region patch and the ``command_pending``
+patch. Because the buffer runs are not in the sign-off bench, each fault runs its buffer run
+through tb/run_bench.sh and must print a failure.
+
+These cases are still not covered:
+
+- The rates are not checked. With ready held high a link must carry one word per cycle, and with
+  ready toggling and the logic behind always full, exactly one word every two cycles.
+- A push in the first cycle after a reset ends cannot be made from the pins, because the first
+  request beat is taken at edge 5 after the rise and every push follows a request or a capture.
+- ``arm_held`` sends its ARMs while the command waits, hundreds of cycles before the transfer.
+  The tuner's unit test (``tests/unit/tuner/run.sh``) also arms in the cycle right after the
+  transfer, which the bench does not time.
 
 Our own scripts cover what the sign-off command does not measure: the clock controller
 simulation, a scan shift through every chain, a four-state reset

@@ -275,7 +275,11 @@ with SE tied low were checked and agreed.
        the ARM is refused with STATE_UNKNOWN. The specification now states the rule.
      - Tuner unit test, which holds the command, arms with it in the output register and in the
        cycle after the transfer, then searches from the new state. Passed, and a copy without
-       ``command_pending`` fails it. A bench ``arm`` case with ``tc_ready`` held is planned.
+       ``command_pending`` fails it. Bench run ``arm_held`` (the search command held in the
+       output register through its refit, then in the spare register behind a SET_STATE, every
+       ARM for the branch refused with STATE_UNKNOWN, and the next capture searching from the new
+       state). Passed. It fails with ``command_pending`` left out of ``state_known`` and with the
+       ``tc_`` output register taking the pushed word instead of the spare word.
    * - OB-2
      - ``test_mode`` reaches the pulse gate's enable unsynchronized. A change within the latch's
        window at a rising edge can leave it metastable and put a runt of any width on the tree,
@@ -304,7 +308,15 @@ with SE tied low were checked and agreed.
      - medium
      - The specification lists the ready patterns, the reset cases with both entries full and
        the port and tuner-side checks that the bench needs on all three links.
-     - Planned bench runs with ready toggling, random and held low. None exists yet.
+     - Bench runs ``buffers`` (each link with ready held low for 100 cycles while the source
+       pushes, toggling after a pile-up, random at 50% and 10%) and ``reset_held`` (a core reset
+       with both entries of each link full, with ready low through the reset and high on the
+       ``rst_port`` edge). Passed. The output register taking the pushed word fails ``buffers``
+       on all three links, and a spare flag kept through the reset fails ``reset_held`` on all
+       three. Clearing the spare flag with ``rst`` instead of ``rst_port`` changes no port, as
+       the specification shows, and passes every run. Note that ``ready``, ``packets`` and
+       ``arm`` already fail the pushed-word patch. The rates and a push in the first cycle after
+       a reset are not checked.
    * - OB-5
      - No rule said when ``test_cap_*`` may change. If it rises as ``scan_en`` falls, the counter
        sees it too late. The controller simulation randomized only the fall of ``scan_en``.
@@ -324,8 +336,11 @@ with SE tied low were checked and agreed.
      - Every register acting on the evidence takes ``rst`` with priority, as the RTL does, and
        the specification now requires it and gives the reset of ``tc_sequence`` and its copies.
      - Four-state reset simulation, which holds the ready inputs high and so carries no
-       waiting ``tc_`` command. Passed. A ``reset_traffic`` case with a command held in ``tc_``
-       at a core reset is planned.
+       waiting ``tc_`` command. Passed. Bench run ``reset_held``, which resets the core with
+       SET_STATE commands and then a search command held in ``tc_`` by ``tc_ready``, and expects
+       ``tc_valid`` low in the reset window, no state known, no export, and an export for every
+       branch's first command after the reset. Passed. It fails when the region in force is kept
+       over reset and loaded on every acceptance, which takes the dropped command as accepted.
    * - OB-7
      - The ready budgets left out the 40 ps early tap of the north output registers (38 ps less
        at SS), ``cx_ready`` had no budget, "port buffer" named both the two-entry buffer and the

@@ -608,6 +608,23 @@ module tb_cootehill_atc;
     export_word <= {cx_swap, cx_data};
   end
 
+  // RATE INSIDE A PACKET
+  // Once a response or an export has started, the logic behind has its next beat ready in every
+  // cycle, so a cycle inside one with ready high and valid low is a cycle lost by the buffer.
+  bit response_open = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      response_open <= 1'b0;
+    end else begin
+      if (response_open && m_axis_tready && !m_axis_tvalid)
+        fail("m_axis_tvalid low inside a response while m_axis_tready is high");
+      if (export_beats.size() > 0 && cx_ready && !cx_valid)
+        fail("cx_valid low inside an export while cx_ready is high");
+      if (m_axis_tvalid && m_axis_tready) response_open <= !m_axis_tlast;
+    end
+  end
+
   // SAMPLE SOURCE
   int play_buffer = -1;
   int play_delay = 0;

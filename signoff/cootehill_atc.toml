@@ -217,8 +217,17 @@ command = "sh tb/run_bench.sh"
 says = "FAIL: BENCH FAIL"
 
 # OUTPUT BUFFER FAULTS
-# Each patch breaks the RTL behind the output buffers, where no port shows it directly. The buffer
-# runs are not in the sign-off bench, so each fault runs its own through tb/run_bench.sh.
+# Each patch breaks the RTL of an output buffer or of the tuner behind one. The two that halve a
+# link's rate fail the rate check of the ready run. The buffer runs are not in the sign-off bench,
+# so the other faults run theirs through tb/run_bench.sh.
+[[fault]]
+patch = "tests/cases/fault_maxis_half_rate.patch"
+fails = "bench:run/test=ready"
+
+[[fault]]
+patch = "tests/cases/fault_cx_half_rate.patch"
+fails = "bench:run/test=ready"
+
 [[fault]]
 name = "maxis_spare_word"
 patch = "tests/cases/fault_maxis_spare_word.patch"

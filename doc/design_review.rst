@@ -315,8 +315,10 @@ with SE tied low were checked and agreed.
        on all three links, and a spare flag kept through the reset fails ``reset_held`` on all
        three. Clearing the spare flag with ``rst`` instead of ``rst_port`` changes no port, as
        the specification shows, and passes every run. Note that ``ready``, ``packets`` and
-       ``arm`` already fail the pushed-word patch. The rates and a push in the first cycle after
-       a reset are not checked.
+       ``arm`` already fail the pushed-word patch. Every run also fails a cycle lost inside a
+       response or an export, so a buffer that halves the rate of ``m_axis_`` or ``cx_``, which
+       passed every run before, now fails every run but ``shift``. The rate of ``tc_`` and a push in the
+       first cycle after a reset are not checked.
    * - OB-5
      - No rule said when ``test_cap_*`` may change. If it rises as ``scan_en`` falls, the counter
        sees it too late. The controller simulation randomized only the fall of ``scan_en``.

@@ -1184,8 +1184,14 @@ as soon as a core reset starts, except in ``reset_held``, which holds them low t
 reset, or only up to edge 3 so that the first beat taken is the one on the pins at the
 ``rst_port`` edge. The bench prints a note for every beat taken at edges 1 to 3 of a reset.
 
-Each of these checks was seen to fail on a bad input. The sign-off configuration plants six
-patches from tests/cases in a copy of the project, and each must fail its run:
+Once a response or an export has started, the logic behind has its next beat ready in every
+cycle. In every run a cycle between the first and the last beat of one with ready high and
+valid low therefore fails, which holds ``m_axis_`` and ``cx_`` to one word per cycle with ready
+held high and one every two cycles with ready toggling.
+
+Each of these checks was seen to fail on a bad input. The sign-off configuration plants the six
+patches below from tests/cases in a copy of the project, and each must fail its run. The patches
+of the output buffers follow further down.
 
 .. list-table::
    :header-rows: 1
@@ -1267,12 +1273,18 @@ applied one at a time to a copy of the RTL:
      - passes
      - passes
      - fails
+   * - A word is pushed on ``m_axis_`` or ``cx_`` only into an empty output register
+     - fails
+     - fails
+     - fails
 
 The pushed-word patches repeat one beat and lose another, and the kept spare flags offer a stale
 word after the reset, so each fails the model comparison of its link. Without ``command_pending``
 the block reports the branch known while its command waits. The region patch takes the command
 dropped by the first reset as accepted, so branch 0 exports nothing after that reset. The valid
-patches fail the check of the reset window.
+patches fail the check of the reset window, and the last patch, which halves the rate, fails the
+rate check in every run but ``shift``, which carries no packet. With the bench as it was before
+these runs, every run passed the half-rate patch on both links.
 
 The patch that clears ``spare_valid`` with ``rst`` changes no port, and no run can fail it.
 ``rst_port`` is the OR of the second synchronizer flop and ``rst``, so it is high in every cycle
@@ -1282,15 +1294,16 @@ effect. The earlier runs already fail the pushed-word patch on every link (``rea
 ``packets`` on ``m_axis_``, ``ready``, ``packets`` and ``reset_traffic`` on ``cx_``, ``arm`` on
 ``tc_``), but all of them pass the kept spare flags.
 
-Eight of the patches are kept in tests/cases as faults of the sign-off configuration: the
-pushed word and the kept spare flag on each link, the region patch and the ``command_pending``
-patch. Because the buffer runs are not in the sign-off bench, each fault runs its buffer run
-through tb/run_bench.sh and must print a failure.
+Ten of the patches are kept in tests/cases as faults of the sign-off configuration: the pushed
+word and the kept spare flag on each link, the region patch, the ``command_pending`` patch and
+the half rate on ``m_axis_`` and ``cx_``. The half-rate faults must fail the ``ready`` run.
+Because the buffer runs are not in the sign-off bench, each of the others runs its buffer run
+through tb/run_bench.sh and must print a failure. We applied each patch by hand to a copy of the
+project and saw its run fail. The sign-off faults check was not run with them.
 
 These cases are still not covered:
 
-- The rates are not checked. With ready held high a link must carry one word per cycle, and with
-  ready toggling and the logic behind always full, exactly one word every two cycles.
+- The rate of ``tc_`` is not checked, because its commands are single words.
 - A push in the first cycle after a reset ends cannot be made from the pins, because the first
   request beat is taken at edge 5 after the rise and every push follows a request or a capture.
 - ``arm_held`` sends its ARMs while the command waits, hundreds of cycles before the transfer.

@@ -930,8 +930,8 @@ def run_buffers(buffers):
     script.mode(MODE_SAXIS_VALID, 100)
 
     # Ready held low past 64 cycles with the source still pushing, then each toggle phase, then
-    # random at 50% and 10%. The source is kept full, so at a toggle every transfer finds both
-    # entries full.
+    # random at 50% and 10%. The source is kept busy, so that inside a packet every transfer at a
+    # toggle finds both entries full.
     patterns = [0, READY_TOGGLE_EVEN, READY_TOGGLE_ODD, 50, 10]
 
     # M_AXIS

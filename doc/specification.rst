@@ -1278,13 +1278,14 @@ applied one at a time to a copy of the RTL:
      - fails
      - fails
 
-The pushed-word patches repeat one beat and lose another, and the kept spare flags offer a stale
-word after the reset, so each fails the model comparison of its link. Without ``command_pending``
-the block reports the branch known while its command waits. The region patch takes the command
-dropped by the first reset as accepted, so branch 0 exports nothing after that reset. The valid
-patches fail the check of the reset window, and the last patch, which halves the rate, fails the
-rate check in every run but ``shift``, which carries no packet. With the bench as it was before
-these runs, every run passed the half-rate patch on both links.
+The pushed-word patches repeat one beat and lose another, so ``buffers`` fails the model
+comparison of their link. The kept spare flags offer a stale word after the reset, which
+``reset_held`` takes for a beat of the next response, export or command. Without
+``command_pending`` the block reports the branch known while its command waits. The region patch
+takes the command dropped by the first reset as accepted, so branch 0 exports nothing after that
+reset. The valid patches fail the check of the reset window, and the last patch, which halves
+the rate, fails the rate check in every run but ``shift``, which carries no packet. With the
+bench as it was before these runs, every run passed the half-rate patch on both links.
 
 The patch that clears ``spare_valid`` with ``rst`` changes no port, and no run can fail it.
 ``rst_port`` is the OR of the second synchronizer flop and ``rst``, so it is high in every cycle

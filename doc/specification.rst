@@ -1156,16 +1156,16 @@ interface document, are:
        through the reset and with ready high on the ``rst_port`` edge. On ``tc_`` the held words
        are SET_STATE commands, then a search command.
 
-The last three runs are simulated by tb/run_bench.sh but are not yet in the sign-off bench,
-which takes at most twelve runs. The sign-off configuration adds an extra bench of two more
-runs, which count for coverage and mutants but not at a release and are not simulated on the
-netlists:
+The sign-off bench takes at most twelve runs, so the last three are in the extra bench of the
+sign-off configuration, with two more runs. The extra bench counts for coverage and mutants but
+not at a release, and is not simulated on the netlists:
 
 - ``ready`` with seed 2, for another random draw of the three readys.
 - ``shift``, which holds ``test_mode`` and ``scan_en`` high from reset on and clocks only
   ``scan_clk``, with the ``core_clk`` pin at a different period. ``s_axis_tready`` must leave
   the core reset within 8 ``scan_clk`` edges. On a stitched netlist the flops shift their chains
   in this mode, so the run has no meaning there.
+- ``buffers``, ``arm_held`` and ``reset_held``.
 
 Ready inputs
 ------------
@@ -1299,7 +1299,7 @@ effect. The earlier runs already fail the pushed-word patch on every link (``rea
 Ten of the patches are kept in tests/cases as faults of the sign-off configuration: the pushed
 word and the kept spare flag on each link, the region patch, the ``command_pending`` patch and
 the half rate on ``m_axis_`` and ``cx_``. The half-rate faults must fail the ``ready`` run.
-Because the buffer runs are not in the sign-off bench, each of the others runs its buffer run
+Because the buffer runs are in the extra bench, each of the others runs its buffer run
 through tb/run_bench.sh and must print a failure. We applied each patch by hand to a copy of the
 project and saw its run fail. The sign-off faults check was not run with them.
 

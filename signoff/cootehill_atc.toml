@@ -182,11 +182,12 @@ model = ["tests/models/fakeram7_64x256.v"]
 
 # EXTRA BENCH RUNS
 # Counted for coverage and mutants only. The shift run clocks the block from scan_clk, which
-# has no meaning on a netlist whose flops shift their chains then.
+# has no meaning on a netlist whose flops shift their chains then. The output buffer runs are
+# here because the main bench already has its twelve runs.
 [[extra_bench]]
 top = "tb_cootehill_atc"
 files = ["tb/tb_cootehill_atc.sv"]
-plusargs = ["+test=ready +seed=2", "+test=shift"]
+plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held"]
 
 # BENCH FAULTS
 # Each patch breaks one of the bench's own link, goal or shift checks, which must then fail.
@@ -218,8 +219,8 @@ says = "FAIL: BENCH FAIL"
 
 # OUTPUT BUFFER FAULTS
 # Each patch breaks the RTL of an output buffer or of the tuner behind one. The two that halve a
-# link's rate fail the rate check of the ready run. The buffer runs are not in the sign-off bench,
-# so the other faults run theirs through tb/run_bench.sh.
+# link's rate fail the rate check of the ready run. The buffer runs are extra bench runs, so the
+# other faults run theirs through tb/run_bench.sh.
 [[fault]]
 patch = "tests/cases/fault_maxis_half_rate.patch"
 fails = "bench:run/test=ready"

@@ -4,8 +4,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${BENCH_OUT:-$root/build/tb/bench}
 
-# The sign-off bench in design.json holds the first twelve, the most it takes, so the output
-# buffer runs after them are simulated here and not yet by the sign-off.
+# The sign-off bench in design.json holds these twelve, the most it takes.
 runs="+test=workload
 +test=packets
 +test=reset_traffic
@@ -17,15 +16,16 @@ runs="+test=workload
 +test=after_reset
 +test=reset_min +seed=2
 +test=packets +seed=3
-+test=ready
++test=ready"
+
+# The sign-off configuration adds these as an extra bench, which the gate-level runs skip,
+# because the shift run has no meaning on a netlist with stitched chains. The output buffer runs
+# are here because the main bench is full.
+extra_runs="+test=ready +seed=2
++test=shift
 +test=buffers
 +test=arm_held
 +test=reset_held"
-
-# The sign-off configuration adds these as an extra bench, which the gate-level runs skip,
-# because the shift run has no meaning on a netlist with stitched chains.
-extra_runs="+test=ready +seed=2
-+test=shift"
 if [ "${BENCH_EXTRA:-1}" = 1 ]; then
   runs="$runs
 $extra_runs"

@@ -34,6 +34,42 @@ proc clock_pin_figures {pins} {
 # EXTRACTED
 set pins [all_registers -clock_pins]
 read_spef $::env(CAL_SPEF)
+
+# ANNOTATION
+# A SPEF that misses clock nets gives a wrong reference (a trial with an estimated SPEF read 193
+# against 460 ps), so every driver of a clock net must be annotated in full.
+set clock_drivers [dict create]
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set clock_drivers "[[$driver getInst] getName]/[[$driver getMTerm] getName]" 1
+    }
+}
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers\.} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers\.} $annotation -> partial]} {
+    puts "CALIBRATION FAIL: the annotation report could not be read"
+    exit 1
+}
+set missing {}
+foreach line [split $annotation "\n"] {
+    set name [string trim $line]
+    if {[dict exists $clock_drivers $name]} {
+        lappend missing $name
+    }
+}
+puts [format "CALIBRATION annotation: %d clock drivers, %d drivers unannotated, %d partially, %d of them on clock nets" \
+    [dict size $clock_drivers] $unannotated $partial [llength $missing]]
+if {[dict size $clock_drivers] == 0 || [llength $missing] > 0} {
+    puts "CALIBRATION FAIL: clock nets without full parasitics: [lrange $missing 0 4]"
+    exit 1
+}
+
 lassign [clock_pin_figures $pins] extracted extracted_slews
 set order [lsort -real -decreasing -indices [lmap arrival $extracted { expr {$arrival eq "" ? -1 : $arrival} }]]
 set worst [lrange $order 0 49]

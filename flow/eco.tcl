@@ -76,11 +76,14 @@ unset_path_exceptions -setup -to [all_outputs]
 # tree, cts-07).
 eco_repair "second setup" -setup {*}$setup_moves
 
-# The HB delay cells are freed for hold repair, as after the tree.
-set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-unset_dont_use $hold_cells
-eco_repair hold -hold -skip_buffer_removal
-set_dont_use $hold_cells
+# The HB delay cells are freed for hold repair, as after the tree. ECO_HOLD=0 leaves hold repair
+# out, for a setup-only variant.
+if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) != 0} {
+    set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+    unset_dont_use $hold_cells
+    eco_repair hold -hold -skip_buffer_removal
+    set_dont_use $hold_cells
+}
 
 # Cells that kept their master stay where they are while the new and resized ones are legalized.
 set locked {}
@@ -133,8 +136,8 @@ foreach net [$block getNets] {
 # NEIGHBOUR NETS
 # A kept wire can end on a pin whose access point a new or resized neighbour has taken, and the
 # router then stops with DRT-1231 on a net that was not touched. Signal nets of the cells within
-# 0.3 um of each changed cell in its row are rerouted as well. Clock nets keep their wires unless
-# touched.
+# a margin of each changed cell, in its row and as many rows above and below, are then rerouted
+# as well. Clock nets keep their wires unless touched.
 proc eco_neighbour_nets {block changed margin_um rows} {
     set row_height [[lindex [$block getRows] 0] getSite]
     set row_height [$row_height getHeight]
@@ -189,23 +192,24 @@ proc eco_destroy_wires {nets} {
     }
 }
 
-set neighbours [eco_neighbour_nets $block $changed 0.3 0]
-utl::info FLW 951 "ECO changed [llength $changed] cells and touched [dict size $touched] nets;\
-    [dict size $neighbours] neighbour nets are rerouted with them."
+utl::info FLW 951 "ECO changed [llength $changed] cells and touched [dict size $touched] nets."
 eco_destroy_wires $touched
-eco_destroy_wires $neighbours
 
 # ROUTING
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+# Hold repair on the routed block of signoff-05 added about 2,000 delay cells, and rerouting their
+# nets with 20,000 neighbour nets left the incremental global route congested (GRT-0116). The
+# global route may end congested here, because the detailed router resolves what remains.
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1]
 
-# If the router still finds a pin without access, the neighbourhood is widened to 4 um and the
-# rows above and below, and the routing is run once more.
+# If the router finds a pin without access, the nets of the cells beside each changed cell lose
+# their wires too, and the routing is run once more.
 if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting a wider neighbourhood."
-    set neighbours [eco_neighbour_nets $block $changed 4.0 1]
-    utl::info FLW 958 "[dict size $neighbours] neighbour nets within 4 um and one row are rerouted."
+    utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting the neighbourhood."
+    set neighbours [eco_neighbour_nets $block $changed 0.3 0]
+    utl::info FLW 958 "[dict size $neighbours] neighbour nets are rerouted."
     eco_destroy_wires $neighbours
     detailed_route {*}$route_args
 }

@@ -862,8 +862,9 @@ Signals route on M1 to M7. M2, M4 and M6 run east-west, so the long north-south 
 M5 and M7. M8 and M9 carry power only.
 
 The grid has M1 and M2 rails, M5 and M6 straps over the standard cells and the macros (whose
-supply pins are M4 stripes), M7 straps, and M8 and M9 straps with the block's supply pins on M9.
-Static IR drop is limited to 3% per rail and is analysed with feed points on the M9 straps at a
+supply pins are M4 stripes), M7 straps at a 10.8 um pitch, and M8 and M9 straps at a 10 um
+pitch with the block's supply pins on M9 (20 um until signoff-05, whose drop peaked at 3.08% at
+the R-matrix macros on the core edges). Static IR drop is limited to 3% per rail and is analysed with feed points on the M9 straps at a
 40 um pitch and the SRAM powers below. The whole 3% belongs to this block (see the integration
 notes for the chip top's share).
 

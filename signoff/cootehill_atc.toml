@@ -29,6 +29,19 @@ sources.VDD = [
     ["M9", 10.28, 420.00],
     ["M9", 10.28, 460.00],
     ["M9", 10.28, 500.00],
+    ["M9", 20.28, 20.00],
+    ["M9", 20.28, 60.00],
+    ["M9", 20.28, 100.00],
+    ["M9", 20.28, 140.00],
+    ["M9", 20.28, 180.00],
+    ["M9", 20.28, 220.00],
+    ["M9", 20.28, 260.00],
+    ["M9", 20.28, 300.00],
+    ["M9", 20.28, 340.00],
+    ["M9", 20.28, 380.00],
+    ["M9", 20.28, 420.00],
+    ["M9", 20.28, 460.00],
+    ["M9", 20.28, 500.00],
     ["M9", 30.28, 20.00],
     ["M9", 30.28, 60.00],
     ["M9", 30.28, 100.00],
@@ -42,6 +55,19 @@ sources.VDD = [
     ["M9", 30.28, 420.00],
     ["M9", 30.28, 460.00],
     ["M9", 30.28, 500.00],
+    ["M9", 40.28, 20.00],
+    ["M9", 40.28, 60.00],
+    ["M9", 40.28, 100.00],
+    ["M9", 40.28, 140.00],
+    ["M9", 40.28, 180.00],
+    ["M9", 40.28, 220.00],
+    ["M9", 40.28, 260.00],
+    ["M9", 40.28, 300.00],
+    ["M9", 40.28, 340.00],
+    ["M9", 40.28, 380.00],
+    ["M9", 40.28, 420.00],
+    ["M9", 40.28, 460.00],
+    ["M9", 40.28, 500.00],
     ["M9", 50.28, 20.00],
     ["M9", 50.28, 60.00],
     ["M9", 50.28, 100.00],
@@ -55,6 +81,19 @@ sources.VDD = [
     ["M9", 50.28, 420.00],
     ["M9", 50.28, 460.00],
     ["M9", 50.28, 500.00],
+    ["M9", 60.28, 20.00],
+    ["M9", 60.28, 60.00],
+    ["M9", 60.28, 100.00],
+    ["M9", 60.28, 140.00],
+    ["M9", 60.28, 180.00],
+    ["M9", 60.28, 220.00],
+    ["M9", 60.28, 260.00],
+    ["M9", 60.28, 300.00],
+    ["M9", 60.28, 340.00],
+    ["M9", 60.28, 380.00],
+    ["M9", 60.28, 420.00],
+    ["M9", 60.28, 460.00],
+    ["M9", 60.28, 500.00],
     ["M9", 70.28, 20.00],
     ["M9", 70.28, 60.00],
     ["M9", 70.28, 100.00],
@@ -68,6 +107,19 @@ sources.VDD = [
     ["M9", 70.28, 420.00],
     ["M9", 70.28, 460.00],
     ["M9", 70.28, 500.00],
+    ["M9", 80.28, 20.00],
+    ["M9", 80.28, 60.00],
+    ["M9", 80.28, 100.00],
+    ["M9", 80.28, 140.00],
+    ["M9", 80.28, 180.00],
+    ["M9", 80.28, 220.00],
+    ["M9", 80.28, 260.00],
+    ["M9", 80.28, 300.00],
+    ["M9", 80.28, 340.00],
+    ["M9", 80.28, 380.00],
+    ["M9", 80.28, 420.00],
+    ["M9", 80.28, 460.00],
+    ["M9", 80.28, 500.00],
     ["M9", 90.28, 20.00],
     ["M9", 90.28, 60.00],
     ["M9", 90.28, 100.00],
@@ -81,6 +133,19 @@ sources.VDD = [
     ["M9", 90.28, 420.00],
     ["M9", 90.28, 460.00],
     ["M9", 90.28, 500.00],
+    ["M9", 100.28, 20.00],
+    ["M9", 100.28, 60.00],
+    ["M9", 100.28, 100.00],
+    ["M9", 100.28, 140.00],
+    ["M9", 100.28, 180.00],
+    ["M9", 100.28, 220.00],
+    ["M9", 100.28, 260.00],
+    ["M9", 100.28, 300.00],
+    ["M9", 100.28, 340.00],
+    ["M9", 100.28, 380.00],
+    ["M9", 100.28, 420.00],
+    ["M9", 100.28, 460.00],
+    ["M9", 100.28, 500.00],
 ]
 sources.VSS = [
     ["M9", 7.08, 20.00],
@@ -96,6 +161,19 @@ sources.VSS = [
     ["M9", 7.08, 420.00],
     ["M9", 7.08, 460.00],
     ["M9", 7.08, 500.00],
+    ["M9", 17.08, 20.00],
+    ["M9", 17.08, 60.00],
+    ["M9", 17.08, 100.00],
+    ["M9", 17.08, 140.00],
+    ["M9", 17.08, 180.00],
+    ["M9", 17.08, 220.00],
+    ["M9", 17.08, 260.00],
+    ["M9", 17.08, 300.00],
+    ["M9", 17.08, 340.00],
+    ["M9", 17.08, 380.00],
+    ["M9", 17.08, 420.00],
+    ["M9", 17.08, 460.00],
+    ["M9", 17.08, 500.00],
     ["M9", 27.08, 20.00],
     ["M9", 27.08, 60.00],
     ["M9", 27.08, 100.00],
@@ -109,6 +187,19 @@ sources.VSS = [
     ["M9", 27.08, 420.00],
     ["M9", 27.08, 460.00],
     ["M9", 27.08, 500.00],
+    ["M9", 37.08, 20.00],
+    ["M9", 37.08, 60.00],
+    ["M9", 37.08, 100.00],
+    ["M9", 37.08, 140.00],
+    ["M9", 37.08, 180.00],
+    ["M9", 37.08, 220.00],
+    ["M9", 37.08, 260.00],
+    ["M9", 37.08, 300.00],
+    ["M9", 37.08, 340.00],
+    ["M9", 37.08, 380.00],
+    ["M9", 37.08, 420.00],
+    ["M9", 37.08, 460.00],
+    ["M9", 37.08, 500.00],
     ["M9", 47.08, 20.00],
     ["M9", 47.08, 60.00],
     ["M9", 47.08, 100.00],
@@ -122,6 +213,19 @@ sources.VSS = [
     ["M9", 47.08, 420.00],
     ["M9", 47.08, 460.00],
     ["M9", 47.08, 500.00],
+    ["M9", 57.08, 20.00],
+    ["M9", 57.08, 60.00],
+    ["M9", 57.08, 100.00],
+    ["M9", 57.08, 140.00],
+    ["M9", 57.08, 180.00],
+    ["M9", 57.08, 220.00],
+    ["M9", 57.08, 260.00],
+    ["M9", 57.08, 300.00],
+    ["M9", 57.08, 340.00],
+    ["M9", 57.08, 380.00],
+    ["M9", 57.08, 420.00],
+    ["M9", 57.08, 460.00],
+    ["M9", 57.08, 500.00],
     ["M9", 67.08, 20.00],
     ["M9", 67.08, 60.00],
     ["M9", 67.08, 100.00],
@@ -135,6 +239,19 @@ sources.VSS = [
     ["M9", 67.08, 420.00],
     ["M9", 67.08, 460.00],
     ["M9", 67.08, 500.00],
+    ["M9", 77.08, 20.00],
+    ["M9", 77.08, 60.00],
+    ["M9", 77.08, 100.00],
+    ["M9", 77.08, 140.00],
+    ["M9", 77.08, 180.00],
+    ["M9", 77.08, 220.00],
+    ["M9", 77.08, 260.00],
+    ["M9", 77.08, 300.00],
+    ["M9", 77.08, 340.00],
+    ["M9", 77.08, 380.00],
+    ["M9", 77.08, 420.00],
+    ["M9", 77.08, 460.00],
+    ["M9", 77.08, 500.00],
     ["M9", 87.08, 20.00],
     ["M9", 87.08, 60.00],
     ["M9", 87.08, 100.00],
@@ -148,6 +265,19 @@ sources.VSS = [
     ["M9", 87.08, 420.00],
     ["M9", 87.08, 460.00],
     ["M9", 87.08, 500.00],
+    ["M9", 97.08, 20.00],
+    ["M9", 97.08, 60.00],
+    ["M9", 97.08, 100.00],
+    ["M9", 97.08, 140.00],
+    ["M9", 97.08, 180.00],
+    ["M9", 97.08, 220.00],
+    ["M9", 97.08, 260.00],
+    ["M9", 97.08, 300.00],
+    ["M9", 97.08, 340.00],
+    ["M9", 97.08, 380.00],
+    ["M9", 97.08, 420.00],
+    ["M9", 97.08, 460.00],
+    ["M9", 97.08, 500.00],
 ]
 
 # MODES

@@ -391,3 +391,23 @@ macros.
      - 0
      - -
      - 19,027
+   * - signoff-05
+     - 316d5cd (signoff-04 resumed at detailed routing, scripts of 6bf13f5)
+     - routed, sign-off run before the ECO
+     - 132,982
+     - -29
+     - -2.8
+     - -68
+     - 0
+     - 0
+     - 18,941
+   * - signoff-05, first ECO
+     - 316d5cd (routed block of signoff-05, eco.tcl of 36ee622)
+     - ECO repair done, stopped at the incremental global route (GRT-0116, 30,720 nets rerouted)
+     - -
+     - -4.5 (outputs)
+     - -
+     - -54
+     - congested
+     - -
+     - -

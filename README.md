@@ -10,75 +10,67 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-03 (RTL of commit 049db76, flow of 480208c,
-core 101.74 x 508.68 um) without its supply grid: macros in two columns along the long edges with
-their pins facing the middle, the capture memories at the south end (bottom), the QR engine in the
-middle, and the tuner tables and packet interface at the north end. The long north-south wires
-are on M3 and M5.
+The picture shows the routed block of run signoff-05 (RTL of commit 316d5cd, flow through global
+routing of 10fe8c3, core 101.74 x 508.68 um) without its supply grid: macros in two columns along
+the long edges with their pins facing the middle, the capture memories at the south end (bottom),
+the QR engine in the middle, and the tuner tables and packet interface at the north end. The long
+north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off. The last complete sign-off run is signoff-03 (RTL 049db76, flow
-480208c), whose figures the table below gives. It passed 22 checks, among them routing, LVS, grid,
-macros, equiv, gatesim, crossings, power and the constraint checks, and failed on slack, clocks,
-IR drop and rtl, as `signoff/pending` says.
+The block is not signed off. The last sign-off run is on the routed block of signoff-05 (RTL
+316d5cd, flow through global routing of 10fe8c3, constraints and scripts of 6bf13f5), before its
+timing ECO; `runs/signoff-05.rst` is the record. It passed lock, size, placement, structure, design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners, constrained, exceptions, sdc, macros, routing and gatesim; it failed slack, clocks, ir and electrical. Its drc, rtl, mutants, faults, goals, levels and record checks were still running when this was written.
 
-Since then the RTL has changed, as the plan's corrections after the first full pass ask:
-each ready input (`m_axis_tready`, `cx_ready`, `tc_ready`) now enables only its link's output
-register and a spare register beside it, and each clock controller passes the functional clock
-through its SLVT pulse gate as well. The specification of that change was reviewed once more
-(OB-1 to OB-7 in the design review). The flow now routes the tree's upper nets on M6 and M7 and
-estimates them at that RC, splits spread clock leaves, drops the tree builder's root buffer under
-each trunk tap, makes every output stage SLVT, and runs the ECO inside `make signoff`.
+Open, with their figures in `signoff/pending`:
 
-The next full run, signoff-04, runs `make signoff` on a clean clone of 316d5cd, resumed at the
-tree step at 10fe8c3 after a fix to the tree step (synthesis and placement inputs are the same in
-both commits). After the tree it reads setup met (-1 ps) and hold -13 ps, and after global routing
-setup -57 ps and hold -32 ps with global-route parasitics, against -146/-84 ps and -203/-65 ps for
-the same steps before the changes (cts-11 and its global route). The clock report on that tree
-(estimate) gives a core mean of 310 ps and a maximum of 342 ps at SS, 357 ps in shift (not met),
-and 77 ps across both trees in shift. The sign-off command's rtl check, run alone on its placed
-netlist, passes, where signoff-03 failed it. The run had not finished detailed routing when this
-was written, so the table below still comes from signoff-03. The record is `runs/signoff-04.rst`,
-and its placed block is pictured in `doc/images/placed-signoff-04.png` (316d5cd).
+- slack: setup -29.2 ps at SS (285 endpoints, the correlator's accumulator into the divider),
+  outputs -15.5 ps (`tc_valid`), hold -68.2 ps at FF on the inputs `s_axis_tdata` and
+  `smp_data`. The flow's ECO, on the same extracted timing, closes every internal setup path
+  by sizing and Vt swap and brings the outputs to -4.5 ps. Its hold repair stalls at -53.5 ps,
+  because each data input of the request slice (`atc_pipe`) loads two registers. The ECO's repaired block was still being routed when this was written (its detailed router in the first iteration, with about 10,000 violations to repair).
+- clocks: clock-pin slew of 180 ps at TT on 93 pins of three fb nets. Port skew now passes.
+- ir: 3.08% on VDD at the odd R-matrix macro. The grid's M8 and M9 now stand at a 10 um pitch,
+  which has not yet been through the flow.
+- electrical: `scan_clk` reaches the controllers with no buffer. The tree step now adds one.
+- The project's clock report (extracted): core insertion 360.6 ps at SS against 350, fb skew
+  84.7 ps and 113.8 ps across both trees in shift against 80.
+
+Commits after the routed block's inputs that have not been through the flow yet: the scan_clk
+buffer and the fb root buffer in the tree step (b7e7f08) and the 10 um M8 and M9 grid (b9dbe5c).
+The two-cycle path of the back substitution (c3d964d) is in the constraints that signed off this
+block.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,069 | signoff-03, 480208c |
-| Utilization before the clock tree | 53% | 52.54% | signoff-03, 480208c |
-| Setup at SS, func, placed (ideal clocks) | within 5% of the period | WNS -30 ps, TNS -0.5 ns | signoff-03, 480208c |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains | signoff-03, 480208c |
-| Shift-mode hold false paths proven on the layout | pass | pass, 427 endpoints | signoff-03, 480208c |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-03, 480208c |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-03, 480208c |
-| Bench and mutants | pass | pass, 90% and 85%, 6 survivors listed in the specification | signoff-03, 480208c |
-| Coverage | 90% of lines and branches | 97.9% lines, 97.4% branches | signoff-03, 480208c |
-| Gate-level bench on both netlists | pass | pass | signoff-03, 480208c |
-| Routing, DRC, LVS | clean | clean | signoff-03, 480208c |
-| Electrical (slew, capacitance) | clean | clean | signoff-03, 480208c |
-| Setup at SS in func, routed | met | -156 ps at `m_axis_tready`, outputs -113 ps (not met) | signoff-03, 480208c |
-| Hold in every mode, routed | met | -110 ps at FF in func, -179 ps in shift, on inputs (not met) | signoff-03, 480208c |
-| Core clock insertion at SS (max, mean) | 350 ps | 418 ps, 358 ps (not met) | signoff-03, 480208c |
-| Skew within each domain at SS | 80 ps | core 116 ps, fb 101 ps (not met) | signoff-03, 480208c |
-| Clock pin slew at TT | 60 ps | 204 ps, 184 pins (not met) | signoff-03, 480208c |
-| Static IR drop | 3% | 3.09% on VDD (not met), VSS within | signoff-03, 480208c |
-| Power of the workload | | 108.5 mW, 51.7 mW of it in the macros | signoff-03, 480208c |
-| SLVT share | 32% | 8.79% | signoff-03, 480208c |
-| Scan flush through every chain | pass | pass, 8 chains | signoff-03, 480208c |
+| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,490 (132,982 after the tree) | signoff-05, 316d5cd |
+| Utilization before the clock tree | 53% | 52.67% | signoff-05, 316d5cd |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on a9d44fb |
+| Shift-mode hold false paths proven on the layout | pass | pass, 424 endpoints | signoff-05, 6bf13f5 |
+| Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-05, 6bf13f5 |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-05, 6bf13f5 |
+| Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | signoff-05, 6bf13f5 |
+| Routing, LVS | clean | clean (0 router violations, wire 762,243 um) | signoff-05, 316d5cd |
+| Setup at SS in func, routed | met | -29.2 ps, 285 endpoints; outputs -15.5 ps (not met) | signoff-05 before the ECO |
+| Hold in every mode, routed | met | -68.2 ps at FF in func, -66.2 ps in shift, on inputs (not met) | signoff-05 before the ECO |
+| Core clock insertion at SS (max, mean) | 350 ps | 360.6 ps, 330.2 ps (not met) | signoff-05, clock report |
+| Skew within each domain at SS | 80 ps | core 74.4 ps, fb 84.7 ps (not met) | signoff-05, clock report |
+| Skew across both trees in shift | 80 ps | 113.8 ps at SS, 93.7 ps at FF (not met) | signoff-05, clock report |
+| Clock estimate against extraction (mean arrival) | within about 20 ps | 18 ps short | signoff-05, `make clock-calibration` |
+| Clock pin slew at TT | 60 ps | 180 ps, 93 pins (not met) | signoff-05 |
+| Port skew at port registers | 50 ps | pass | signoff-05 |
+| Static IR drop | 3% | 3.08% on VDD (not met) | signoff-05 |
+| Power of the workload | | 108 mW | signoff-05 |
+| SLVT share | 32% | 8.71% before the ECO | signoff-05 |
 
-The size is the largest miss. Eleven 28 x 18 rotation multipliers, which one rotation per cycle
-needs, take about 35,000 cells alone, and the QR engine with back substitution is about 65,000.
-The clock tree comes next: its mean arrival of 346 ps at SS (sign-off) against the 260 ps that the
-port budgets assume costs the outputs their setup, and the inputs need that insertion in hold
-delay at FF, which costs their setup at SS. The repairs after the tree also work against an
-estimate of the tree (412 ps mean) that is about 55 ps longer than the routed one.
-
-Detailed routing of the full block takes 86 to 91 minutes on six threads and peaks at 43 GB
-(drt-02, drt-04). Its memory grows with the first iteration's progress, about 0.3 GB per thousand
-cells. The router's log names no cause for it (pin access takes 2 GB, the rest goes into the
-routed result), and no run with other router settings was made. So `make route` and everything after
-it first run `scripts/route_memory.sh`, which adds a swap file under `build/` when memory and swap
-together are under 80 GB. That needs root; without it the step fails and says why.
+Detailed routing of the full block took 3 hours 10 minutes on six threads in signoff-05 and
+peaks at 40 to 43 GB. Its memory grows with the first iteration's progress, about 0.3 GB per
+thousand cells, while pin access takes 2 GB, and no run with other router settings was made. So
+`make route` and everything after it first run `scripts/route_memory.sh`, which adds a swap file
+under `build/` when memory and swap together are under 80 GB. That needs root; without it the
+step fails and says why. The router's CPU time per iteration has doubled since drt-02 for the
+same violations, which was not traced.
 
 ## Layout of the repository
 

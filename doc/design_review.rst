@@ -226,8 +226,11 @@ planned name a run of the flow or a test that does not exist yet.
      - The global router puts every non-leaf clock net on M6 and M7, and the estimate gives those
        nets M7's RC at double width. Leaf nets keep the signal RC, since the estimate gives the
        clock RC to non-leaf nets only.
-     - A comparison of estimated and extracted clock arrival and slew on the worst leaves of a
-       routed tree. Planned for the next routed run.
+     - ``make clock-calibration`` on the routed block of signoff-05, every register clock pin
+       and its SPEF (every clock driver annotated): the estimate reads the mean arrival 17.7 ps
+       short and the 50 latest sinks 18.1 ps short, slew 1.8 ps low, against 59 ps long with
+       M5's RC for every clock net. The estimate is within 20 ps but early, so hold repair after
+       the tree sees the clocks too early by about that much.
    * - CR-5
      - The project's copy of the limits still named the old latency goal and had no outline goal,
        so the lock check failed and the outline was not held by the runs.

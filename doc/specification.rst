@@ -1039,7 +1039,7 @@ Clock insertion
      - Delay
    * - Controller (SLVT pulse gate and mux, in every mode)
      - 50 to 90 ps
-   * - M7 trunk, double width, mid-south to the far end
+   * - M7 trunk, triple width, mid-south to the far end
      - 110 to 125 ps
    * - Local tree
      - about 90 ps

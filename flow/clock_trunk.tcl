@@ -98,23 +98,24 @@ foreach load [trunk_edge core_trunk_spine_edge $root_y [expr {([$core_box yMin] 
 
 # TRUNK WIRES
 # Every non-leaf clock net, trunk and upper tree alike, is routed on M6 and M7, and the trunk
-# at double width and spacing there. The global router keeps leaf nets on the signal layers.
-# With M4 in the rule, the router drew double-width wrong-way M4 segments that broke M4.W.3
-# (signoff-02).
+# at triple width and double spacing there. The global router keeps leaf nets on the signal
+# layers. A wrong-way segment may not be an even multiple of the minimum width: double-width
+# M4 broke M4.W.3 (signoff-02), and double-width vertical M6 jogs broke M6.W.3 18 times under
+# the trunk (signoff-05).
 set_routing_layers -clock M6-M7
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer_name {M6 M7} {
     set layer [$tech findLayer $layer_name]
-    lappend widths $layer_name [expr {2.0 * [atc_um [$layer getWidth]]}]
+    lappend widths $layer_name [expr {3.0 * [atc_um [$layer getWidth]]}]
     lappend spacings $layer_name [expr {2.0 * [atc_um [$layer getSpacing]]}]
 }
-create_ndr -name core_trunk_2w2s -width $widths -spacing $spacings
+create_ndr -name core_trunk_3w2s -width $widths -spacing $spacings
 set tap_net_names [lmap tap $::tap_nets { [lindex $tap 0] getName }]
 foreach net $::trunk_nets {
     if {[lsearch -exact $tap_net_names [$net getName]] < 0} {
-        assign_ndr -ndr core_trunk_2w2s -net [$net getName]
+        assign_ndr -ndr core_trunk_3w2s -net [$net getName]
     }
 }
 

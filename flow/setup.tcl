@@ -23,10 +23,12 @@ set ::atc_chain_plan {fb {0 1} core {2 3 4 5 6 7}}
 
 # CLOCK WIRE ESTIMATE
 # The estimate gives the -clock RC to the tree's non-leaf nets only, and the signal RC to the
-# leaf nets. The non-leaf nets are routed on M6 and M7, the trunk at double width and spacing,
-# so they get M7's RC at double width (12.5 ohm/um halved, 0.147 fF/um raised a fifth for the
-# wider wire). M5's RC, used before, read the core mean 66 ps long against extraction
-# (412 against 346 ps in signoff-03).
+# leaf nets. The non-leaf nets are routed on M6 and M7, so they get M7's RC at double width
+# (12.5 ohm/um halved, 0.147 fF/um raised a fifth for the wider wire). M5's RC, used before, read
+# the core mean 66 ps long against extraction (412 against 346 ps in signoff-03). This estimate
+# read it 18 ps short (328 against 311 ps, signoff-05), with the trunk at double width. The
+# trunk is now at triple width, which lowers its real resistance, so the figure is kept until a
+# routed tree with the wider trunk has been compared.
 proc atc_clock_wire_rc {} {
     set_wire_rc -clock -resistance 6.3e-3 -capacitance 1.8e-1
 }

@@ -89,8 +89,9 @@ beside the ECO.
      - 108 mW
 
 Lock, size, placement, structure, design, grid, equiv, crossings, LVS, coverage, bench, power,
-parasitics, corners, constrained, exceptions, sdc, macros, routing and gatesim passed, and
-electrical failed on a new item. The drc, rtl, mutants, faults, goals, levels and record checks were still running when this was written.
+parasitics, corners, constrained, exceptions, sdc, macros, routing, gatesim and mutants passed.
+electrical and drc failed on new items (below). The rtl, faults, goals, levels and record checks
+were still running when this was written.
 
 Setup and hold read the same in the flow's own timing of the routed block, with its extracted
 parasitics, as in sign-off: -29.2 ps of setup and -68.2 ps of hold in both.
@@ -247,6 +248,10 @@ Diagnosis
   point driving about 5.4 mA along 7.5 um of M9 to the nearest M8 strap, and both macros lie on
   the core edges, 8 to 12 um from an M9 strap of their rail. The grid's M8 and M9 now stand at a
   10 um pitch (b9dbe5c), which halves both distances. That grid has not been through the flow.
+- drc fails on M6.W.3 (18 markers, the deck run on 115 of 572 windows), at x = 51.5 um under the
+  core trunk: double-width vertical M6 jogs of the trunk's rule, an even multiple of the minimum
+  width on the wrong-way direction, as M4.W.3 was in signoff-02. The trunk's rule is now triple
+  width (an odd multiple) on M6 and M7, not yet through the flow.
 - electrical fails on ``scan_clk``, which reaches the two controllers' muxes with no buffer. The
   tree step now puts a buffer beside the pin (b7e7f08), which also takes about 11 ps off the
   scan_clk leg in the estimate.

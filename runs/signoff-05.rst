@@ -212,8 +212,21 @@ The first attempt stopped after the repair:
 
 The rerouted set was too large for the incremental global route. The ECO now reroutes only the
 touched nets at first, lets the global route end congested for the detailed router to resolve,
-and reroutes the neighbour nets only if the detailed router stops (6bf13f5). The second attempt passed the global route with congestion allowed and was in the detailed
-router's first iteration, at 90% with 9,991 violations, when this was written.
+and reroutes the neighbour nets only if the detailed router stops (6bf13f5). The second attempt passed the global route with congestion allowed, but its detailed routing
+was no incremental patch:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 17506.
+  [INFO DRT-0267] cpu time = 04:50:46, elapsed time = 00:57:45, memory = 39158.43 (MB), peak = 40716.46 (MB)
+
+The first iteration took 58 minutes and 39 GB, as long as the full route's, because the delay
+cells of the hold repair sit at inputs along the whole strip and their nets touch most of the
+router's tiles. It was stopped in its second iteration, since it could not end with a sign-off
+run inside the session. So the ECO stage has still not run to its end on the full block. Its
+setup repair is small (191 changed cells) and its hold repair is not, so the hold misses must
+be fixed at their cause (the request slice's inputs and the early clock estimate) before an ECO
+can carry the rest.
 
 A setup-only variant (``ECO_HOLD=0``, 191 changed cells, 557 touched nets) ran beside it on four
 threads. Its detailed router reported

@@ -28,7 +28,7 @@ Open, with their figures in `signoff/pending`:
   outputs -15.5 ps (`tc_valid`), hold -68.2 ps at FF on the inputs `s_axis_tdata` and
   `smp_data`. The flow's ECO, on the same extracted timing, closes every internal setup path
   by sizing and Vt swap and brings the outputs to -4.5 ps. Its hold repair stalls at -53.5 ps,
-  because each data input of the request slice (`atc_pipe`) loads two registers. The ECO's repaired block was still being routed when this was written (its detailed router in the first iteration, with about 10,000 violations to repair).
+  because each data input of the request slice (`atc_pipe`) loads two registers. Routing the ECO's 2,000 hold cells became a second full route (58 minutes and 39 GB for the first iteration) and was stopped, so the ECO has still not run to its end.
 - clocks: clock-pin slew of 180 ps at TT on 93 pins of three fb nets. Port skew now passes.
 - ir: 3.08% on VDD at the odd R-matrix macro. The grid's M8 and M9 now stand at a 10 um pitch,
   which has not yet been through the flow.

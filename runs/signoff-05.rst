@@ -90,8 +90,19 @@ beside the ECO.
 
 Lock, size, placement, structure, design, grid, equiv, crossings, LVS, coverage, bench, power,
 parasitics, corners, constrained, exceptions, sdc, macros, routing, gatesim and mutants passed.
-electrical and drc failed on new items (below). The rtl, faults, goals, levels and record checks
-were still running when this was written.
+electrical and drc failed on new items (below), and goals passed. The rtl check, which passed 7 of
+7 on signoff-04's placed netlist, is open on the final netlist:
+
+::
+
+  OPEN  rtl          4 of 6 items passed, 8174 s
+          fail registers: 2781 of 18218 registers' next states differ from the RTL: u_tuner.export_pending, u_capture.buffer[0], ...
+          fail macros: 162 of 1389 macro inputs differ from the RTL: u_tuner.tbl_lo.macro/addr_in[0], ...
+          note: 138 registers of the RTL have no partner: u_qr.units[0].u_unit.sum_x_q[48], u_qr.units[0].u_unit.sum_x_i[48], u_basis.u_elem_reg.skid_data[62], ...
+          note: 21 registers of the final netlist have no partner: u_coef_store.export_set[0], ...
+
+Which step after placement loses or renames those registers was not traced in this session. The
+faults and record checks were still running when this was written.
 
 Setup and hold read the same in the flow's own timing of the routed block, with its extracted
 parasitics, as in sign-off: -29.2 ps of setup and -68.2 ps of hold in both.

@@ -20,7 +20,7 @@ north-south wires are on M3 and M5.
 
 The block is not signed off. The last sign-off run is on the routed block of signoff-05 (RTL
 316d5cd, flow through global routing of 10fe8c3, constraints and scripts of 6bf13f5), before its
-timing ECO; `runs/signoff-05.rst` is the record. It passed lock, size, placement, structure, design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners, constrained, exceptions, sdc, macros, routing and gatesim; it failed slack, clocks, ir and electrical. Its drc, rtl, mutants, faults, goals, levels and record checks were still running when this was written.
+timing ECO; `runs/signoff-05.rst` is the record. It passed lock, size, placement, structure, design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners, constrained, exceptions, sdc, macros, routing and gatesim; it failed slack, clocks, ir and electrical. It also failed drc (M6.W.3 under the trunk) and left rtl open on the final netlist (138 RTL registers without a partner, 2,781 differing next states), where the placed netlist of signoff-04 had passed; mutants and goals passed, and the faults and record checks were still running when this was written.
 
 Open, with their figures in `signoff/pending`:
 

@@ -20,7 +20,12 @@ north-south wires are on M3 and M5.
 
 The block is not signed off. The last sign-off run is on the routed block of signoff-05 (RTL
 316d5cd, flow through global routing of 10fe8c3, constraints and scripts of 6bf13f5), before its
-timing ECO; `runs/signoff-05.rst` is the record. It passed lock, size, placement, structure, design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners, constrained, exceptions, sdc, macros, routing and gatesim; it failed slack, clocks, ir and electrical. It also failed drc (M6.W.3 under the trunk) and left rtl open on the final netlist (138 RTL registers without a partner, 2,781 differing next states), where the placed netlist of signoff-04 had passed; mutants and goals passed, and the faults and record checks were still running when this was written.
+timing ECO; `runs/signoff-05.rst` is the record. It passed lock, size, placement, structure,
+design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners, constrained,
+exceptions, sdc, macros, routing, gatesim, mutants and goals. It failed slack, clocks, ir,
+electrical and drc (M6.W.3 under the trunk), and left rtl open on the final netlist (138 RTL
+registers without a partner, 2,781 differing next states) where signoff-04's placed netlist had
+passed. Its faults and record checks were still running when this was written.
 
 Open, with their figures in `signoff/pending`:
 
@@ -28,16 +33,21 @@ Open, with their figures in `signoff/pending`:
   outputs -15.5 ps (`tc_valid`), hold -68.2 ps at FF on the inputs `s_axis_tdata` and
   `smp_data`. The flow's ECO, on the same extracted timing, closes every internal setup path
   by sizing and Vt swap and brings the outputs to -4.5 ps. Its hold repair stalls at -53.5 ps,
-  because each data input of the request slice (`atc_pipe`) loads two registers. Routing the ECO's 2,000 hold cells became a second full route (58 minutes and 39 GB for the first iteration) and was stopped, so the ECO has still not run to its end.
+  because each data input of the request slice (`atc_pipe`) loads two registers. Routing the
+  ECO's 2,000 hold cells became a second full route (58 minutes and 39 GB for its first
+  iteration) and was stopped, so the ECO has still not run to its end.
 - clocks: clock-pin slew of 180 ps at TT on 93 pins of three fb nets. Port skew now passes.
 - ir: 3.08% on VDD at the odd R-matrix macro. The grid's M8 and M9 now stand at a 10 um pitch,
   which has not yet been through the flow.
 - electrical: `scan_clk` reaches the controllers with no buffer. The tree step now adds one.
+- drc: double-width wrong-way M6 jogs of the trunk's rule. The rule is now triple width.
+- rtl: registers lost or renamed after placement, not yet traced.
 - The project's clock report (extracted): core insertion 360.6 ps at SS against 350, fb skew
   84.7 ps and 113.8 ps across both trees in shift against 80.
 
 Commits after the routed block's inputs that have not been through the flow yet: the scan_clk
-buffer and the fb root buffer in the tree step (b7e7f08) and the 10 um M8 and M9 grid (b9dbe5c).
+buffer and the fb root buffer in the tree step (b7e7f08), the 10 um M8 and M9 grid (b9dbe5c) and
+the triple-width trunk rule (2240b20).
 The two-cycle path of the back substitution (c3d964d) is in the constraints that signed off this
 block.
 

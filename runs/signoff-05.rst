@@ -101,8 +101,15 @@ electrical and drc failed on new items (below), and goals passed. The rtl check,
           note: 138 registers of the RTL have no partner: u_qr.units[0].u_unit.sum_x_q[48], u_qr.units[0].u_unit.sum_x_i[48], u_basis.u_elem_reg.skid_data[62], ...
           note: 21 registers of the final netlist have no partner: u_coef_store.export_set[0], ...
 
-Which step after placement loses or renames those registers was not traced in this session. The
-faults and record checks were still running when this was written.
+Which step after placement loses or renames those registers was not traced in this session.
+
+The verdict was ``SIGNOFF FAIL``: 22 checks passed; drc, electrical, faults and record failed;
+rtl, ir, slack and clocks stayed open. faults failed because ``fault_response_late_ready.patch``
+no longer applied to the testbench after the output buffer runs changed it (its 15 other faults
+passed); the patch is rewritten for the current testbench and applies, and a faults run to
+confirm it was started as the session closed. record failed on the moved slack figures and on the
+new exception (``multicycles``, 38 exceptions against 36, 5,240 excepted endpoints against
+1,760); ``signoff run --only slack --record`` was not run again.
 
 Setup and hold read the same in the flow's own timing of the routed block, with its extracted
 parasitics, as in sign-off: -29.2 ps of setup and -68.2 ps of hold in both.

@@ -115,8 +115,8 @@ simulation, the unit tests of the capture path, top, tuner and correlator, synth
 detailed placement, the early sign-off run on the placed database,
 the floorplan and scan check, the proof of the shift-mode hold false paths on the placed database,
 the check of the IR feed points against the grid and the formal proof behind the multicycle path
-of the back substitution (`make formal`), each of the project's checks also on a bad input. It took 67 minutes on a clean clone of 81b00a5 with an empty HOME, beside an ECO and a sign-off run
-threads (29 minutes on an idle machine at 204169f).
+of the back substitution (`make formal`), each of the project's checks also on a bad input. It took 67 minutes on a clean clone of 81b00a5
+with an empty HOME, beside an ECO and a sign-off run (29 minutes on an idle machine at 204169f).
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the timing ECO on the routed block, by sizing and Vt swap for setup and by delay cells for hold,

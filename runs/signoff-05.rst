@@ -106,8 +106,8 @@ Which step after placement loses or renames those registers was not traced in th
 The verdict was ``SIGNOFF FAIL``: 22 checks passed; drc, electrical, faults and record failed;
 rtl, ir, slack and clocks stayed open. faults failed because ``fault_response_late_ready.patch``
 no longer applied to the testbench after the output buffer runs changed it (its 15 other faults
-passed); the patch is rewritten for the current testbench and applies, and a faults run to
-confirm it was started as the session closed. record failed on the moved slack figures and on the
+passed); the patch is rewritten for the current testbench, and ``signoff run --only faults`` at a848d58
+then passed 16 of 16 items in 745 s. record failed on the moved slack figures and on the
 new exception (``multicycles``, 38 exceptions against 36, 5,240 excepted endpoints against
 1,760); ``signoff run --only slack --record`` was not run again.
 

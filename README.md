@@ -25,7 +25,7 @@ design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners
 exceptions, sdc, macros, routing, gatesim, mutants and goals. It failed slack, clocks, ir,
 electrical and drc (M6.W.3 under the trunk), and left rtl open on the final netlist (138 RTL
 registers without a partner, 2,781 differing next states) where signoff-04's placed netlist had
-passed. faults failed on one patch that no longer applied to the changed testbench (rewritten since), and record on the moved slack figures and the new exception. The verdict was SIGNOFF FAIL.
+passed. faults failed on one patch that no longer applied to the changed testbench (rewritten since; faults alone then passed 16 of 16), and record on the moved slack figures and the new exception. The verdict was SIGNOFF FAIL.
 
 Open, with their figures in `signoff/pending`:
 

@@ -78,7 +78,7 @@ eco_repair "second setup" -setup {*}$setup_moves
 
 # The HB delay cells are freed for hold repair, as after the tree. ECO_HOLD=0 leaves hold repair
 # out, for a setup-only variant.
-if {![info exists ::env(ECO_HOLD)] || $::env(ECO_HOLD) != 0} {
+if {![env_var_equals ECO_HOLD 0]} {
     set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
     unset_dont_use $hold_cells
     eco_repair hold -hold -skip_buffer_removal
@@ -136,9 +136,9 @@ foreach net [$block getNets] {
 # NEIGHBOUR NETS
 # A kept wire can end on a pin whose access point a new or resized neighbour has taken, and the
 # router then stops with DRT-1231 on a net that was not touched. Signal nets of the cells within
-# a margin of each changed cell, in its row and as many rows above and below, are then rerouted
-# as well. Clock nets keep their wires unless touched.
-proc eco_neighbour_nets {block changed margin_um rows} {
+# a margin of each changed cell in its row are then rerouted as well. Clock nets keep their wires
+# unless touched.
+proc eco_neighbour_nets {block changed margin_um} {
     set row_height [[lindex [$block getRows] 0] getSite]
     set row_height [$row_height getHeight]
     set margin [atc_dbu $margin_um]
@@ -160,21 +160,19 @@ proc eco_neighbour_nets {block changed margin_um rows} {
         set row [expr {[$box yMin] / $row_height}]
         set first [expr {([$box xMin] - $margin) / $bin_width}]
         set last [expr {([$box xMax] + $margin) / $bin_width}]
-        for {set r [expr {$row - $rows}]} {$r <= $row + $rows} {incr r} {
-            for {set bin $first} {$bin <= $last} {incr bin} {
-                if {![dict exists $bins "$r,$bin"]} {
+        for {set bin $first} {$bin <= $last} {incr bin} {
+            if {![dict exists $bins "$row,$bin"]} {
+                continue
+            }
+            foreach neighbour [dict get $bins "$row,$bin"] {
+                set other [$neighbour getBBox]
+                if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} {
                     continue
                 }
-                foreach neighbour [dict get $bins "$r,$bin"] {
-                    set other [$neighbour getBBox]
-                    if {[$other xMax] < [$box xMin] - $margin || [$other xMin] > [$box xMax] + $margin} {
-                        continue
-                    }
-                    foreach iterm [$neighbour getITerms] {
-                        set net [$iterm getNet]
-                        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
-                            dict set nets [$net getName] $net
-                        }
+                foreach iterm [$neighbour getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                        dict set nets [$net getName] $net
                     }
                 }
             }
@@ -208,7 +206,7 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 # their wires too, and the routing is run once more.
 if {[catch {detailed_route {*}$route_args} message]} {
     utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting the neighbourhood."
-    set neighbours [eco_neighbour_nets $block $changed 0.3 0]
+    set neighbours [eco_neighbour_nets $block $changed 0.3]
     utl::info FLW 958 "[dict size $neighbours] neighbour nets are rerouted."
     eco_destroy_wires $neighbours
     detailed_route {*}$route_args

@@ -482,6 +482,14 @@ empties. Every cycle in which ready is high and words are waiting still carries 
 A pushed word passes the spare register by whenever it is empty, so the buffers add no cycle to
 the tuner latency or the refit time. The figures below are those of the plain output register.
 
+The ``s_axis_`` data inputs enter the request slice ``u_packet_if.u_pipe_request``, and each bit
+loads only the slice's input register ``in_data_q``. When a beat arrives while the one in the
+input register can't leave, the older beat moves into the skid register ``skid_data``, which is
+loaded from the input register and never from the pins. The slice's output is the skid register
+while it is full and the input register otherwise. Every register slice (``atc_pipe``) is built
+this way. Its ports behave exactly as those of the earlier slice, which loaded both registers
+from its inputs, and a PDR proof in ``tests/formal`` shows this for a 3-bit slice.
+
 The branch state follows an accepted tuner command one cycle after the transfer, and the block
 sees the transfer in registered state alone. ``tc_sequence`` flips on every load of the output
 register, and copies taken one edge later show whether the word left: it did if the output
@@ -1341,10 +1349,11 @@ survive in that run, and the controller change brought one more (the last below)
 give the reasoning for each below. We have not changed the design for any of them.
 
 ``u_pipe_cfg_qr``, skid gate clocked on the inverted clock
-   This slice has ``in_valid`` and ``out_ready`` tied high. ``out_free`` is then always 1, so
-   ``skid_load`` is always 0 and ``skid_valid`` never leaves its reset value of 0. The output
-   register always takes ``in_data`` and never ``skid_data``. Whatever the gate's clock does,
-   ``skid_data`` is never read, so the mutant is equivalent.
+   This slice has ``in_valid`` and ``out_ready`` tied high. ``skid_load`` needs ``out_ready``
+   low, so it is always 0 and ``skid_valid`` never leaves its reset value of 0. The output is then
+   always the input register and never ``skid_data``. Whatever the gate's clock does,
+   ``skid_data`` is never read, so the mutant is equivalent. This reasoning was written for the
+   slice with its input register and has not yet been confirmed by a mutant run of it.
 
 ``fetch_live`` in ``u_capture`` without its reset
    Without the reset term ``fetch_live`` takes ``sram_read & ~load`` in reset as well.

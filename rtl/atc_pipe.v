@@ -1,4 +1,9 @@
 // Register slice with a skid entry, so that in_ready comes straight from a flop.
+//
+// Each input bit loads one register only, the input register, with nothing but hold padding
+// ahead of it at a port. A beat that can't leave while the next one arrives moves from the input
+// register into the skid register, so the skid register is loaded from the input register and
+// never from the input. The older beat is the skid register's whenever both are full.
 module atc_pipe #(
     parameter WIDTH = 8
 ) (
@@ -15,43 +20,43 @@ module atc_pipe #(
     input              out_ready
 );
 
-    reg             out_valid_q;
-    reg [WIDTH-1:0] out_data_q;
+    reg             in_valid_q;
+    reg [WIDTH-1:0] in_data_q;
     reg             skid_valid;
     reg [WIDTH-1:0] skid_data;
     reg             in_ready_q;
 
+    // in_ready_q is low while the skid register is full, so a beat is taken only with the skid
+    // register empty, and the input register's beat can move into it.
     wire in_take = in_valid & in_ready_q;
-    wire out_free = ~out_valid_q | out_ready;
-    wire out_load = out_free & (skid_valid | in_take);
-    wire skid_load = in_take & ~out_free;
+    wire skid_load = in_take & in_valid_q & ~out_ready;
+    wire skid_next = skid_valid ? ~out_ready : skid_load;
 
     // CONTROL
     always @(posedge clk) begin
         if (rst) begin
-            out_valid_q <= 1'b0;
+            in_valid_q <= 1'b0;
             skid_valid <= 1'b0;
             in_ready_q <= 1'b0;
         end else begin
-            if (out_free)
-                out_valid_q <= skid_valid | in_take;
-            if (out_free)
-                skid_valid <= 1'b0;
-            else if (in_take)
-                skid_valid <= 1'b1;
-            in_ready_q <= out_free | ~(skid_valid | in_take);
+            if (in_take)
+                in_valid_q <= 1'b1;
+            else if (~skid_valid & out_ready)
+                in_valid_q <= 1'b0;
+            skid_valid <= skid_next;
+            in_ready_q <= ~skid_next;
         end
     end
 
     // DATA REGISTERS
-    wire out_clk;
+    wire in_clk;
     wire skid_clk;
 
-    atc_clock_gate u_out_gate (
+    atc_clock_gate u_in_gate (
         .clk         (clk),
-        .enable      (out_load),
+        .enable      (in_take),
         .test_enable (scan_en),
-        .gclk        (out_clk)
+        .gclk        (in_clk)
     );
 
     atc_clock_gate u_skid_gate (
@@ -61,14 +66,14 @@ module atc_pipe #(
         .gclk        (skid_clk)
     );
 
-    always @(posedge out_clk)
-        out_data_q <= skid_valid ? skid_data : in_data;
+    always @(posedge in_clk)
+        in_data_q <= in_data;
 
     always @(posedge skid_clk)
-        skid_data <= in_data;
+        skid_data <= in_data_q;
 
     assign in_ready = in_ready_q;
-    assign out_valid = out_valid_q;
-    assign out_data = out_data_q;
+    assign out_valid = in_valid_q | skid_valid;
+    assign out_data = skid_valid ? skid_data : in_data_q;
 
 endmodule

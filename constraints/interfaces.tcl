@@ -1,8 +1,13 @@
 # Port budgets count from the clock at the block pin, so every delay names its clock alone.
 
+# Inputs keep a 0 ps minimum unless the flow asks for hold margin on them (input_hold_margin).
 proc port_delay {direction clock budget ports} {
+    set minimum 0
+    if {$direction eq "input" && [info exists ::input_hold_margin]} {
+        set minimum [expr {-$::input_hold_margin}]
+    }
     set_${direction}_delay -clock $clock -max $budget $ports
-    set_${direction}_delay -clock $clock -min 0 $ports
+    set_${direction}_delay -clock $clock -min $minimum $ports
 }
 
 set scan_period 10000

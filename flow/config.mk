@@ -78,9 +78,10 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN     ?= 15
-export SETUP_SLACK_MARGIN    ?= 0
+export SETUP_SLACK_MARGIN    ?= 20
 # Setup repair after the tree took 37 minutes for 1,053 endpoints on the first pass (cts-03), so
-# it is bounded at 400 moves, where the worst paths had stopped improving.
+# it is bounded at 400 moves, where the worst paths had stopped improving. Its 20 ps of setup
+# margin covers the routed block's extracted setup, 28 ps below the tree's estimate in signoff-05.
 export CTS_REPAIR            ?= setup hold
 export CTS_SETUP_ITERATIONS  ?= 400
 export CTS_TRUNK             ?= 1

@@ -3,6 +3,13 @@ set ::constraint_mode func
 
 source [file join $constraint_dir clocks.tcl]
 
+# INPUT HOLD MARGIN
+# Hold repair pads every data input as if it arrived 50 ps before the clock edge at the pin. In
+# signoff-05 the input paths read up to 55 ps worse in sign-off than after the repair at the tree,
+# which sees the clock about 18 ps early. The repair keeps setup slack while it pads, so an input
+# that can't give the margin is left short of it and shows in the repair's report.
+set ::input_hold_margin 50
+
 # TEST INPUTS
 # Unlike the functional mode, scan_en and test_mode stay free here, so that repair also sees the
 # shift paths and the paths between both trees on scan_clk, and fixes their hold.

@@ -194,14 +194,20 @@ foreach net [$block getNets] {
     if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
         continue
     }
+    # A clock inverter or gate on a leaf stays with the leaf buffer, and only the registers are
+    # regrouped. signoff-05 left three fb leaves of 110 to 120 um unsplit because each also fed an
+    # inverter, and their clock pins reached 180 ps of slew at TT.
     set sinks {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            if {![atc_is_sequential [[$iterm getInst] getMaster]]} {
-                set sinks {}
-                break
-            }
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set load_master [[$iterm getInst] getMaster]
+        if {[atc_is_sequential $load_master]} {
             lappend sinks $iterm
+        } elseif {[string match BUF* [$load_master getName]]} {
+            set sinks {}
+            break
         }
     }
     if {[llength $sinks] < 2} {

@@ -37,7 +37,7 @@ CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
 	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views \
-	occ-routed test-occ-routed formal
+	occ-routed test-occ-routed formal ci-simulation ci-layout
 
 all: eco
 
@@ -300,8 +300,16 @@ test-occ-routed:
 	FLOW_HOME=$(FLOW_HOME) tests/occ/run_occ_routed.sh --selftest --seeds 3 --odb $(VIEWS_ODB) --spef $(VIEWS_SPEF)
 
 # CONTINUOUS INTEGRATION
-ci: ci-signoff ci-occ ci-unit ci-reset4 ci-place ci-early check-floorplan check-power-sources \
-	check-shift-exceptions test-check-shift-exceptions test-check-floorplan test-check-power-sources formal
+# The simulations, proofs and early sign-off checks run beside synthesis and placement, and the
+# checks of the placed block follow it. Each sub-make stops at its first failure.
+ci:
+	$(MAKE) --no-print-directory -j4 ci-simulation ci-layout
+
+ci-simulation: ci-signoff ci-occ ci-unit ci-reset4 formal
+
+ci-layout: ci-place
+	$(MAKE) --no-print-directory ci-early check-floorplan check-power-sources check-shift-exceptions \
+		test-check-shift-exceptions test-check-floorplan test-check-power-sources
 
 # The proof behind the multicycle path of the back substitution (doc/constraints.rst).
 formal:

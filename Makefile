@@ -65,10 +65,15 @@ final: route-memory
 	$(ORFS) finish
 
 # Sizing and buffering on the routed block with extracted parasitics, then incremental routing,
-# fill, and the flow's own final report and GDS in the ECO variant.
+# fill, and the flow's own final report and GDS in the ECO variant. Extracted timing there matches
+# sign-off's to 0.1 ps (signoff-05), so the ECO's margins are smaller than the tree's: none for
+# setup, and 5 ps of hold for what flat timing at the top adds.
+ECO_SETUP_MARGIN ?= 0
+ECO_HOLD_MARGIN  ?= 5
 eco: final
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 

@@ -8,8 +8,10 @@ set source_dir ../$::env(ECO_FROM)
 load_design $source_dir/6_final.odb $source_dir/6_final.sdc
 set block [atc_block]
 
+# The inputs keep their 0 ps minimum here, because extracted timing matches sign-off's.
 atc_clock_wire_rc
 set ::clock_tree_built 1
+set ::input_hold_margin 0
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 

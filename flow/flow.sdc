@@ -8,7 +8,10 @@ source [file join $constraint_dir clocks.tcl]
 # signoff-05 the input paths read up to 55 ps worse in sign-off than after the repair at the tree,
 # which sees the clock about 18 ps early. The repair keeps setup slack while it pads, so an input
 # that can't give the margin is left short of it and shows in the repair's report.
-set ::input_hold_margin 50
+# The ECO times extracted parasitics and sets its own.
+if {![info exists ::input_hold_margin]} {
+    set ::input_hold_margin 50
+}
 
 # TEST INPUTS
 # Unlike the functional mode, scan_en and test_mode stay free here, so that repair also sees the

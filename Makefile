@@ -23,7 +23,7 @@ ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	FLOW_VARIANT=$(FLOW_VARIANT) \
@@ -306,14 +306,15 @@ test-occ-routed:
 
 # CONTINUOUS INTEGRATION
 # The simulations, proofs and early sign-off checks run beside synthesis and placement, and the
-# checks of the placed block follow it. Each sub-make stops at its first failure.
+# checks of the placed block follow it. The flow's own makefile runs one job at a time (-j1 in
+# ORFS), because its stage targets are not written for parallel make.
 ci:
 	$(MAKE) --no-print-directory -j4 ci-simulation ci-layout
 
 ci-simulation: ci-signoff ci-occ ci-unit ci-reset4 formal
 
 ci-layout: ci-place
-	$(MAKE) --no-print-directory ci-early check-floorplan check-power-sources check-shift-exceptions \
+	$(MAKE) --no-print-directory -j1 ci-early check-floorplan check-power-sources check-shift-exceptions \
 		test-check-shift-exceptions test-check-floorplan test-check-power-sources
 
 # The proof behind the multicycle path of the back substitution (doc/constraints.rst).

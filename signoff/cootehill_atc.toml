@@ -1,6 +1,8 @@
 include = "signoff/cootehill_atc.limits.toml"
 design = "design.json"
-patience = 2
+# The rtl check ran 2,114 s alone on signoff-05's final netlist and passed, but took 8,174 s and
+# left 2,781 points unproven in the full run beside two ECOs, so its time-outs get room for load.
+patience = 4
 
 # The final views of the routed block. '-D final=base_eco' judges the ECO variant instead.
 [vars]

@@ -5,7 +5,8 @@ module occ_check #(
     parameter real FUNC_PERIOD = 1000.0,
     parameter real SCAN_PERIOD = 10000.0,
     parameter real SLOW_PERIOD = 1017.25,  // fb_clk, the slower domain
-    parameter real DELAY = 0.0      // latest clk_out edge after its source edge, 0 for the RTL
+    parameter real DELAY = 0.0,     // latest clk_out edge after its source edge, 0 for the RTL
+    parameter real MODE_SETTLE = 0.0 // test_mode to the pulse gate, 0 for the RTL
 ) (
     input clk_out,
     input func_clk,
@@ -123,9 +124,14 @@ module occ_check #(
     end
 
     // After test_mode falls, the gate opens in the next low phase of func_clk, so clk_out
-    // follows func_clk from the rising edge after it.
+    // follows func_clk from the rising edge after it. In a netlist test_mode reaches the gate
+    // up to MODE_SETTLE later, and a func_clk edge that starts sooner may still be held whole.
     reg func_settled = 1'b1;
     reg low_seen = 1'b1;
+    real mode_change = -1.0e9;
+
+    always @(test_mode)
+        mode_change = $realtime;
 
     always @(negedge test_mode) begin
         func_settled = 1'b0;
@@ -138,7 +144,7 @@ module occ_check #(
     end
 
     always @(posedge func_clk) begin
-        if (!test_mode && low_seen)
+        if (!test_mode && low_seen && ($realtime - mode_change) >= MODE_SETTLE)
             func_settled = 1'b1;
     end
 
@@ -164,9 +170,17 @@ module occ_check #(
         end
     end
 
+    // An edge is judged by the mode at its func_clk edge, because an edge launched before
+    // test_mode rose still crosses the tree afterwards. The insertion is below one period,
+    // so the source is the last func_clk edge.
+    reg source_idle = 1'b0;
+
+    always @(posedge func_clk)
+        source_idle = test_mode && !scan_en && !in_window && ($realtime - mode_change) >= MODE_SETTLE;
+
     always @(posedge clk_out) begin
         #0;
-        if (enable && test_mode && !scan_en && !in_window)
+        if (enable && test_mode && !scan_en && !in_window && source_idle)
             fail("edge in capture mode outside a capture window");
     end
 

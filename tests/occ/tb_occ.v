@@ -54,6 +54,10 @@ module tb_occ;
     // output is the clock at one register behind the controller's tree. DELAY must exceed the
     // longest insertion and stay below the shortest insertion plus half a period.
     localparam real DELAY = 600.0;
+
+    // test_mode reaches the enable of each pulse gate through the routed input path in up to
+    // 110 ps at SS. A func_clk edge that starts within this time of a change may pass or not.
+    localparam real MODE_SETTLE = 200.0;
     reg [1023:0] sdf_file;
 
     cootehill_atc u_block (
@@ -77,6 +81,7 @@ module tb_occ;
     end
 `else
     localparam real DELAY = 0.0;
+    localparam real MODE_SETTLE = 0.0;
 
     atc_occ u_occ_core (
         .func_clk  (core_clk),
@@ -97,7 +102,7 @@ module tb_occ;
     );
 `endif
 
-    occ_check #(.NAME("core"), .FUNC_PERIOD(CORE_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .DELAY(DELAY)) u_check_core (
+    occ_check #(.NAME("core"), .FUNC_PERIOD(CORE_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .DELAY(DELAY), .MODE_SETTLE(MODE_SETTLE)) u_check_core (
         .clk_out   (core_tree),
         .func_clk  (core_clk),
         .scan_clk  (scan_clk),
@@ -107,7 +112,7 @@ module tb_occ;
         .enable    (check_enable)
     );
 
-    occ_check #(.NAME("fb"), .FUNC_PERIOD(FB_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .DELAY(DELAY)) u_check_fb (
+    occ_check #(.NAME("fb"), .FUNC_PERIOD(FB_PERIOD), .SCAN_PERIOD(SCAN_PERIOD), .DELAY(DELAY), .MODE_SETTLE(MODE_SETTLE)) u_check_fb (
         .clk_out   (fb_tree),
         .func_clk  (fb_clk),
         .scan_clk  (scan_clk),

@@ -217,14 +217,20 @@ views-sdc:
 		grep "^VIEWS" $(VIEWS)/logs/sdc_$$mode.log; \
 	done
 
-# One session for each mode and corner, each with only that corner's libraries loaded.
+# Two sessions for each mode and corner, each with only that corner's libraries loaded: flat
+# timing at the ports, then the model.
 views-liberty: views-spef views-sdc
 	mkdir -p $(VIEWS)/lib $(VIEWS)/compare $(VIEWS)/logs
 	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
 		VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SPEF=$(VIEWS_SPEF) \
 		VIEWS_MODEL_SDC=$(VIEWS)/model/cootehill_atc_$$mode.sdc \
-		VIEWS_LIBERTY=$(VIEWS)/lib/cootehill_atc_$${mode}_$$corner.lib \
 		VIEWS_FLAT_SLACKS=$(VIEWS)/compare/flat_$${mode}_$$corner.txt \
+		$(VIEWS_OPENROAD) -threads 3 scripts/views/flat_ports.tcl > $(VIEWS)/logs/flat_$${mode}_$$corner.log 2>&1 || \
+		{ grep -E "VIEWS|ERROR" $(VIEWS)/logs/flat_$${mode}_$$corner.log; exit 1; }; \
+		grep "^VIEWS" $(VIEWS)/logs/flat_$${mode}_$$corner.log; \
+		VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SPEF=$(VIEWS_SPEF) \
+		VIEWS_MODEL_SDC=$(VIEWS)/model/cootehill_atc_$$mode.sdc \
+		VIEWS_LIBERTY=$(VIEWS)/lib/cootehill_atc_$${mode}_$$corner.lib \
 		$(VIEWS_OPENROAD) -threads 3 scripts/views/timing_model.tcl > $(VIEWS)/logs/lib_$${mode}_$$corner.log 2>&1 || \
 		{ grep -E "VIEWS|ERROR" $(VIEWS)/logs/lib_$${mode}_$$corner.log; exit 1; }; \
 		grep "^VIEWS" $(VIEWS)/logs/lib_$${mode}_$$corner.log; \

@@ -15,7 +15,9 @@ set port_groups {
     test         in   {scan_en test_mode test_cap_*}
 }
 
-# Worst setup and hold slack of each group, in ps, or "-" where no path is constrained.
+# Worst setup and hold slack of each group, in ps, or "-" where no path is constrained. A
+# set_max_delay bound from a port (the test inputs into the controllers' synchronizers) ends
+# inside the block and has no arc in a model, so neither view counts it.
 proc port_group_slacks {} {
     set rows {}
     foreach {group direction patterns} $::port_groups {
@@ -24,11 +26,14 @@ proc port_group_slacks {} {
             set worst "-"
             if {[llength $ports] > 0} {
                 if {$direction eq "in"} {
-                    set paths [find_timing_paths -from $ports -path_delay $min_max -group_path_count 1]
+                    set paths [find_timing_paths -from $ports -path_delay $min_max -group_path_count 20]
                 } else {
-                    set paths [find_timing_paths -to $ports -path_delay $min_max -group_path_count 1]
+                    set paths [find_timing_paths -to $ports -path_delay $min_max -group_path_count 20]
                 }
                 foreach path $paths {
+                    if {[$path is_path_delay]} {
+                        continue
+                    }
                     set slack [get_property $path slack]
                     if {$slack eq "" || [string match *INF* $slack]} {
                         continue

@@ -1,12 +1,10 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] port_groups.tcl]
 
 set mode [views_env VIEWS_MODE]
 set odb [views_env VIEWS_ODB]
 set spef [views_env VIEWS_SPEF]
 set model_sdc [views_env VIEWS_MODEL_SDC]
 set liberty [views_env VIEWS_LIBERTY]
-set flat_slacks [views_env VIEWS_FLAT_SLACKS]
 views_require $odb database
 views_require $spef SPEF
 views_require $model_sdc "model constraints"
@@ -17,18 +15,37 @@ read_db $odb
 read_spef $spef
 read_sdc $model_sdc
 
+# INPUT DRIVERS
+# write_timing_model counts the driving cell of an input into its setup and hold arcs, and the
+# top level adds its own driver again. Each data input therefore keeps only the slew that its
+# driving cell gives. OpenSTA has no command that removes a driving cell, so a null cell is
+# set through the command behind set_driving_cell.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set released 0
+foreach port [all_inputs] {
+    if {[lsearch -exact $clock_ports [get_full_name $port]] >= 0} {
+        continue
+    }
+    set slews {}
+    foreach {min_max rise_fall} {max rise max fall min rise min fall} {
+        lappend slews $min_max $rise_fall [get_property $port slew_${min_max}_$rise_fall]
+    }
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL [sta::parse_rise_fall_flags {}] \
+        [sta::parse_min_max_all_flags {}]
+    foreach {min_max rise_fall slew} $slews {
+        set_input_transition -$min_max -$rise_fall $slew $port
+    }
+    incr released
+}
+puts "input drivers replaced by their slews: $released"
+
 write_timing_model -library_name cootehill_atc_${mode}_${corner} -cell_name cootehill_atc $liberty
 views_require $liberty "timing model"
-
-# FLAT TIMING AT THE PORTS
-# write_timing_model leaves the OCV derates of the constraints out of its arcs, so the model is
-# compared with flat timing without them. The top level applies its own.
-unset_timing_derate
-set file [open $flat_slacks w]
-foreach row [port_group_slacks] {
-    puts $file $row
-}
-close $file
 
 # WRAPPER
 # The model is timed inside a one-instance top with the block's ports, written from the database.

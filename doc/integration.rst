@@ -191,7 +191,8 @@ Views
 =====
 
 ``make views`` builds the views from the database that ``FINAL_STAGE`` selects and writes them to
-``build/views/``. ``make views-check`` reads each view back in the tool that consumes it, and
+``build/views/``. ``VIEWS_SOURCE`` and ``VIEWS_ODB`` on the command line take them from another
+run's results. ``make views-check`` reads each view back in the tool that consumes it, and
 ``make test-views`` shows that each read-back rejects a damaged view. Nothing under
 ``build/views/`` is committed.
 
@@ -213,10 +214,13 @@ Views
    * - ``lib/cootehill_atc_MODE_CORNER.lib``
      - Timing models for ``func``, ``shift`` and ``capture`` at SS and FF, each written in its own
        session with only that corner's libraries, from the SPEF, and from constraints without a
-       driving cell on the clock ports
-     - Read by OpenSTA in a one-instance top and timed under the mode's port constraints. The
-       worst setup and hold slack of each port group is compared with flat timing of the block
-       at the same mode and corner
+       driving cell on the clock ports. Every other input has the slew of its driving cell in
+       place of the cell, so the arcs start at the pin
+     - Read by OpenSTA in a one-instance top and timed under the mode's port constraints, driving
+       cells included. The worst setup and hold slack of each port group is compared with flat
+       timing of the block at the same mode and corner, taken in a session of its own.
+       ``set_max_delay`` bounds from the test inputs to the controllers' synchronizers have no
+       arc in a model and are compared in neither
    * - ``netlist/cootehill_atc.v``
      - Scan-inserted netlist of the routed block
      - Traced by the scan check below
@@ -226,13 +230,14 @@ Views
      - Parsed and walked through the netlist from each ``scan_in``: every cell in order, its
        inversion mark and domain, each length, and no scan cell left out
    * - ``spef/cootehill_atc.spef``
-     - Parasitics extracted by OpenRCX with the platform's rules
+     - Parasitics extracted by OpenRCX with the platform's rules. On a routed block it equals the
+       flow's ``6_final.spef``
      - Read by ``read_spef``, and every driver with a load must be annotated
    * - ``sdc/cootehill_atc_MODE.sdc``
      - The sign-off constraints of each mode as written by OpenSTA after the tree is built, with
        propagated clocks
      - Read back by ``read_sdc`` in every timing model session, whose constraints differ from
-       these only in the clock port drivers
+       these only in the input drivers and, in ``func``, in leaving ``test_mode`` free
 
 The kit has one set of extraction rules, so one SPEF serves both corners. A cell marked ``!`` in
 the STIL file holds the complement of the bit shifted in at ``scan_in``. SDFH drives the next
@@ -244,20 +249,20 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views have so far been built only from the tree-stage database (``4_cts.odb``) with
-parasitics estimated from placement, because no routed block existed yet. There, every read-back
-passed except the model comparison, which misses at every mode and corner:
+The views were first built from a routed block in the run views-01 (signoff-05's routed block
+before the ECO). Every view was built and the LEF, SPEF and STIL read-backs passed. The models
+agree with flat timing within 3.6 ps at every input group, mode and corner, but the comparison
+still fails at the outputs, where ``write_timing_model`` itself falls short:
 
-- Setup at the data inputs, the scan ports and every output group agrees within 8 ps.
-- Hold at the outputs (the shortest clock-to-output) is 25 to 60 ps better in the models than
-  in flat timing, which hides hold misses at the top.
-- The ready inputs (``m_axis_tready``, ``tc_ready``, ``cx_ready``), which fan out to many load
-  enables, differ by 6 to 37 ps in setup and hold.
-- The models have no setup arc for ``scan_en`` and ``test_mode``, which flat timing checks
-  against ``scan_clk``.
+- Hold at every output group is 6 to 24 ps better in the models than in flat timing. The tool
+  writes one clock-to-output arc per port from the latest arrival, and a top level times hold
+  with it as well.
+- Setup at ``tc_`` (6 ps at SS, 8 ps at FF) and at ``cx_`` at FF (6 ps) is better in the models.
+  The tool adds the port load back at the port buffer but not on the wire from the buffer to the
+  pin.
 
-Until these are explained, a top level must not rely on the models for hold at the block's
-outputs.
+A top level must therefore not take hold at the block's outputs from the models, and must allow
+8 ps of setup at ``tc_`` and ``cx_``.
 
 The clock controller check also runs on the routed netlist (``make occ-routed``). Both controllers
 are cut out of the routed block together with the tree to one register behind each, and are
@@ -265,6 +270,10 @@ simulated in Icarus with SDF delays written from the block at SS (late delays) a
 delays). The tester sequence and the checks are those of the RTL simulation. Icarus reads no
 conditional SDF arc, so each arc takes its unconditional delay or, where the library has only
 conditional ones, the first of them. Icarus does no timing checks, so setup and hold inside the
-controllers are left to static timing. On the tree-stage database, with estimated parasitics,
-it passed at both corners (10 seeds of 40 patterns each, 195 core and 211 fb launch-capture
-pairs). ``make test-occ-routed`` replaces both clock gates by AND gates, which must fail.
+controllers are left to static timing. Each output edge is judged by the mode at its
+``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
+tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
+starts within 200 ps of a change may pass or be held, whole. On signoff-05's routed block
+(views-01) it passed at both corners, with 10 seeds of 40 patterns each, 208 core and 222 fb
+launch-capture pairs. ``make test-occ-routed`` replaces both clock gates by AND gates, which
+failed at both corners as it must.

@@ -171,7 +171,7 @@ database.
      - Layout of ``cootehill_atc``. The fakeregfile and fakeram7 macros have no layout in the kit
        and appear as empty cells.
    * - LEF
-     - Abstract with the outline, pins, and the obstructions on M1 to M9
+     - Abstract with the outline, pins, and obstructions on M1 to M8, and the supply pins on M9
    * - Liberty
      - Timing model at SS and FF, with arcs relative to the clock at the pin
    * - Netlist

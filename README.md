@@ -122,6 +122,6 @@ Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final
 (the timing ECO on the routed block, by sizing and Vt swap for setup and by delay cells for hold,
 with incremental routing), `make signoff` (the whole flow to GDS, the ECO, then the sign-off
 command and the own checks: clock report, SLVT share, utilization, reset simulation and scan
-flush), `make views` (the hand-off views of the signed-off block, read back by `make views-check`),
+flush), `make views` (the hand-off views of the block that `make signoff` judges, read back by `make views-check`),
 `make occ-routed` (the clock controller simulation on the routed netlist with SDF at SS and FF)
 and `make image-routed`.

@@ -84,6 +84,9 @@ if {![env_var_equals ECO_HOLD 0]} {
     set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
     unset_dont_use $hold_cells
     eco_repair hold -hold -skip_buffer_removal
+    source [file join $::env(FLOW_DIR) input_hold.tcl]
+    set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {}]
+    utl::info FLW 964 "Input hold padding: $padded delay cells."
     set_dont_use $hold_cells
 }
 

@@ -570,6 +570,9 @@ if {[lsearch -exact $::env(CTS_REPAIR) hold] >= 0} {
     }
     unset_dont_use $hold_cells
     repair_timing_helper -hold
+    source [file join $::env(FLOW_DIR) input_hold.tcl]
+    set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {estimate_parasitics -placement}]
+    utl::info FLW 964 "Input hold padding: $padded delay cells."
     set_dont_use $hold_cells
 }
 detailed_placement

@@ -1,0 +1,77 @@
+===================================================================
+signoff-06: request slice with an input register, input hold at the tree
+===================================================================
+
+signoff-06 is a full run from synthesis in a clean clone of 7185031, with ``make final`` on ten
+threads (``NUM_CORES=10``), and then the ECO and the sign-off command at later commits named
+below. Against signoff-05 it brings:
+
+- the request slice (``atc_pipe``) with an input register, so that each data input loads one
+  register (1ea2a0d, proven equal at its ports to the earlier slice),
+- 50 ps of hold margin on the inputs and 20 ps of setup margin in the repair after the tree, and
+  the leaf split past clock inverters (7185031),
+- the commits made after signoff-05's block and first built here: the ``scan_clk`` buffer at its
+  pin, the fb root buffer beside its mux, the M8 and M9 grid at a 10 um pitch and the
+  triple-width trunk rule.
+
+Synthesis to global route
+-------------------------
+
+Placement gave 125,415 cells at 52.65% utilization (setup -8.0 ps, estimated). The tree step
+reported::
+
+  [INFO FLW-0961] Buffered scan_clk to 2 controller inputs with scan_clk_buffer19995.
+  [INFO FLW-0962] Root buffer beside the fb mux, whose nearest load was 80.8 um away.
+  [INFO FLW-0954] Leaf split: 20 leaf nets over 40.0 um or 30 sinks, 30 buffers added.
+  [INFO FLW-0943] North port registers: 84 of 84 clocked early, arrival 277.4 to 294.9 ps against a core mean of 326.6 ps.
+  [INFO FLW-0945] Shift balance: 1 buffers on u_occ_fb.u_clock_mux.mux/B1, core mean minus fb mean -15.7 ps, 10.5 ps before.
+
+The leaf split now takes 20 leaves (3 in signoff-05), the fb leaves with a clock inverter among
+them. The shift balance overshot: one buffer of about 26 ps against a step estimate of 20 ps.
+
+.. list-table:: Tree estimate at SS and FF (``make clock-report-cts``, placement parasitics)
+   :header-rows: 1
+
+   * - Figure
+     - core SS
+     - fb SS
+     - core FF
+     - fb FF
+   * - Insertion max / mean, ps
+     - 339.0 / 311.2
+     - 328.3 / 301.1
+     - 220.0 / 202.7
+     - 234.9 / 191.5
+   * - Skew, ps
+     - 74.7
+     - 71.0
+     - 48.1
+     - 73.2
+   * - Controller / trunk / local (mean), ps
+     - 50.0 / 187.8 / 73.4
+     - 50.1 / 180.9 / 70.1
+     - 28.6 / 124.0 / 50.2
+     - 28.6 / 115.2 / 47.7
+
+The estimate read 18 ps short of extraction on signoff-05's tree, so the core maximum at SS is
+expected near 357 ps against the 350 ps limit.
+
+Setup after the tree was +1.0 ps (20 ps margin). Hold repair found 5,940 endpoints and stopped
+at -104.2 ps against the margined inputs (RSZ-0064), on ``m_axis_tready`` into
+``u_packet_if/spare_valid``, with the ``tc_ready`` paths next (-79 ps) and ``smp_data`` into
+``u_capture.sample`` at -41 ps. In a scratch session on this database the path from
+``m_axis_tready`` ran through three HB cells and then into ``spare_valid``'s logic, whose other
+inputs had 134 ps of setup slack at SS. The input hold padding of
+ee840e5 (one HB cell a round at the last load pin whose setup slack covers it) was written and
+tried there: 357 cells in four rounds, worst input hold -104 to -53 ps against the 50 ps margin,
+the rest on ``tc_ready``, whose own setup slack at SS is 9 ps. It is not in this block's tree;
+the ECO runs it on the routed block.
+
+Global routing ended without overflow (M2 30.5%, M3 40.4%, M4 10.3%, M5 16.5%, M6 1.6%, M7 3.7%
+of resources), setup -29.4 ps and hold -113.3 ps, both in the flow's margined constraints.
+
+Detailed routing
+----------------
+
+A first start of detailed routing was stopped in pin access to try the padding above, and
+restarted from the same global route.

@@ -115,8 +115,13 @@ simulation, the unit tests of the capture path, top, tuner and correlator, synth
 detailed placement, the early sign-off run on the placed database,
 the floorplan and scan check, the proof of the shift-mode hold false paths on the placed database,
 the check of the IR feed points against the grid and the formal proof behind the multicycle path
-of the back substitution (`make formal`), each of the project's checks also on a bad input. It took 67 minutes on a clean clone of 81b00a5
-with an empty HOME, beside an ECO and a sign-off run (29 minutes on an idle machine at 204169f).
+of the back substitution and the register slice's equivalence proof (`make formal`), each of the
+project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
+synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
+it. It took 56 minutes on a clean clone of d989c59 with an empty HOME, beside a full flow run on
+ten threads; synthesis and placement alone take about 45 minutes of that, so CI can't come near
+20 minutes without leaving the placed-block checks out. The last run with the targets in series
+took 67 minutes on a clean clone of 81b00a5 beside an ECO and a sign-off run.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the timing ECO on the routed block, by sizing and Vt swap for setup and by delay cells for hold,

@@ -75,3 +75,47 @@ Detailed routing
 
 A first start of detailed routing was stopped in pin access to try the padding above, and
 restarted from the same global route.
+
+Detailed routing ran on ten threads in 1 hour 49 minutes, against 3 hours 10 minutes on six in
+signoff-05, with a peak of 44.9 GB and no swap used::
+
+  [INFO DRT-0199]   Number of violations = 32939.
+  [INFO DRT-0267] cpu time = 05:37:40, elapsed time = 00:36:19, memory = 40120.45 (MB), peak = 41165.52 (MB)
+  [INFO DRT-0199]   Number of violations = 2400.
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO DRT-0267] cpu time = 16:37:12, elapsed time = 01:49:29, memory = 38882.86 (MB), peak = 44941.62 (MB)
+  Total wire length = 755285 um.
+
+The CPU time per iteration is the same as in signoff-05, so the doubling against drt-02 noted
+there is in the router's work and not in the machine's load. It was not traced further.
+
+ECO
+---
+
+The ECO ran with ``make eco NUM_CORES=10`` at 1df989b, which adds the input hold padding, the
+ECO's own margins (0 ps setup, 5 ps hold) and the inputs at their 0 ps minimum. On the routed
+block's extracted parasitics, before any change::
+
+  stage eco_before
+  setup_wns_ps -18.8
+  setup_tns_ps -398.4
+  hold_wns_ps -103.9
+
+Setup repair by sizing and Vt swap (56 cells, 52 of them Vt) closed the 92 internal endpoints and
+left ``tc_valid`` at -9.5 ps. Hold repair found 392 endpoints, placed 9 cells and stopped at
+-55.0 ps (RSZ-0064) on ``u_tuner/spare_valid``. The input hold padding then placed 138 cells in
+three rounds. With legalization the ECO changed 1,200 cells and touched 2,238 nets, whose
+incremental routing grew to 38 GB in its first fifth, as a full route does.
+
+The hold miss on ``m_axis_tready`` into ``u_packet_if/spare_valid`` read -104 ps on extracted
+parasitics at a 0 ps input minimum, where the tree's estimate had read -104 ps against a 50 ps
+minimum. So the estimate at the tree was about 50 ps optimistic on these paths, not the 18 ps
+that the clock calibration gives for the clock alone. The cause was not traced.
+
+Sign-off on the routed block before the ECO
+-------------------------------------------
+
+``signoff run -D final=base -j 4`` was started beside the ECO and stopped after 30 minutes,
+when the ECO's routing and the sign-off run together filled the memory and 11 GB of swap. By
+then lock, size, placement, structure, design, grid, crossings, equiv, lvs and coverage had
+passed (lines 98.1%, branches 97.8%). It gave no verdict.

@@ -18,50 +18,49 @@ north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off. The last sign-off run is on the routed block of signoff-05 (RTL
-316d5cd, flow through global routing of 10fe8c3, constraints and scripts of 6bf13f5), before its
-timing ECO; `runs/signoff-05.rst` is the record. It passed lock, size, placement, structure,
-design, grid, equiv, crossings, LVS, coverage, bench, power, parasitics, corners, constrained,
-exceptions, sdc, macros, routing, gatesim, mutants and goals. It failed slack, clocks, ir,
-electrical and drc (M6.W.3 under the trunk), and left rtl open on the final netlist (138 RTL
-registers without a partner, 2,781 differing next states) where signoff-04's placed netlist had
-passed. faults failed on one patch that no longer applied to the changed testbench (rewritten since; faults alone then passed 16 of 16), and record on the moved slack figures and the new exception. The verdict was SIGNOFF FAIL.
+The block is not signed off. The last complete sign-off run is on the routed block of signoff-05
+(RTL 316d5cd, before its timing ECO; `runs/signoff-05.rst`), whose verdict was SIGNOFF FAIL: slack,
+clocks, ir, electrical and drc missed, faults failed on one stale patch (rewritten since) and
+record on the moved figures. Its rtl check, left open there, passes when run alone on the same
+final netlist (2,114 s); the full run had hit its time-outs under load.
 
-Open, with their figures in `signoff/pending`:
+signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 with the fixes
+made since: the request slice with an input register (each data input loads one register),
+hold margin on the inputs, setup margin after the tree, the leaf split past clock inverters, the
+`scan_clk` buffer, the fb root buffer, the 10 um M8 and M9 grid and the triple-width trunk rule.
+Detailed routing ended clean (755,285 um, 1 hour 49 minutes on ten threads). On its extracted
+parasitics the routed block read setup -18.8 ps and hold -103.9 ps, the hold on the ready inputs
+(`m_axis_tready`, `tc_ready`) into the spare registers' logic. Its ECO closed every internal
+setup path (the `tc_valid` output stays at -9.5 ps) and padded the input hold paths with 147
+delay cells; its incremental routing and the sign-off run of the ECO'd block had not finished
+when this README was written. The figures in the table below are still those of signoff-05
+unless a row names signoff-06.
 
-- slack: setup -29.2 ps at SS (285 endpoints, the correlator's accumulator into the divider),
-  outputs -15.5 ps (`tc_valid`), hold -68.2 ps at FF on the inputs `s_axis_tdata` and
-  `smp_data`. The flow's ECO, on the same extracted timing, closes every internal setup path
-  by sizing and Vt swap and brings the outputs to -4.5 ps. Its hold repair stalls at -53.5 ps,
-  because each data input of the request slice (`atc_pipe`) loads two registers. Routing the
-  ECO's 2,000 hold cells became a second full route (58 minutes and 39 GB for its first
-  iteration) and was stopped, so the ECO has still not run to its end.
-- clocks: clock-pin slew of 180 ps at TT on 93 pins of three fb nets. Port skew now passes.
-- ir: 3.08% on VDD at the odd R-matrix macro. The grid's M8 and M9 now stand at a 10 um pitch,
-  which has not yet been through the flow.
-- electrical: `scan_clk` reaches the controllers with no buffer. The tree step now adds one.
-- drc: double-width wrong-way M6 jogs of the trunk's rule. The rule is now triple width.
-- rtl: registers lost or renamed after placement, not yet traced.
-- The project's clock report (extracted): core insertion 360.6 ps at SS against 350, fb skew
-  84.7 ps and 113.8 ps across both trees in shift against 80.
+Open, with their figures in `signoff/pending` (from signoff-05 until signoff-06 is signed off):
 
-Commits after the routed block's inputs that have not been through the flow yet: the scan_clk
-buffer and the fb root buffer in the tree step (b7e7f08), the 10 um M8 and M9 grid (b9dbe5c) and
-the triple-width trunk rule (2240b20).
-The two-cycle path of the back substitution (c3d964d) is in the constraints that signed off this
-block.
+- slack: setup and outputs, and hold at FF on the inputs (see above).
+- clocks: clock-pin slew of 180 ps at TT on 93 fb pins in signoff-05; the leaf split now also
+  takes leaves with a clock inverter (20 leaves split in signoff-06, 3 before).
+- ir: 3.08% on VDD in signoff-05; signoff-06 has the 10 um grid (the flow's own estimate fell
+  from 13.6% to 8.4% with its default feed points, which are not sign-off's).
+- electrical and drc: fixed in the flow for signoff-06 (scan_clk buffer, triple-width trunk),
+  not yet judged by sign-off.
+- The project's clock report: core insertion 360.6 ps at SS against 350 in signoff-05; the
+  signoff-06 tree's estimate is 339.0 ps max, 311.2 ps mean, and the estimate read 18 ps short of
+  extraction before.
+- views_models: the timing models' output arcs against flat timing (views-01).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,490 (132,982 after the tree) | signoff-05, 316d5cd |
-| Utilization before the clock tree | 53% | 52.67% | signoff-05, 316d5cd |
+| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,415 (133,076 after the tree) | signoff-06, 7185031 |
+| Utilization before the clock tree | 53% | 52.65% | signoff-06, 7185031 |
 | Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on a9d44fb |
 | Shift-mode hold false paths proven on the layout | pass | pass, 424 endpoints | signoff-05, 6bf13f5 |
 | Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
 | Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-05, 6bf13f5 |
 | Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-05, 6bf13f5 |
 | Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | signoff-05, 6bf13f5 |
-| Routing, LVS | clean | clean (0 router violations, wire 762,243 um) | signoff-05, 316d5cd |
+| Routing, LVS | clean | 0 router violations, wire 755,285 um; LVS passes on the block before the ECO | signoff-06, 7185031 |
 | Setup at SS in func, routed | met | -29.2 ps, 285 endpoints; outputs -15.5 ps (not met) | signoff-05 before the ECO |
 | Hold in every mode, routed | met | -68.2 ps at FF in func, -66.2 ps in shift, on inputs (not met) | signoff-05 before the ECO |
 | Core clock insertion at SS (max, mean) | 350 ps | 360.6 ps, 330.2 ps (not met) | signoff-05, clock report |

@@ -514,7 +514,9 @@ set gap [expr {[mean_arrival_ps $core_sinks] - [mean_arrival_ps $fb_sinks]}]
 set initial_gap $gap
 lassign [atc_iterm_center $delay_pin] x y
 set load_pin [sta::find_pin [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName]]
-set step 20.0
+# One BUFx2 moved the fb mean by about 26 ps here (signoff-06, where a first step of 20 ps let a
+# 10.5 ps gap become -15.7 ps).
+set step 26.0
 set added 0
 while {$gap > $step / 2 && $added < 24} {
     insert_buffer -buffer_cell $delay_master -load_pins $load_pin \

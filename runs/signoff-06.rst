@@ -105,7 +105,19 @@ Setup repair by sizing and Vt swap (56 cells, 52 of them Vt) closed the 92 inter
 left ``tc_valid`` at -9.5 ps. Hold repair found 392 endpoints, placed 9 cells and stopped at
 -55.0 ps (RSZ-0064) on ``u_tuner/spare_valid``. The input hold padding then placed 138 cells in
 three rounds. With legalization the ECO changed 1,200 cells and touched 2,238 nets, whose
-incremental routing grew to 38 GB in its first fifth, as a full route does.
+incremental routing grew to 38 GB in its first fifth, as a full route does. Its first iteration
+took 27 minutes and left 2,659 violations, and the second stopped on a pin that it could not
+reach::
+
+  [ERROR DRT-1231] Pin u_qr.units\[0\].u_unit.store\[20\]\[17\]$_DFF_P_/D does not have access point
+  [WARNING FLW-0957] Detailed routing of the ECO stopped (DRT-1231); rerouting the neighbourhood.
+  [INFO FLW-0958] 4179 neighbour nets are rerouted.
+
+The retry's first iteration took 30 minutes (5,500 violations at 90%). The session ended with
+that retry still running, so the ECO has again not reached its end, and the ECO'd block was not
+signed off. Most of the 1,200 changed cells were moved by legalization around the 147 new delay
+cells, and every one of their nets lost its wires. Legalizing the new cells into free sites
+alone, or padding at the tree so that the ECO has few cells to add, would keep that set small.
 
 The hold miss on ``m_axis_tready`` into ``u_packet_if/spare_valid`` read -104 ps on extracted
 parasitics at a 0 ps input minimum, where the tree's estimate had read -104 ps against a 50 ps
@@ -119,3 +131,13 @@ Sign-off on the routed block before the ECO
 when the ECO's routing and the sign-off run together filled the memory and 11 GB of swap. By
 then lock, size, placement, structure, design, grid, crossings, equiv, lvs and coverage had
 passed (lines 98.1%, branches 97.8%). It gave no verdict.
+
+Not done in this run
+--------------------
+
+- The ECO's routing, its final report and GDS, and the sign-off run of the ECO'd block.
+- The clock report, the calibration, the SLVT share and utilization on the routed block; the
+  project's own figures of this block are those of the tree (above).
+- The views on this block (views-01 ran on signoff-05's routed block).
+- The input hold padding at the tree (ee840e5) has run only in a scratch session on this
+  block's tree database, and the shift balance's first step (66620ca) not at all.

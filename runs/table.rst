@@ -411,3 +411,23 @@ macros.
      - congested
      - -
      - -
+   * - signoff-06, routed
+     - 1ea2a0d (flow of 7185031)
+     - detailed route, 0 violations; figures on the flow's extracted parasitics before the ECO
+     - 133,100
+     - -18.8
+     - -0.398
+     - -104
+     - 0
+     - 0 (router)
+     - 18,962
+   * - signoff-06, ECO
+     - 1ea2a0d (eco.tcl of 1df989b)
+     - repair done (tc_valid -9.5 ps, 147 hold cells), routing retried after DRT-1231, not finished
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -113,9 +113,17 @@ reach::
   [WARNING FLW-0957] Detailed routing of the ECO stopped (DRT-1231); rerouting the neighbourhood.
   [INFO FLW-0958] 4179 neighbour nets are rerouted.
 
-The retry's first iteration took 30 minutes (5,500 violations at 90%). The session ended with
-that retry still running, so the ECO has again not reached its end, and the ECO'd block was not
-signed off. Most of the 1,200 changed cells were moved by legalization around the 147 new delay
+The retry's first iteration took 30 minutes and left 7,325 violations, and its second stopped
+on the same pin::
+
+  [INFO DRT-0199]   Number of violations = 7325.
+  [ERROR DRT-1231] Pin u_qr.units\[0\].u_unit.store\[20\]\[17\]$_DFF_P_/D does not have access point
+  Error: eco.tcl, 218 DRT-1231
+
+So the ECO has again not reached its end, no ECO database was written, and the ECO'd block was
+not signed off. Rerouting the neighbours' nets does not give that pin its access back, which
+points at the placement around it (a legalized cell over its access points, or the register
+itself moved) rather than at wires; the ECO's placement was not saved, so this was not checked. Most of the 1,200 changed cells were moved by legalization around the 147 new delay
 cells, and every one of their nets lost its wires. Legalizing the new cells into free sites
 alone, or padding at the tree so that the ECO has few cells to add, would keep that set small.
 

@@ -423,7 +423,7 @@ macros.
      - 18,962
    * - signoff-06, ECO
      - 1ea2a0d (eco.tcl of 1df989b)
-     - repair done (tc_valid -9.5 ps, 147 hold cells), routing retried after DRT-1231, not finished
+     - repair done (tc_valid -9.5 ps, 147 hold cells), routing stopped twice on DRT-1231 at the same pin
      - -
      - -
      - -

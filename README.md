@@ -32,8 +32,9 @@ Detailed routing ended clean (755,285 um, 1 hour 49 minutes on ten threads). On 
 parasitics the routed block read setup -18.8 ps and hold -103.9 ps, the hold on the ready inputs
 (`m_axis_tready`, `tc_ready`) into the spare registers' logic. Its ECO closed every internal
 setup path (the `tc_valid` output stays at -9.5 ps) and padded the input hold paths with 147
-delay cells; its incremental routing and the sign-off run of the ECO'd block had not finished
-when this README was written. The figures in the table below are still those of signoff-05
+delay cells, but its incremental routing stopped twice on a register pin without access
+(DRT-1231), the second time after rerouting 4,179 neighbour nets, so the ECO wrote no block and
+the ECO'd block was not signed off. The figures in the table below are still those of signoff-05
 unless a row names signoff-06.
 
 Open, with their figures in `signoff/pending` (from signoff-05 until signoff-06 is signed off):

@@ -149,3 +149,27 @@ Not done in this run
 - The views on this block (views-01 ran on signoff-05's routed block).
 - The input hold padding at the tree (ee840e5) has run only in a scratch session on this
   block's tree database, and the shift balance's first step (66620ca) not at all.
+
+Sign-off classes on the routed block before the ECO
+---------------------------------------------------
+
+With the ECO stopped, ``signoff run -D final=base --only electrical,ir,drc,clocks,slack -j 8`` was
+run on the routed block alone (own output folder), at 8ce473e's configuration::
+
+  OPEN  electrical   10 of 19 items passed, 1034 s
+          fail slew/func/SS: 24 pins over; worst _091258_/A1 0.3274 ns (at most 0.32), _091116_/A1 0.3274 ns (at most 0.32)
+          fail slew/func/FF: 28 pins over; worst _091258_/A1 0.3362 ns (at most 0.32)
+  OPEN  slack        41 of 54 items passed, 1040 s
+          fail setup/func/SS: -0.018813 ns (at least 0), u_back_subst.u_product_kind.stage[4][1]$_SDFF_PP0_/QN to u_back_subst.acc_i[57]$_DFFE_PP_/D; 92 of 36739 endpoints miss
+          fail output_setup/func/SS: -0.009375 ns (at least 0), u_tuner/tc_valid_q$_SDFFE_PP0P_/QN to tc_valid; 1 of 158 endpoints miss
+          fail hold/func/SS: -0.029761 ns (at least 0), m_axis_tready to u_packet_if/spare_valid$_SDFFE_PP0P_/D; 1 of 36735 endpoints miss
+          fail hold/func/FF: -0.10387 ns (at least 0), m_axis_tready to u_packet_if/spare_valid$_SDFFE_PP0P_/D; 277 of 36735 endpoints miss
+          fail hold/shift/FF: -0.10792 ns (at least 0), m_axis_tready to u_packet_if/spare_valid$_SDFFE_PP0P_/D; 342 of 36737 endpoints miss
+
+Sign-off's slack equals the flow's extracted figures (setup -18.8 ps, hold -103.9 ps at FF). The
+scan_clk port now has its buffer, and electrical fails instead on data slew: 24 pins at SS, 8 at
+TT and 28 at FF reach up to 336 ps against 320 ps, on the same two pins in every mode. They were
+not traced in this session. The s_axis_tdata inputs, which missed by 68 ps in signoff-05, no
+longer appear among the worst hold paths; the misses are on the ready inputs, and
+``m_axis_tready`` into ``spare_valid`` misses hold at SS as well (-29.8 ps), so that path needs
+padding at every corner.

@@ -169,7 +169,8 @@ run on the routed block alone (own output folder), at 8ce473e's configuration::
 Sign-off's slack equals the flow's extracted figures (setup -18.8 ps, hold -103.9 ps at FF). The
 scan_clk port now has its buffer, and electrical fails instead on data slew: 24 pins at SS, 8 at
 TT and 28 at FF reach up to 336 ps against 320 ps, on the same two pins in every mode. They were
-not traced in this session. The s_axis_tdata inputs, which missed by 68 ps in signoff-05, no
-longer appear among the worst hold paths; the misses are on the ready inputs, and
+not traced in this session. The s_axis_tdata inputs, which missed by 68 ps in signoff-05, are
+not among the five worst core-clock hold paths at FF, which are all on the ready inputs
+(-73 to -104 ps); ``smp_data`` into ``u_capture.sample`` misses by up to 19 ps, and
 ``m_axis_tready`` into ``spare_valid`` misses hold at SS as well (-29.8 ps), so that path needs
 padding at every corner.

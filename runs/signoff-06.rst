@@ -174,3 +174,15 @@ not among the five worst core-clock hold paths at FF, which are all on the ready
 (-73 to -104 ps); ``smp_data`` into ``u_capture.sample`` misses by up to 19 ps, and
 ``m_axis_tready`` into ``spare_valid`` misses hold at SS as well (-29.8 ps), so that path needs
 padding at every corner.
+
+The other classes of that run::
+
+  OPEN  clocks       18 of 21 items passed, 2084 s
+          fail slew/func/TT: 215.37 ps (at most 60), u_fifo.wr_gray[2]$_SDFFCE_PP0P_/CLK; 98 of 17821 pins over
+  FAIL  drc          3 of 4 items passed, 2202 s
+          fail pending/*: nothing fails under the pending row cootehill_atc:drc: remove the row
+
+drc now passes: the triple-width trunk rule cleared signoff-05's M6.W.3 markers, and the row is
+removed. Clock-pin slew at TT is worse than in signoff-05 (215 ps on 98 pins against 180 ps on
+93), although the leaf split took 20 leaves; which nets carry it was not traced in this session.
+Port skew and the other clock items pass. ir had not finished when the session ended.

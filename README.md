@@ -39,13 +39,14 @@ unless a row names signoff-06.
 
 Open, with their figures in `signoff/pending` (from signoff-05 until signoff-06 is signed off):
 
-- slack: setup and outputs, and hold at FF on the inputs (see above).
-- clocks: clock-pin slew of 180 ps at TT on 93 fb pins in signoff-05; the leaf split now also
-  takes leaves with a clock inverter (20 leaves split in signoff-06, 3 before).
+- slack: sign-off on signoff-06's routed block before the ECO: setup -18.8 ps (92 endpoints),
+  `tc_valid` -9.4 ps, hold -103.9 ps at FF and -29.8 ps at SS on `m_axis_tready` into
+  `u_packet_if/spare_valid`, -19 ps on `smp_data`.
 - ir: 3.08% on VDD in signoff-05; signoff-06 has the 10 um grid (the flow's own estimate fell
   from 13.6% to 8.4% with its default feed points, which are not sign-off's).
-- electrical and drc: fixed in the flow for signoff-06 (scan_clk buffer, triple-width trunk),
-  not yet judged by sign-off.
+- electrical: signoff-06's scan_clk buffer passes; data slew up to 336 ps against 320 ps on 24
+  to 28 pins fails instead. drc passes on signoff-06's routed block (triple-width trunk rule).
+- clocks: clock-pin slew at TT is 215 ps on 98 pins in signoff-06 (worse than signoff-05).
 - The project's clock report: core insertion 360.6 ps at SS against 350 in signoff-05; the
   signoff-06 tree's estimate is 339.0 ps max, 311.2 ps mean, and the estimate read 18 ps short of
   extraction before.

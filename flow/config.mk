@@ -99,6 +99,11 @@ export SKIP_INCREMENTAL_REPAIR ?= 1
 # ECO
 # Each setup move on the routed block takes seconds, so the ECO's setup repair is bounded.
 export ECO_SETUP_ITERATIONS ?= 400
+# Leaves whose clock pins see more slew than this at either corner have their buffer centred
+# on their registers (sign-off's limit is 60 ps at TT).
+export ECO_LEAF_SLEW_PS ?= 50
+# The ECO's slew repair works this many percent below the library's 320 ps.
+export ECO_SLEW_MARGIN ?= 10
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

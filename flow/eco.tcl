@@ -50,6 +50,28 @@ foreach net [$block getNets] {
     dict set old_pin_counts [$net getName] [llength [$net getITerms]]
 }
 
+# CLOCK LEAVES
+# Leaf buffers far from their registers gave clock-pin slew up to 215 ps at TT against 60 ps
+# (signoff-06, seven fb leaves). A leaf whose registers see more than ECO_LEAF_SLEW_PS of clock
+# slew at either corner and whose buffer lies more than 15 um from their median gets its buffer
+# moved there. The moved nets keep their extracted parasitics until they are routed again, so
+# the repairs below see those registers' clocks as before the move, when the long wire lay on the
+# leaf (at most a few ps late; the leaf wire's delay moves ahead of the buffer).
+proc eco_slow_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $::env(ECO_LEAF_SLEW_PS)} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved_leaf_cells [atc_center_leaves 15.0 eco_slow_leaf]
+utl::info FLW 971 "Leaf centring moved [llength $moved_leaf_cells] clock cells."
+
 # REPAIR
 # Setup is repaired by sizing and Vt swap alone. Rebuffering builds its trees from the global
 # routes, which no longer reach every pin of a routed net, and stopped the first ECO with RSZ-0074
@@ -58,7 +80,14 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
+# Data slew: the lib limit is 320 ps, and sign-off read up to 336 ps at FF on a 99-load net that
+# the ECO of signoff-06 left (one slew violation found, one buffer added). The repair here works
+# to ECO_SLEW_MARGIN percent below the limit.
+set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
 repair_design_helper
+# Scan flops of larger drive have the same pins and function; the ECO may size port and path
+# registers up to them.
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 set setup_moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -max_iterations $::env(ECO_SETUP_ITERATIONS)]
 # The output ports miss by the clock insertion, so a first pass leaves them out and spends its
@@ -90,21 +119,36 @@ if {![env_var_equals ECO_HOLD 0]} {
     set_dont_use $hold_cells
 }
 
-# Cells that kept their master stay where they are while the new and resized ones are legalized.
+set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+
+# Cells that kept their master and place stay where they are while the new, resized and moved
+# ones are legalized. Those get a site of padding on each side, so that none of them abuts a
+# kept cell: in signoff-06 the router then found no access point on a kept register's D pin
+# (DRT-1231) beside the new cells, twice.
 set locked {}
+set free {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+        continue
+    }
     if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
-            && [$inst getPlacementStatus] eq "PLACED"} {
+            && [dict get $old_locations $name] eq [$inst getLocation]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
+    } else {
+        lappend free $inst
     }
 }
+utl::info FLW 972 "[llength $free] new, resized or moved cells are legalized with a site of padding."
+set_placement_padding -instances [lmap inst $free { sta::find_instance [$inst getName] }] -left 1 -right 1
 detailed_placement
+set_placement_padding -instances [lmap inst $free { sta::find_instance [$inst getName] }] -left 0 -right 0
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 
 # TOUCHED NETS
 # Nets of every new, resized, moved or rewired cell, and nets that gained or lost pins, lose their

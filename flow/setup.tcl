@@ -298,3 +298,64 @@ proc atc_report_figures {stage} {
     puts $file [format "slvt_pct %.2f" [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]]
     close $file
 }
+
+# LEAF CENTRING
+# The tree builder left leaf buffers up to 125 um from their registers (signoff-06: seven fb
+# leaves, whose clock pins reached 215 ps of slew at TT against 60). A leaf buffer more than
+# limit_um from the median of its registers is moved there, with the dummy loads (clkload*) that
+# balance the leaf, so that the long wire lies ahead of the buffer's input and not on the leaf.
+# The filter decides for each leaf net whether it is moved. Returns the moved instances.
+proc atc_center_leaves {limit_um {filter {}}} {
+    set moved {}
+    foreach net [[atc_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set dummies {}
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[atc_is_sequential [$inst getMaster]]} {
+                lassign [atc_iterm_center $iterm] x y
+                lappend xs $x
+                lappend ys $y
+            } elseif {[string match clkload* [$inst getName]]} {
+                lappend dummies $inst
+            } else {
+                incr other
+            }
+        }
+        if {[llength $xs] < 2 || $other > 0} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        set x [lindex $xs [expr {[llength $xs] / 2}]]
+        set y [lindex $ys [expr {[llength $ys] / 2}]]
+        set buffer [$driver getInst]
+        lassign [atc_iterm_center $driver] bx by
+        if {[atc_um [expr {abs($bx - $x) + abs($by - $y)}]] <= $limit_um} {
+            continue
+        }
+        if {$filter ne "" && ![{*}$filter $net]} {
+            continue
+        }
+        foreach inst [list $buffer {*}$dummies] {
+            $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+            $inst setPlacementStatus PLACED
+            lappend moved $inst
+        }
+        utl::info FLW 970 [format "Leaf %s: buffer moved %.1f um to its registers' median." \
+            [$net getName] [atc_um [expr {abs($bx - $x) + abs($by - $y)}]]]
+    }
+    return $moved
+}

@@ -257,6 +257,13 @@ foreach net [$block getNets] {
 }
 utl::info FLW 954 "Leaf split: $split_nets leaf nets over $leaf_limit_um um or $leaf_max_sinks sinks, $split_buffers buffers added."
 
+# LEAF CENTRING
+# signoff-06's tree left 74 leaf buffers 15 to 125 um from the median of their registers, seven
+# of them fb leaves whose clock pins reached 215 ps of slew at TT. Each such buffer is moved to
+# that median (atc_center_leaves), ahead of the balancing below.
+set centred [atc_center_leaves 15.0]
+utl::info FLW 973 "Leaf centring: [llength $centred] clock cells moved."
+
 # MACRO CLOCK PINS
 # Each SRAM clock pin is clocked with the nearest register below its own root, outside the clock
 # gates, so the macro is clocked with the registers that talk to it. Joined straight to that

@@ -121,6 +121,28 @@ if {![env_var_equals ECO_HOLD 0]} {
 
 set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
+# PIN ACCESS
+# The ECO's detailed routing stopped on DRT-1231 (no access point) at the D pin of
+# u_qr.units[0].u_unit.store[20][17] in three runs on signoff-06's block, with different repairs
+# and with and without padding beside the new cells; the full route of the block had reached
+# that pin. A cell named in ECO_ACCESS_MOVES is moved two sites east before the legalization, so
+# that the router computes its access afresh and its nets are routed again.
+foreach name [split [expr {[env_var_exists_and_non_empty ECO_ACCESS_MOVES] ? $::env(ECO_ACCESS_MOVES) : ""}] ","] {
+    set name [string trim $name]
+    if {$name eq ""} {
+        continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        utl::error FLW 974 "ECO_ACCESS_MOVES names $name, which the block does not have."
+    }
+    lassign [$inst getLocation] x y
+    set site [[lindex [$block getRows] 0] getSite]
+    $inst setLocation [expr {$x + 2 * [$site getWidth]}] $y
+    $inst setPlacementStatus PLACED
+    utl::info FLW 975 "Pin access: $name moved two sites east."
+}
+
 # Cells that kept their master and place stay where they are while the new, resized and moved
 # ones are legalized. Those get a site of padding on each side, so that none of them abuts a
 # kept cell: in signoff-06 the router then found no access point on a kept register's D pin
@@ -253,9 +275,52 @@ set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
 
 # If the router finds a pin without access, the nets of the cells beside each changed cell lose
 # their wires too, and the routing is run once more.
+# The cell whose pin had no access point (DRT-1231), read from this stage's log, is moved two
+# sites east and legalized alone, and its nets are routed again with the neighbourhood.
+proc eco_access_cell {block} {
+    set log [file join $::env(LOG_DIR) $::env(RUN_LOG_NAME_STEM).log]
+    if {![file exists $log]} {
+        return ""
+    }
+    set file [open $log]
+    set text [read $file]
+    close $file
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $text]
+    if {[llength $found] == 0} {
+        return ""
+    }
+    set inst [$block findInst [lindex $found end]]
+    return [expr {$inst eq "NULL" ? "" : $inst}]
+}
+
 if {[catch {detailed_route {*}$route_args} message]} {
     utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting the neighbourhood."
+    set access_cell [eco_access_cell $block]
+    if {$access_cell ne ""} {
+        set others {}
+        foreach inst [$block getInsts] {
+            if {$inst ne $access_cell && [$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend others $inst
+            }
+        }
+        lassign [$access_cell getLocation] x y
+        $access_cell setLocation [expr {$x + 2 * [[[lindex [$block getRows] 0] getSite] getWidth]}] $y
+        $access_cell setPlacementStatus PLACED
+        detailed_placement
+        foreach inst $others {
+            $inst setPlacementStatus PLACED
+        }
+        lappend changed $access_cell
+        utl::info FLW 976 "Pin access: [$access_cell getName] moved to [$access_cell getLocation]."
+    }
     set neighbours [eco_neighbour_nets $block $changed 0.3]
+    foreach iterm [expr {$access_cell eq "" ? {} : [$access_cell getITerms]}] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set neighbours [$net getName] $net
+        }
+    }
     utl::info FLW 958 "[dict size $neighbours] neighbour nets are rerouted."
     eco_destroy_wires $neighbours
     detailed_route {*}$route_args

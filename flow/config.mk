@@ -104,6 +104,9 @@ export ECO_SETUP_ITERATIONS ?= 400
 export ECO_LEAF_SLEW_PS ?= 50
 # The ECO's slew repair works this many percent below the library's 320 ps.
 export ECO_SLEW_MARGIN ?= 10
+# The ECO's detailed route lays every wire again on the stored guides (eco-02: kept wires made the
+# incremental route stop on DRT-1231).
+export ECO_REROUTE_ALL ?= 1
 # Kept cells that the ECO moves two sites, because its detailed routing found no access point on
 # one of their pins (DRT-1231) in earlier runs. Comma separated, with the database's escapes.
 export ECO_ACCESS_MOVES ?= u_qr.units\[0\].u_unit.store\[20\]\[17\]$$_DFF_P_

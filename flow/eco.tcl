@@ -264,6 +264,24 @@ proc eco_destroy_wires {nets} {
 utl::info FLW 951 "ECO changed [llength $changed] cells and touched [dict size $touched] nets."
 eco_destroy_wires $touched
 
+# Kept wires: on signoff-06's block the incremental route stopped on DRT-1231 at a kept cell's pin
+# in four runs (u_qr.units[0].u_unit.store[20][17]/D three times, in the second pass, and,
+# with that register moved, u_basis/taps_order3[72]/SE in the third pass, eco-02). Each stop
+# costs a full first pass again. Pins whose wires were kept get no access point of their own,
+# and the router stops when a later pass rips up such a net. With ECO_REROUTE_ALL = 1 every
+# signal and clock wire is destroyed and the router lays the whole block again on the stored
+# guides, as the flow's own detailed route did (1 h 49 min on ten threads in signoff-06).
+if {[env_var_equals ECO_REROUTE_ALL 1]} {
+    set all_nets [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set all_nets [$net getName] $net
+        }
+    }
+    utl::info FLW 977 "Every wire is routed again: [dict size $all_nets] nets."
+    eco_destroy_wires $all_nets
+}
+
 # ROUTING
 # Hold repair on the routed block of signoff-05 added about 2,000 delay cells, and rerouting their
 # nets with 20,000 neighbour nets left the incremental global route congested (GRT-0116). The

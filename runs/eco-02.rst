@@ -1,0 +1,74 @@
+==================================================
+eco-02: the timing ECO on the routed block of signoff-06
+==================================================
+
+``make eco NUM_CORES=10`` ran on the routed block of signoff-06 (RTL 1ea2a0d, flow 7185031, in the
+clone of that run) with ``flow/eco.tcl`` as changed since signoff-06's own ECO attempts. It reads
+the flow's SPEF of the routed block for both corners. Two runs were made; the figures of the
+repair are the same in both, because the second differs only ahead of the legalization.
+
+What the ECO does now
+---------------------
+
+Compared with the ECO of signoff-06 (1df989b):
+
+- Leaf centring. A clock leaf whose registers see more than 50 ps of clock slew at either corner
+  (``ECO_LEAF_SLEW_PS``) and whose buffer lies more than 15 um from their median has its buffer,
+  and the dummy loads that balance it, moved to that median. signoff-06's sign-off read clock-pin
+  slew up to 215 ps at TT on 98 pins against 60 ps; those pins hang on seven fb leaves whose
+  buffers stood 44 to 125 um from their registers (clknet_4_8, 4_9 and 4_10 of
+  ``fb_clk_tree_regs`` at y = 267 um, their registers at y = 140 to 163 um). The moved nets keep
+  their extracted parasitics until they are routed again, so the repairs below time those
+  registers with the long wire still on the leaf.
+- Data slew. ``repair_design`` works 10% under the library's 320 ps (``ECO_SLEW_MARGIN``).
+  Sign-off read 336 ps at FF on the loads of ``net19378``, a BUFx10 driving 99 pins.
+- The setup repair may size scan flops up to SDFHx2 to x4 (same pins and function).
+- New, resized and moved cells are legalized with a site of padding on each side, with every
+  kept cell locked, and the database is written after the legalization
+  (``6_0_eco_placed.odb``).
+- Pin access. A kept cell named in ``ECO_ACCESS_MOVES`` is moved two sites east before the
+  legalization, and a cell whose pin the router finds without access (DRT-1231) is read from the
+  stage's log, moved two sites and legalized alone before the routing is run again.
+
+Repair (both runs)
+------------------
+
+From ``logs/.../base_eco/6_0_eco.log``:
+
+::
+
+  [INFO FLW-0971] Leaf centring moved 14 clock cells.          (8 leaf buffers, 6 dummy loads)
+  [INFO RSZ-0034] Found 5 slew violations.
+  [INFO RSZ-0038] Inserted 6 buffers in 5 nets.
+  first setup pass (outputs left out): 92 endpoints, -18.8 ps -> +0.8 ps; 52 resized (7 up, 45 Vt), 2 pin swaps
+  second setup pass (outputs in): tc_valid -9.465 ps -> +0.774 ps; 3 resized (2 up, 1 Vt)
+  hold: 392 endpoints at -103.9 ps; 5 hold buffers, 4 resized; -55.0 ps left (u_tuner/spare_valid)
+  [INFO FLW-0964] Input hold padding: 122 delay cells.
+
+The hold repair stalls on the ready inputs as in signoff-06 (RSZ-0064), and the input padding
+takes over there; what it leaves was not read before routing.
+
+First run (stopped)
+-------------------
+
+With the padding but without the pin-access move, 548 cells were legalized (280 um of
+displacement in all, 12.6 um at most), and the ECO changed 1,177 cells and touched 2,172 nets.
+The incremental detailed route ran its first pass over the whole block in about 30 minutes (2,659
+violations left in signoff-06's attempt, 3,033 here) and stopped in the second pass, at 50%:
+
+::
+
+  [ERROR DRT-1231] Pin u_qr.units\[0\].u_unit.store\[20\]\[17\]$_DFF_P_/D does not have access point
+
+It is the same pin as in both of signoff-06's ECO attempts. In the legalized database no new or
+moved cell lies within 2 um of that register; its D net runs to the inverter that abuts it on the
+west, as in the routed block, whose full route had reached the pin. So neither the new cells nor
+the wires of the neighbourhood explain it (signoff-06's second attempt had destroyed 4,179
+neighbour nets). The run was stopped at the start of its neighbourhood retry, which had failed the
+same way before.
+
+Second run
+----------
+
+``ECO_ACCESS_MOVES`` names that register, so it is moved two sites east before the legalization
+and its nets are routed again. (Result below.)

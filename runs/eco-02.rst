@@ -67,8 +67,28 @@ the wires of the neighbourhood explain it (signoff-06's second attempt had destr
 neighbour nets). The run was stopped at the start of its neighbourhood retry, which had failed the
 same way before.
 
-Second run
-----------
+Second run (stopped)
+--------------------
 
-``ECO_ACCESS_MOVES`` names that register, so it is moved two sites east before the legalization
-and its nets are routed again. (Result below.)
+``ECO_ACCESS_MOVES`` named that register, so it was moved two sites east before the
+legalization and its nets were routed again (1,178 cells changed, 2,177 nets touched). The first
+pass ended with 3,054 violations in 30 minutes, and the second pass passed the register and
+ended with 385 in 27 minutes (peak 47.8 GB, no swap in use):
+
+::
+
+  [INFO DRT-0199]   Number of violations = 385.
+  [INFO DRT-0195] Start 2nd optimization iteration.
+  [ERROR DRT-1231] Pin u_basis/taps_order3\[72\]$_DFFE_PP_/SE does not have access point
+
+The retry moved that register two sites (FLW-0976) and destroyed the wires of 4,131 neighbour
+nets, which meant another full first pass. The run was stopped there. Each stop has come on a
+pin of a kept net that a later pass rips up, in a different place each time, so moving cells one
+by one does not converge within the time that a pass takes.
+
+Third run
+---------
+
+With ``ECO_REROUTE_ALL = 1`` (now the default) the ECO destroys every wire after the repair and
+the router lays the whole block again on the stored guides, as the flow's own route did.
+(Result below.)

@@ -91,4 +91,19 @@ Third run
 
 With ``ECO_REROUTE_ALL = 1`` (now the default) the ECO destroys every wire after the repair and
 the router lays the whole block again on the stored guides, as the flow's own route did.
-(Result below.)
+
+::
+
+  [INFO FLW-0975] Pin access: u_qr.units\[0\].u_unit.store\[20\]\[17\]$_DFF_P_ moved two sites east.
+  [INFO FLW-0951] ECO changed 1178 cells and touched 2177 nets.
+  [INFO FLW-0977] Every wire is routed again: 134693 nets.
+  passes: 32,682 / 3,870 / 2,730 / 134 / 1 / 0 violations
+  [INFO DRT-0267] cpu time = 16:19:47, elapsed time = 01:47:04, memory = 38626.85 (MB), peak = 43528.23 (MB)
+  Total wire length = 755473 um.
+  [INFO ANT-0001] Found 0 pin violations.
+
+The route ended clean in 1 hour 47 minutes on ten threads (the flow's own route of the block took
+1 hour 49), with 43.5 GB at its peak, on the same wire length as before (755,285 um). The
+repair took about 25 minutes ahead of it, on a machine that also ran CI. The ECO's closing
+figures (``figures_eco.txt``) come from global-route estimates and are not used; the flow's
+final report extracts the block.

@@ -107,3 +107,50 @@ The route ended clean in 1 hour 47 minutes on ten threads (the flow's own route 
 repair took about 25 minutes ahead of it, on a machine that also ran CI. The ECO's closing
 figures (``figures_eco.txt``) come from global-route estimates and are not used; the flow's
 final report extracts the block.
+
+Sign-off classes on the ECO'd block
+-----------------------------------
+
+``signoff run -D final=base_eco --only slack,electrical,clocks,drc,lvs,routing,antenna,ir -j 12``
+on the ECO'd block, at 091d40a's configuration, own output folder. No full sign-off run was made
+on this block in this session, so there is no verdict. Results as they stood when this record
+was written:
+
+::
+
+  PASS  lvs          7 of 7 items passed, 556 s
+  FAIL  electrical   19 of 20 items passed, 1053 s
+          fail pending/*: nothing fails under the pending row cootehill_atc:electrical: remove the row
+  OPEN  slack        49 of 54 items passed, 1060 s
+          fail setup/func/SS: -0.12476 ns (at least 0), cx_ready to u_coef_store.cx_data_q[37]$_DFFE_PP_/D; 276 of 36739 endpoints miss
+          fail hold/func/FF: -0.032055 ns (at least 0), tc_ready to u_tuner/spare_valid$_SDFFE_PP0P_/D; 46 of 36735 endpoints miss
+          fail hold/shift/FF: -0.0361 ns (at least 0), tc_ready to u_tuner/spare_valid$_SDFFE_PP0P_/D; 94 of 36737 endpoints miss
+          fail setup/capture/SS: -0.12476 ns, the same path; 276 endpoints
+          fail hold/capture/FF: -0.032055 ns, the same path; 46 endpoints
+
+Electrical now passes: the data slew on ``net19378``'s loads is repaired, and the pending row is
+removed. The internal setup paths of signoff-06 (-18.8 ps) and ``tc_valid`` (-9.4 ps) are gone
+from the misses, and hold at FF fell from -103.9 to -32.1 ps.
+
+The new setup miss is the ECO's own. The worst path runs from ``cx_ready`` through
+``hold27534``, an HB4xp67 that the ECO's hold repair put on a net of seven loads: 196 ps there, for
+a cell that the repair had costed without wire, because new nets have no parasitics in the ECO
+session until they are routed (EST-0027, wire-load models). The hold repair needs a setup check
+with parasitics for its new nets, or the HB cells only at single loads, as the input padding
+does. The hold that is left is on ``tc_ready`` into ``u_tuner/spare_valid``, where the padding
+stops at the port's own setup slack (about 9 ps at SS).
+
+The project's clock report on the ECO'd block (``make clock-report``, extracted):
+
+::
+
+  core_func_ss_insertion_max_ps 353.3   (mean 327.2, skew 72.2)   MISS above 350
+  fb_func_ss_insertion_max_ps   328.0   (mean 304.8, skew 79.4)
+  core_shift_ss_insertion_max_ps 357.6                             MISS above 350
+  fb_shift_ss_insertion_max_ps   356.8                             MISS above 350
+  trees_shift_ss_skew_ps          80.2                             MISS above 80
+  core_func_ff_insertion_max_ps 255.2 (skew 57.6), fb 222.5 (skew 53.8)
+
+Core insertion at SS is 353.3 ps against 360.6 ps in signoff-05 and 339.0 ps in this tree's
+estimate (14 ps short, against 18 ps before). The fb skew (79.4 ps) now meets 80 ps, 84.7 ps in
+signoff-05.

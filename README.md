@@ -10,47 +10,40 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-06 before its ECO (RTL and flow of commit
-7185031, core 101.74 x 508.68 um, written by `make image-routed`) without its supply grid: macros in two columns along
-the long edges with their pins facing the middle, the capture memories at the south end (bottom),
-the QR engine in the middle, and the tuner tables and packet interface at the north end. The long
-north-south wires are on M3 and M5.
+The picture shows the routed and ECO'd block of run signoff-06 (RTL 1ea2a0d, ECO eco-02 with the
+flow of 091d40a; core 101.74 x 508.68 um, written by `make image-routed`) without its supply
+grid: macros in two columns along the long edges with their pins facing the middle, the capture
+memories at the south end (bottom), the QR engine in the middle, and the tuner tables and packet
+interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
 The block is not signed off. The last complete sign-off run is on the routed block of signoff-05
-(RTL 316d5cd, before its timing ECO; `runs/signoff-05.rst`), whose verdict was SIGNOFF FAIL: slack,
-clocks, ir, electrical and drc missed, faults failed on one stale patch (rewritten since) and
-record on the moved figures. Its rtl check, left open there, passes when run alone on the same
-final netlist (2,114 s); the full run had hit its time-outs under load.
+(RTL 316d5cd, before its timing ECO; `runs/signoff-05.rst`), whose verdict was SIGNOFF FAIL. No
+full sign-off run has been made since; the classes below were run alone on the blocks named.
 
-signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 with the fixes
-made since: the request slice with an input register (each data input loads one register),
-hold margin on the inputs, setup margin after the tree, the leaf split past clock inverters, the
-`scan_clk` buffer, the fb root buffer, the 10 um M8 and M9 grid and the triple-width trunk rule.
-Detailed routing ended clean (755,285 um, 1 hour 49 minutes on ten threads). On its extracted
-parasitics the routed block read setup -18.8 ps and hold -103.9 ps, the hold on the ready inputs
-(`m_axis_tready`, `tc_ready`) into the spare registers' logic. Its ECO closed every internal
-setup path (the `tc_valid` output stays at -9.5 ps) and padded the input hold paths with 147
-delay cells, but its incremental routing stopped twice on a register pin without access
-(DRT-1231), the second time after rerouting 4,179 neighbour nets, so the ECO wrote no block and
-the ECO'd block was not signed off. The figures in the table below are still those of signoff-05
-unless a row names signoff-06.
+signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 and routed it
+clean. Its ECO (`runs/eco-02.rst`) now runs to its end: it centres the fb leaf buffers that lay
+up to 125 um from their registers, repairs data slew 10% under the limit, closes the internal
+setup paths and `tc_valid` by sizing, pads the input hold paths, and then routes every wire again
+on the stored guides (1 hour 47 minutes, 0 violations), because each incremental route had
+stopped on a kept pin without access point (DRT-1231), at a new pin each time. On the ECO'd block,
+`signoff run --only slack,electrical,clocks,drc,lvs,routing,antenna,ir` gave:
 
-Open, with their figures in `signoff/pending` (from signoff-05 until signoff-06 is signed off):
-
-- slack: sign-off on signoff-06's routed block before the ECO: setup -18.8 ps (92 endpoints),
-  `tc_valid` -9.4 ps, hold -103.9 ps at FF and -29.8 ps at SS on `m_axis_tready` into
-  `u_packet_if/spare_valid`, -19 ps on `smp_data`.
-- ir: 3.08% on VDD in signoff-05; signoff-06 has the 10 um grid (the flow's own estimate fell
-  from 13.6% to 8.4% with its default feed points, which are not sign-off's).
-- electrical: signoff-06's scan_clk buffer passes; data slew up to 336 ps against 320 ps on 24
-  to 28 pins fails instead. drc passes on signoff-06's routed block (triple-width trunk rule).
-- clocks: clock-pin slew at TT is 215 ps on 98 pins in signoff-06 (worse than signoff-05).
-- The project's clock report: core insertion 360.6 ps at SS against 350 in signoff-05; the
-  signoff-06 tree's estimate is 339.0 ps max, 311.2 ps mean, and the estimate read 18 ps short of
-  extraction before.
+- lvs and electrical pass (electrical's pending row removed); ir passed on the block before the
+  ECO (VDD 2.11%, VSS 1.69%; row removed).
+- slack is open: setup -124.8 ps at SS on `cx_ready` into `u_coef_store.cx_data_q` (276
+  endpoints), through a delay cell that the ECO's hold repair put on a net of seven loads while
+  its new nets had no parasitics; hold -32.1 ps at FF on `tc_ready` into `u_tuner/spare_valid`
+  (46 endpoints, 94 in shift), where the padding stops at the port's own setup slack. The
+  internal setup paths (-18.8 ps) and `tc_valid` (-9.4 ps) are closed.
+- clocks, drc, routing and ir on the ECO'd block: see `runs/eco-02.rst`.
+- The project's clock report (extracted): core insertion 353.3 ps at SS in func (357.6 ps in
+  shift) against 350, fb 356.8 ps in shift, 80.2 ps across both trees in shift against 80;
+  skew within each domain meets 80 ps.
 - views_models: the timing models' output arcs against flat timing (views-01).
+
+The figures in the table come from the run that each row names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -62,16 +55,16 @@ Open, with their figures in `signoff/pending` (from signoff-05 until signoff-06 
 | Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-05, 6bf13f5 |
 | Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-05, 6bf13f5 |
 | Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | signoff-05, 6bf13f5 |
-| Routing, LVS | clean | 0 router violations, wire 755,285 um; LVS passes on the block before the ECO | signoff-06, 7185031 |
-| Setup at SS in func, routed | met | -29.2 ps, 285 endpoints; outputs -15.5 ps (not met) | signoff-05 before the ECO |
-| Hold in every mode, routed | met | -68.2 ps at FF in func, -66.2 ps in shift, on inputs (not met) | signoff-05 before the ECO |
-| Core clock insertion at SS (max, mean) | 350 ps | 360.6 ps, 330.2 ps (not met) | signoff-05, clock report |
-| Skew within each domain at SS | 80 ps | core 74.4 ps, fb 84.7 ps (not met) | signoff-05, clock report |
-| Skew across both trees in shift | 80 ps | 113.8 ps at SS, 93.7 ps at FF (not met) | signoff-05, clock report |
-| Clock estimate against extraction (mean arrival) | within about 20 ps | 18 ps short | signoff-05, `make clock-calibration` |
+| Routing, LVS | clean | 0 router violations, wire 755,473 um; LVS passes | signoff-06 after its ECO (eco-02, 091d40a) |
+| Setup at SS in func, routed | met | -124.8 ps, 276 endpoints, on `cx_ready` through an ECO hold cell; outputs met (not met) | signoff-06 after its ECO (eco-02) |
+| Hold in every mode, routed | met | -32.1 ps at FF in func, -36.1 ps in shift, on `tc_ready` (not met) | signoff-06 after its ECO (eco-02) |
+| Core clock insertion at SS (max, mean) | 350 ps | 353.3 ps, 327.2 ps in func, 357.6 ps max in shift (not met) | eco-02, clock report |
+| Skew within each domain at SS | 80 ps | core 72.2 ps, fb 79.4 ps | eco-02, clock report |
+| Skew across both trees in shift | 80 ps | 80.2 ps at SS (not met) | eco-02, clock report |
+| Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
 | Clock pin slew at TT | 60 ps | 180 ps, 93 pins (not met) | signoff-05 |
 | Port skew at port registers | 50 ps | pass | signoff-05 |
-| Static IR drop | 3% | 3.08% on VDD (not met) | signoff-05 |
+| Static IR drop | 3% | 2.11% on VDD, 1.69% on VSS | signoff-06 before the ECO, `signoff --only ir` |
 | Power of the workload | | 108 mW | signoff-05 |
 | SLVT share | 32% | 8.71% before the ECO | signoff-05 |
 

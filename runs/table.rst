@@ -431,3 +431,23 @@ macros.
      - -
      - -
      - -
+   * - eco-02, first and second runs
+     - 1ea2a0d (eco.tcl of 9ffd909 and 3661f2e)
+     - repair done (setup closed, tc_valid +0.8 ps, 5 hold and 122 pad cells, 8 leaves centred); incremental routing stopped on DRT-1231 in its second and third passes
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-02, third run (full reroute)
+     - 1ea2a0d (eco.tcl of 091d40a)
+     - routed again on the stored guides, 0 violations, 755,473 um; sign-off's slack on the ECO'd block
+     - 133,582
+     - -124.8
+     - -9.4
+     - -32.1
+     - -
+     - 0 (router)
+     - 19,009

@@ -1,6 +1,6 @@
-==============================================================
+============================================================================
 cts-14: leaf centring and input padding at the tree (signoff-06's placement)
-==============================================================
+============================================================================
 
 The tree and global route were run again from signoff-06's placed block (RTL 1ea2a0d) with the
 flow of 0f8c0d4 on four threads, in a clone of its own: ``do-cts`` and ``do-grt`` of the flow's

@@ -1,6 +1,6 @@
-==================================================
+========================================================
 eco-02: the timing ECO on the routed block of signoff-06
-==================================================
+========================================================
 
 ``make eco NUM_CORES=10`` ran on the routed block of signoff-06 (RTL 1ea2a0d, flow 7185031, in the
 clone of that run) with ``flow/eco.tcl`` as changed since signoff-06's own ECO attempts. It reads

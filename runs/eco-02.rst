@@ -154,3 +154,11 @@ The project's clock report on the ECO'd block (``make clock-report``, extracted)
 Core insertion at SS is 353.3 ps against 360.6 ps in signoff-05 and 339.0 ps in this tree's
 estimate (14 ps short, against 18 ps before). The fb skew (79.4 ps) now meets 80 ps, 84.7 ps in
 signoff-05.
+
+Later results of the same sign-off run::
+
+  PASS  drc          3 of 3 items passed, 1796 s
+
+and of the project's scripts on the ECO'd block: ``make slvt-share`` 10.82% (pass), the clock
+report's last figures ``trees_shift_ff_skew_ps 73.3`` and ``core_capture_ss_insertion_max_ps
+353.3`` (miss), ``CLOCK FAIL: 5 misses or errors``.

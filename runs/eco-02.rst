@@ -162,3 +162,11 @@ Later results of the same sign-off run::
 and of the project's scripts on the ECO'd block: ``make slvt-share`` 10.82% (pass), the clock
 report's last figures ``trees_shift_ff_skew_ps 73.3`` and ``core_capture_ss_insertion_max_ps
 353.3`` (miss), ``CLOCK FAIL: 5 misses or errors``.
+
+::
+
+  FAIL  clocks       21 of 22 items passed, 2238 s
+          fail pending/*: nothing fails under the pending row cootehill_atc:clocks: remove the row
+
+Every clock item passes on the ECO'd block, clock-pin slew at TT included (215 ps before the leaf
+centring), so the pending row is removed.

@@ -37,7 +37,8 @@ stopped on a kept pin without access point (DRT-1231), at a new pin each time. O
   its new nets had no parasitics; hold -32.1 ps at FF on `tc_ready` into `u_tuner/spare_valid`
   (46 endpoints, 94 in shift), where the padding stops at the port's own setup slack. The
   internal setup paths (-18.8 ps) and `tc_valid` (-9.4 ps) are closed.
-- drc passes on the ECO'd block (1,796 s); clocks, routing and ir on it: see `runs/eco-02.rst`.
+- drc and clocks pass on the ECO'd block (clock-pin slew fixed by the leaf centring; the clocks
+  row is removed); routing and ir on it: see `runs/eco-02.rst`.
 - The project's clock report (extracted): core insertion 353.3 ps at SS in func (357.6 ps in
   shift) against 350, fb 356.8 ps in shift, 80.2 ps across both trees in shift against 80;
   skew within each domain meets 80 ps.
@@ -62,7 +63,7 @@ The figures in the table come from the run that each row names.
 | Skew within each domain at SS | 80 ps | core 72.2 ps, fb 79.4 ps | eco-02, clock report |
 | Skew across both trees in shift | 80 ps | 80.2 ps at SS (not met), 73.3 ps at FF | eco-02, clock report |
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
-| Clock pin slew at TT | 60 ps | 180 ps, 93 pins (not met) | signoff-05 |
+| Clock pin slew at TT | 60 ps | pass (sign-off's clocks class) | eco-02 |
 | Port skew at port registers | 50 ps | pass | signoff-05 |
 | Static IR drop | 3% | 2.11% on VDD, 1.69% on VSS | signoff-06 before the ECO, `signoff --only ir` |
 | Power of the workload | | 108 mW | signoff-05 |

@@ -64,18 +64,18 @@ The figures in the table come from the run that each row names.
 | Skew across both trees in shift | 80 ps | 80.2 ps at SS (not met), 73.3 ps at FF | eco-02, clock report |
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
 | Clock pin slew at TT | 60 ps | pass (sign-off's clocks class) | eco-02 |
-| Port skew at port registers | 50 ps | pass | signoff-05 |
+| Port skew at port registers | 50 ps | pass (sign-off's clocks class) | eco-02 |
 | Static IR drop | 3% | 2.11% on VDD, 1.69% on VSS | signoff-06 before the ECO, `signoff --only ir` |
 | Power of the workload | | 108 mW | signoff-05 |
 | SLVT share | 32% | 10.82% | eco-02, `make slvt-share` |
 
-Detailed routing of the full block took 3 hours 10 minutes on six threads in signoff-05 and
-peaks at 40 to 43 GB. Its memory grows with the first iteration's progress, about 0.3 GB per
-thousand cells, while pin access takes 2 GB, and no run with other router settings was made. So
-`make route` and everything after it first run `scripts/route_memory.sh`, which adds a swap file
-under `build/` when memory and swap together are under 80 GB. That needs root; without it the
-step fails and says why. The router's CPU time per iteration has doubled since drt-02 for the
-same violations, which was not traced.
+Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06 and 1 hour
+47 minutes in its ECO's full reroute (eco-02), with peaks of 44.9 and 43.5 GB; signoff-05 took 3
+hours 10 minutes on six threads. The memory grows with the first pass's progress, about 0.3 GB
+per thousand cells, while pin access takes 2 GB, and no run with other router settings was made.
+So `make route` and everything after it first run `scripts/route_memory.sh`, which adds a swap
+file under `build/` when memory and swap together are under 80 GB. That needs root; without it
+the step fails and says why.
 
 ## Layout of the repository
 

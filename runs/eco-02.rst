@@ -170,3 +170,7 @@ report's last figures ``trees_shift_ff_skew_ps 73.3`` and ``core_capture_ss_inse
 
 Every clock item passes on the ECO'd block, clock-pin slew at TT included (215 ps before the leaf
 centring), so the pending row is removed.
+
+::
+
+  PASS  ir           2 of 2 items passed, 3408 s      (VDD 2.11%, VSS 1.68%)

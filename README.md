@@ -30,15 +30,14 @@ on the stored guides (1 hour 47 minutes, 0 violations), because each incremental
 stopped on a kept pin without access point (DRT-1231), at a new pin each time. On the ECO'd block,
 `signoff run --only slack,electrical,clocks,drc,lvs,routing,antenna,ir` gave:
 
-- lvs and electrical pass (electrical's pending row removed); ir passed on the block before the
-  ECO (VDD 2.11%, VSS 1.69%; row removed).
+- lvs, electrical and ir pass (ir: VDD 2.11%, VSS 1.68%); their pending rows are removed.
 - slack is open: setup -124.8 ps at SS on `cx_ready` into `u_coef_store.cx_data_q` (276
   endpoints), through a delay cell that the ECO's hold repair put on a net of seven loads while
   its new nets had no parasitics; hold -32.1 ps at FF on `tc_ready` into `u_tuner/spare_valid`
   (46 endpoints, 94 in shift), where the padding stops at the port's own setup slack. The
   internal setup paths (-18.8 ps) and `tc_valid` (-9.4 ps) are closed.
 - drc and clocks pass on the ECO'd block (clock-pin slew fixed by the leaf centring; the clocks
-  row is removed); routing and ir on it: see `runs/eco-02.rst`.
+  row is removed); routing had not finished when these figures were written (`runs/eco-02.rst`).
 - The project's clock report (extracted): core insertion 353.3 ps at SS in func (357.6 ps in
   shift) against 350, fb 356.8 ps in shift, 80.2 ps across both trees in shift against 80;
   skew within each domain meets 80 ps.
@@ -65,7 +64,7 @@ The figures in the table come from the run that each row names.
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
 | Clock pin slew at TT | 60 ps | pass (sign-off's clocks class) | eco-02 |
 | Port skew at port registers | 50 ps | pass (sign-off's clocks class) | eco-02 |
-| Static IR drop | 3% | 2.11% on VDD, 1.69% on VSS | signoff-06 before the ECO, `signoff --only ir` |
+| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-02, sign-off's ir class |
 | Power of the workload | | 108 mW | signoff-05 |
 | SLVT share | 32% | 10.82% | eco-02, `make slvt-share` |
 

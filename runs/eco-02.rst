@@ -174,3 +174,11 @@ centring), so the pending row is removed.
 ::
 
   PASS  ir           2 of 2 items passed, 3408 s      (VDD 2.11%, VSS 1.68%)
+  PASS  routing      6 of 6 items passed, 3747 s
+  SIGNOFF FAIL cootehill_atc (not signed off): 4 passed; failed: clocks, electrical; open: slack; not applicable: antenna; not run: ...
+
+clocks and electrical fail there only on their pending rows, which had nothing left under them and
+are removed. slack stays open. The classes not run here (lock, design, bench, coverage, mutants,
+gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, power, corners,
+parasitics, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record) have not been
+judged on this block.

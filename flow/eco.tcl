@@ -267,10 +267,11 @@ eco_destroy_wires $touched
 # Kept wires: on signoff-06's block the incremental route stopped on DRT-1231 at a kept cell's pin
 # in four runs (u_qr.units[0].u_unit.store[20][17]/D three times, in the second pass, and,
 # with that register moved, u_basis/taps_order3[72]/SE in the third pass, eco-02). Each stop
-# costs a full first pass again. Pins whose wires were kept get no access point of their own,
-# and the router stops when a later pass rips up such a net. With ECO_REROUTE_ALL = 1 every
-# signal and clock wire is destroyed and the router lays the whole block again on the stored
-# guides, as the flow's own detailed route did (1 h 49 min on ten threads in signoff-06).
+# costs a full first pass again. Each stop came on a pin of a kept net that a later pass had
+# ripped up; why the router then finds no access point there was not traced. With
+# ECO_REROUTE_ALL = 1 every signal and clock wire is destroyed and the router lays the whole
+# block again on the stored guides, as the flow's own detailed route did (1 h 49 min on ten
+# threads in signoff-06).
 if {[env_var_equals ECO_REROUTE_ALL 1]} {
     set all_nets [dict create]
     foreach net [$block getNets] {

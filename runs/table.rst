@@ -451,3 +451,13 @@ macros.
      - -
      - 0 (router)
      - 19,009
+   * - cts-14
+     - 1ea2a0d (signoff-06's placement, flow of 03d1ed4)
+     - clock tree and global route with leaf centring and input padding at the tree; not routed
+     - 133,545
+     - -46.7
+     - -5.4
+     - -58.6
+     - 0
+     - -
+     - 18,997

@@ -11,13 +11,16 @@ REPORTS   = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 SIGNOFF   = signoff/$(DESIGN).toml
 
 # The timing ECO works on the routed variant and writes its own, which holds the final views.
-# FINAL_STAGE picks the views that sign-off and the own checks judge: the ECO variant (eco), or
-# the routed block (final) for a look at it without the ECO.
+# FINAL_STAGE picks the views that sign-off and the own checks judge: the second ECO round's
+# variant (eco2), the first round's (eco), or the routed block (final) for a look at it without
+# the ECO.
 ECO_VARIANT   = $(FLOW_VARIANT)_eco
-FINAL_STAGE  ?= eco
-FINAL_VARIANT = $(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT))
+ECO2_VARIANT  = $(FLOW_VARIANT)_eco2
+FINAL_STAGE  ?= eco2
+FINAL_VARIANT = $(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT)))
 FINAL         = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
+ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
 
 # The platform sets its own don't-use list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
@@ -33,13 +36,13 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -no_splash -threads 1 \
 	scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts route-memory route final eco gds image image-routed ci ci-place ci-signoff ci-early \
+.PHONY: all synth floorplan place cts route-memory route final eco eco2 gds image image-routed ci ci-place ci-signoff ci-early \
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
 	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views \
 	occ-routed test-occ-routed formal ci-simulation ci-layout
 
-all: eco
+all: eco2
 
 # FLOW STAGES
 synth:
@@ -76,6 +79,17 @@ eco: final
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# The second round works on the first round's block: the data-input paths whose timing windows
+# are narrower than the RVT hold cells' delay ratio between the corners allows get SLVT cells and
+# SLVT padding (flow/eco_ports.tcl). Its few new cells are routed incrementally.
+eco2: eco
+	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=ports ECO_REROUTE_ALL=0 \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
 
 gds: $(FINAL_STAGE)
 

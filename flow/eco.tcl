@@ -5,7 +5,21 @@ source [file join $::env(FLOW_DIR) setup.tcl]
 # The routed block of ECO_FROM is read in place, and the result goes to this variant, which
 # the flow's final report and GDS steps then finish.
 set source_dir ../$::env(ECO_FROM)
-load_design $source_dir/6_final.odb $source_dir/6_final.sdc
+# An ECO variant's own final step writes no 6_final.sdc; its 6_1_fill.sdc holds the same
+# constraints, and the flow's SDC is sourced again below in any case.
+set source_sdc $source_dir/6_final.sdc
+if {![file exists $::env(RESULTS_DIR)/$source_sdc]} {
+    set source_sdc $source_dir/6_1_fill.sdc
+}
+load_design $source_dir/6_final.odb $source_sdc
+# ECO_MODE = full (the first round, on the flow's routed block) repairs clock leaves, slew, setup
+# and hold. ECO_MODE = ports (the second round, on the first round's block) works only on the
+# paths from the data inputs, where the ready inputs' timing windows are narrower than the hold
+# cells' delay ratio between the corners allows (eco-03).
+set ::eco_mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "full"}]
+if {$::eco_mode ni {full ports}} {
+    utl::error FLW 980 "ECO_MODE is $::eco_mode; it must be full or ports."
+}
 set block [atc_block]
 
 # The inputs keep their 0 ps minimum here, because extracted timing matches sign-off's.
@@ -45,49 +59,66 @@ foreach inst [$block getInsts] {
     dict set old_locations [$inst getName] [$inst getLocation]
     dict set old_pin_nets [$inst getName] [inst_pin_nets $inst]
 }
+# A cell swapped to another threshold voltage of the same cell keeps its footprint and pin
+# shapes in the kit, so in the second round it stays where it is and keeps its wires. In the first
+# round every resized cell is legalized and rerouted, as before.
+proc eco_same_footprint {old new} {
+    if {$old eq $new} {
+        return 1
+    }
+    if {$::eco_mode ne "ports"} {
+        return 0
+    }
+    return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old {} a] && [regsub {_ASAP7_75t_(R|L|SL)$} $new {} b]
+        && $a eq $b}]
+}
 set old_pin_counts [dict create]
 foreach net [$block getNets] {
     dict set old_pin_counts [$net getName] [llength [$net getITerms]]
 }
 
-# CLOCK LEAVES
-# Leaf buffers far from their registers gave clock-pin slew up to 215 ps at TT against 60 ps
-# (signoff-06, seven fb leaves). A leaf whose registers see more than ECO_LEAF_SLEW_PS of clock
-# slew at either corner and whose buffer lies more than 15 um from their median gets its buffer
-# moved there. The moved nets keep their extracted parasitics until they are routed again, so
-# the repairs below see those registers' clocks as before the move, when the long wire lay on the
-# leaf (at most a few ps late; the leaf wire's delay moves ahead of the buffer).
-proc eco_slow_leaf {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+if {$::eco_mode eq "ports"} {
+    source [file join $::env(FLOW_DIR) eco_ports.tcl]
+} else {
+    # CLOCK LEAVES
+    # Leaf buffers far from their registers gave clock-pin slew up to 215 ps at TT against 60 ps
+    # (signoff-06, seven fb leaves). A leaf whose registers see more than ECO_LEAF_SLEW_PS of clock
+    # slew at either corner and whose buffer lies more than 15 um from their median gets its buffer
+    # moved there. The moved nets keep their extracted parasitics until they are routed again, so
+    # the repairs below see those registers' clocks as before the move, when the long wire lay on the
+    # leaf (at most a few ps late; the leaf wire's delay moves ahead of the buffer).
+    proc eco_slow_leaf {net} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $::env(ECO_LEAF_SLEW_PS)} {
+                return 1
+            }
         }
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $::env(ECO_LEAF_SLEW_PS)} {
-            return 1
-        }
+        return 0
     }
-    return 0
-}
-set moved_leaf_cells [atc_center_leaves 15.0 eco_slow_leaf]
-utl::info FLW 971 "Leaf centring moved [llength $moved_leaf_cells] clock cells."
+    set moved_leaf_cells [atc_center_leaves 15.0 eco_slow_leaf]
+    utl::info FLW 971 "Leaf centring moved [llength $moved_leaf_cells] clock cells."
 
-# REPAIR
-# Setup is repaired by sizing and Vt swap alone. Rebuffering builds its trees from the global
-# routes, which no longer reach every pin of a routed net, and stopped the first ECO with RSZ-0074
-# (eco-01). Buffer removal and gate cloning are left out as well, because they merge or split
-# routed nets.
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-# Data slew: the lib limit is 320 ps, and sign-off read up to 336 ps at FF on a 99-load net that
-# the ECO of signoff-06 left (one slew violation found, one buffer added). The repair here works
-# to ECO_SLEW_MARGIN percent below the limit.
-set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
-repair_design_helper
-# Scan flops of larger drive have the same pins and function; the ECO may size port and path
-# registers up to them.
-unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+    # REPAIR
+    # Setup is repaired by sizing and Vt swap alone. Rebuffering builds its trees from the global
+    # routes, which no longer reach every pin of a routed net, and stopped the first ECO with RSZ-0074
+    # (eco-01). Buffer removal and gate cloning are left out as well, because they merge or split
+    # routed nets.
+    remove_fillers
+    global_route -start_incremental
+    set_dont_use $::env(DONT_USE_CELLS)
+    # Data slew: the lib limit is 320 ps, and sign-off read up to 336 ps at FF on a 99-load net that
+    # the ECO of signoff-06 left (one slew violation found, one buffer added). The repair here works
+    # to ECO_SLEW_MARGIN percent below the limit.
+    set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
+    repair_design_helper
+    # Scan flops of larger drive have the same pins and function; the ECO may size port and path
+    # registers up to them.
+    unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+}
 set setup_moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -max_iterations $::env(ECO_SETUP_ITERATIONS)]
 # The output ports miss by the clock insertion, so a first pass leaves them out and spends its
@@ -127,7 +158,9 @@ set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 # and with and without padding beside the new cells; the full route of the block had reached
 # that pin. A cell named in ECO_ACCESS_MOVES is moved two sites east before the legalization, so
 # that the router computes its access afresh and its nets are routed again.
-foreach name [split [expr {[env_var_exists_and_non_empty ECO_ACCESS_MOVES] ? $::env(ECO_ACCESS_MOVES) : ""}] ","] {
+set access_moves [expr {$::eco_mode eq "full" && [env_var_exists_and_non_empty ECO_ACCESS_MOVES] ?
+    $::env(ECO_ACCESS_MOVES) : ""}]
+foreach name [split $access_moves ","] {
     set name [string trim $name]
     if {$name eq ""} {
         continue
@@ -154,7 +187,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
         continue
     }
-    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $old_masters $name] && [eco_same_footprint [dict get $old_masters $name] [[$inst getMaster] getName]]
             && [dict get $old_locations $name] eq [$inst getLocation]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -178,7 +211,7 @@ orfs_write_db $::env(RESULTS_DIR)/6_0_eco_placed.odb
 set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $old_masters $name] && [dict get $old_masters $name] eq [[$inst getMaster] getName]
+    if {[dict exists $old_masters $name] && [eco_same_footprint [dict get $old_masters $name] [[$inst getMaster] getName]]
             && [dict get $old_locations $name] eq [$inst getLocation]
             && [dict get $old_pin_nets $name] eq [inst_pin_nets $inst]} {
         continue

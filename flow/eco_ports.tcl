@@ -1,0 +1,132 @@
+# SECOND ECO ROUND: PORT WINDOWS
+# Sourced by eco.tcl with ECO_MODE = ports, on the block that the first round wrote.
+#
+# The ready inputs have narrow windows. tc_ready arrives up to 550 ps after the clock at the pin
+# and may change right at it, while its registers are clocked about 300 ps late at SS and 260 ps
+# at FF. So its paths must take at least about 270 ps at FF (hold) and at most about 680 ps at SS
+# (setup). The hold cells that the flow and the first round put there are RVT, whose delay at SS
+# was 2.7 to 3.1 times that at FF on those paths (eco-02's block, tc_ready into
+# u_tuner/spare_valid); the window allows 2.5. The same cells at SLVT took 2.5 times, and
+# swapping the four RVT HB4 cells of that path to SLVT took 221 ps off at SS and 48 ps at FF.
+# So this round swaps the cells on the data inputs' tight paths to their SLVT twins (same
+# footprint and pins, so they keep their place and wires), then pads hold again with SLVT delay
+# cells.
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Data inputs: every input but the clocks and the test ports, which sign-off times in their own
+# modes and whose paths this round leaves alone.
+set eco_port_inputs {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {![string match scan_* $name] && ![string match test_* $name]} {
+        lappend eco_port_inputs $port
+    }
+}
+
+proc eco_sl_twin {cell_name} {
+    if {![regsub {_ASAP7_75t_(R|L)$} $cell_name {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    set lib_cell [get_lib_cells -quiet */$twin]
+    return [expr {[llength $lib_cell] == 0 ? "" : [lindex $lib_cell 0]}]
+}
+
+# The cells of a path, read out before any slack query, which can rebuild the paths' storage.
+proc eco_path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    return $cells
+}
+
+# First load pin on a path, whose worst setup slack covers every path from the port's branch.
+proc eco_path_first_load {path} {
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![$pin is_top_level_port] && [get_property $pin direction] eq "input"} {
+            return $pin
+        }
+    }
+    return ""
+}
+
+# SWAPS
+# A path from a data input is tight when its setup slack at SS is under ECO_PORT_SETUP_MARGIN, or
+# when its hold slack is under the hold margin and the setup slack of its branch (at the first
+# load pin after the port) is under ECO_PORT_SETUP_ROOM, so that padding alone would not fit.
+# Every cell on a tight path that has an SLVT twin is swapped to it.
+set hold_paths [find_timing_paths -path_delay min -from $eco_port_inputs -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]
+set setup_paths [find_timing_paths -path_delay max -from $eco_port_inputs -group_path_count 10000 \
+    -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SETUP_MARGIN)]
+set hold_entries [lmap path $hold_paths { list [eco_path_cells $path] [eco_path_first_load $path] }]
+set setup_entries [lmap path $setup_paths { eco_path_cells $path }]
+utl::info FLW 981 "Data-input paths: [llength $hold_entries] under the hold margin, [llength $setup_entries] under the setup margin."
+
+set tight [dict create]
+foreach cells $setup_entries {
+    foreach cell $cells {
+        dict set tight $cell 1
+    }
+}
+foreach entry $hold_entries {
+    lassign $entry cells first_load
+    if {$first_load eq "" || [get_property $first_load slack_max] >= $::env(ECO_PORT_SETUP_ROOM)} {
+        continue
+    }
+    foreach cell $cells {
+        dict set tight $cell 1
+    }
+}
+set swapped 0
+dict for {name _} $tight {
+    set inst [get_cells $name]
+    set twin [eco_sl_twin [get_property $inst ref_name]]
+    if {$twin eq ""} {
+        continue
+    }
+    replace_cell $inst $twin
+    incr swapped
+}
+utl::info FLW 982 "Port windows: $swapped cells on tight data-input paths swapped to SLVT."
+
+# PADDING
+# Hold is padded again at the load pins with SLVT delay cells, each where the setup slack covers
+# 1.3 times its delay at SS on a light load (about 67, 53, 40 and 28 ps in the paths of
+# eco-02's block).
+source [file join $::env(FLOW_DIR) input_hold.tcl]
+set ::atc_hold_pad_cells {{HB4xp67_ASAP7_75t_SL 90} {HB3xp67_ASAP7_75t_SL 70}
+    {HB2xp67_ASAP7_75t_SL 52} {HB1xp67_ASAP7_75t_SL 36}}
+set sl_hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL */HB3xp67_ASAP7_75t_SL
+    */HB4xp67_ASAP7_75t_SL}]
+unset_dont_use $sl_hold_cells
+set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 12 {}]
+utl::info FLW 983 "Port windows: $padded SLVT delay cells."
+
+# Internal paths through the swapped cells are now faster. Any hold miss that is left is repaired
+# with SLVT delay cells, with setup margin for the new nets, which have no parasitics here.
+set hold_worst [sta::worst_slack -min]
+if {$hold_worst < 0} {
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_PORT_SETUP_MARGIN)
+    if {[catch {repair_timing_helper -hold -skip_buffer_removal} message]} {
+        utl::warn FLW 985 "The hold repair stopped ($message); its moves so far are kept."
+    }
+    set ::env(SETUP_SLACK_MARGIN) $setup_margin
+}
+set_dont_use $sl_hold_cells
+
+utl::info FLW 984 [format "Port windows: setup %.1f ps, hold %.1f ps after the round (new nets without wire)." \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach port {tc_ready cx_ready m_axis_tready} {
+    report_checks -path_delay max -from [get_ports $port] -format end
+    report_checks -path_delay min -from [get_ports $port] -format end
+}

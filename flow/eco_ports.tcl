@@ -63,12 +63,15 @@ proc eco_path_first_load {path} {
 # when its hold slack is under the hold margin and the setup slack of its branch (at the first
 # load pin after the port) is under ECO_PORT_SETUP_ROOM, so that padding alone would not fit.
 # Every cell on a tight path that has an SLVT twin is swapped to it.
-set hold_paths [find_timing_paths -path_delay min -from $eco_port_inputs -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)]
-set setup_paths [find_timing_paths -path_delay max -from $eco_port_inputs -group_path_count 10000 \
-    -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SETUP_MARGIN)]
-set hold_entries [lmap path $hold_paths { list [eco_path_cells $path] [eco_path_first_load $path] }]
-set setup_entries [lmap path $setup_paths { eco_path_cells $path }]
+# Each search is read out before the next, which frees the first one's paths.
+set hold_entries [lmap path [find_timing_paths -path_delay min -from $eco_port_inputs -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {
+    list [eco_path_cells $path] [get_full_name [eco_path_first_load $path]]
+}]
+set setup_entries [lmap path [find_timing_paths -path_delay max -from $eco_port_inputs -group_path_count 10000 \
+        -endpoint_path_count 1 -slack_max $::env(ECO_PORT_SETUP_MARGIN)] {
+    eco_path_cells $path
+}]
 utl::info FLW 981 "Data-input paths: [llength $hold_entries] under the hold margin, [llength $setup_entries] under the setup margin."
 
 set tight [dict create]
@@ -79,7 +82,7 @@ foreach cells $setup_entries {
 }
 foreach entry $hold_entries {
     lassign $entry cells first_load
-    if {$first_load eq "" || [get_property $first_load slack_max] >= $::env(ECO_PORT_SETUP_ROOM)} {
+    if {$first_load eq "" || [get_property [sta::find_pin $first_load] slack_max] >= $::env(ECO_PORT_SETUP_ROOM)} {
         continue
     }
     foreach cell $cells {
@@ -88,7 +91,7 @@ foreach entry $hold_entries {
 }
 set swapped 0
 dict for {name _} $tight {
-    set inst [get_cells $name]
+    set inst [sta::find_instance $name]
     set twin [eco_sl_twin [get_property $inst ref_name]]
     if {$twin eq ""} {
         continue

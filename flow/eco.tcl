@@ -115,10 +115,10 @@ if {$::eco_mode eq "ports"} {
     # to ECO_SLEW_MARGIN percent below the limit.
     set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
     repair_design_helper
-    # Scan flops of larger drive have the same pins and function; the ECO may size port and path
-    # registers up to them.
-    unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
+# Scan flops of larger drive have the same pins and function; the ECO may size port and path
+# registers up to them.
+unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 set setup_moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -max_iterations $::env(ECO_SETUP_ITERATIONS)]
 # The output ports miss by the clock insertion, so a first pass leaves them out and spends its
@@ -139,8 +139,10 @@ unset_path_exceptions -setup -to [all_outputs]
 eco_repair "second setup" -setup {*}$setup_moves
 
 # The HB delay cells are freed for hold repair, as after the tree. ECO_HOLD=0 leaves hold repair
-# out, for a setup-only variant.
-if {![env_var_equals ECO_HOLD 0]} {
+# out, for a setup-only variant. The second round repairs hold with SLVT delay cells alone.
+if {$::eco_mode eq "ports"} {
+    eco_ports_hold
+} elseif {![env_var_equals ECO_HOLD 0]} {
     set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
     unset_dont_use $hold_cells
     eco_repair hold -hold -skip_buffer_removal

@@ -112,24 +112,34 @@ set sl_hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL 
     */HB4xp67_ASAP7_75t_SL}]
 unset_dont_use $sl_hold_cells
 set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 12 {}]
-utl::info FLW 983 "Port windows: $padded SLVT delay cells."
-
-# Internal paths through the swapped cells are now faster. Any hold miss that is left is repaired
-# with SLVT delay cells, with setup margin for the new nets, which have no parasitics here.
-set hold_worst [sta::worst_slack -min]
-if {$hold_worst < 0} {
-    set setup_margin $::env(SETUP_SLACK_MARGIN)
-    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_PORT_SETUP_MARGIN)
-    if {[catch {repair_timing_helper -hold -skip_buffer_removal} message]} {
-        utl::warn FLW 985 "The hold repair stopped ($message); its moves so far are kept."
-    }
-    set ::env(SETUP_SLACK_MARGIN) $setup_margin
-}
 set_dont_use $sl_hold_cells
-
-utl::info FLW 984 [format "Port windows: setup %.1f ps, hold %.1f ps after the round (new nets without wire)." \
+utl::info FLW 983 "Port windows: $padded SLVT delay cells."
+utl::info FLW 986 [format "Port windows: setup %.1f ps, hold %.1f ps before the setup repair." \
     [sta::worst_slack -max] [sta::worst_slack -min]]
-foreach port {tc_ready cx_ready m_axis_tready} {
-    report_checks -path_delay max -from [get_ports $port] -format end
-    report_checks -path_delay min -from [get_ports $port] -format end
+
+# Internal paths through the swapped cells are now faster, and the setup repair that eco.tcl runs
+# next sizes cells. Any hold miss that is left after it is repaired with SLVT delay cells, with
+# setup margin for the new nets, which have no parasitics here.
+proc eco_ports_hold {} {
+    set sl_hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL
+        */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
+    unset_dont_use $sl_hold_cells
+    if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+        set setup_margin $::env(SETUP_SLACK_MARGIN)
+        set ::env(SETUP_SLACK_MARGIN) $::env(ECO_PORT_SETUP_MARGIN)
+        if {[catch {repair_timing_helper -hold -skip_buffer_removal} message]} {
+            utl::warn FLW 985 "The hold repair stopped ($message); its moves so far are kept."
+        }
+        set ::env(SETUP_SLACK_MARGIN) $setup_margin
+    }
+    set_dont_use $sl_hold_cells
+
+    utl::info FLW 984 [format "Port windows: setup %.1f ps, hold %.1f ps after the round (new nets without wire)." \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+    foreach port {tc_ready cx_ready m_axis_tready} {
+        report_checks -path_delay max -from [get_ports $port] -format end
+        report_checks -path_delay min -from [get_ports $port] -format end
+    }
+    report_checks -path_delay max -format end -group_path_count 5
+    report_checks -path_delay min -format end -group_path_count 5
 }

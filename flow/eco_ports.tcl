@@ -58,6 +58,24 @@ proc eco_path_first_load {path} {
     return ""
 }
 
+# CLOCK GATES
+# The core maximum at SS (353.3 ps against 350 on eco-02's block) is on the registers behind the
+# FIFO register's input clock gate, an RVT ICGx4 of 47 ps at SS. The block's 24 functional clock
+# gates are RVT, and every other cell of both trees is SLVT, so the gates are swapped too.
+set gates 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match ICG* $master]} {
+        continue
+    }
+    set twin [eco_sl_twin $master]
+    if {$twin ne ""} {
+        replace_cell [sta::find_instance [$inst getName]] $twin
+        incr gates
+    }
+}
+utl::info FLW 987 "Clock gates swapped to SLVT: $gates."
+
 # SWAPS
 # A path from a data input is tight when its setup slack at SS is under ECO_PORT_SETUP_MARGIN, or
 # when its hold slack is under the hold margin and the setup slack of its branch (at the first

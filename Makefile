@@ -1,7 +1,7 @@
 FLOW_HOME    ?= /opt/orfs/flow
-# Detailed routing of the block peaks at 42 GB on six threads (drt-02), and more threads take
-# more, so six is the default on a 48 GB machine.
-NUM_CORES    ?= 6
+# The recorded blocks were built on ten threads, and the router's result depends on the thread
+# count, so it is pinned (detailed routing peaks at about 45 GB there; see route-memory).
+NUM_CORES    ?= 10
 FLOW_VARIANT ?= base
 
 DESIGN    = cootehill_atc

@@ -85,6 +85,12 @@ export SETUP_SLACK_MARGIN    ?= 20
 export CTS_REPAIR            ?= setup hold
 export CTS_SETUP_ITERATIONS  ?= 400
 export CTS_TRUNK             ?= 1
+# Tree changes made after signoff-06 and judged only at global route (cts-14): leaf centring, input
+# hold padding at the tree and a 26 ps first step in the shift balance. The signed-off block was
+# built without them, so they stay off here and the flow rebuilds that block.
+export CTS_LEAF_CENTRING     ?= 0
+export CTS_INPUT_HOLD_PAD    ?= 0
+export CTS_BALANCE_STEP_PS   ?= 20
 
 # ROUTING
 # Signals stay on M1 to M7, because M8 and M9 carry only the grid.

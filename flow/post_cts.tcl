@@ -260,9 +260,12 @@ utl::info FLW 954 "Leaf split: $split_nets leaf nets over $leaf_limit_um um or $
 # LEAF CENTRING
 # signoff-06's tree left 74 leaf buffers 15 to 125 um from the median of their registers, seven
 # of them fb leaves whose clock pins reached 215 ps of slew at TT. Each such buffer is moved to
-# that median (atc_center_leaves), ahead of the balancing below.
-set centred [atc_center_leaves 15.0]
-utl::info FLW 973 "Leaf centring: [llength $centred] clock cells moved."
+# that median (atc_center_leaves), ahead of the balancing below. It ran in cts-14 and has not
+# been routed, so it is off unless CTS_LEAF_CENTRING is 1; the signed-off block was built without.
+if {[env_var_equals CTS_LEAF_CENTRING 1]} {
+    set centred [atc_center_leaves 15.0]
+    utl::info FLW 973 "Leaf centring: [llength $centred] clock cells moved."
+}
 
 # MACRO CLOCK PINS
 # Each SRAM clock pin is clocked with the nearest register below its own root, outside the clock
@@ -522,8 +525,8 @@ set initial_gap $gap
 lassign [atc_iterm_center $delay_pin] x y
 set load_pin [sta::find_pin [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName]]
 # One BUFx2 moved the fb mean by about 26 ps here (signoff-06, where a first step of 20 ps let a
-# 10.5 ps gap become -15.7 ps).
-set step 26.0
+# 10.5 ps gap become -15.7 ps). cts-14 used 26; the signed-off block was built with 20.
+set step $::env(CTS_BALANCE_STEP_PS)
 set added 0
 while {$gap > $step / 2 && $added < 24} {
     insert_buffer -buffer_cell $delay_master -load_pins $load_pin \
@@ -579,9 +582,11 @@ if {[lsearch -exact $::env(CTS_REPAIR) hold] >= 0} {
     }
     unset_dont_use $hold_cells
     repair_timing_helper -hold
-    source [file join $::env(FLOW_DIR) input_hold.tcl]
-    set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {estimate_parasitics -placement}]
-    utl::info FLW 964 "Input hold padding: $padded delay cells."
+    if {[env_var_equals CTS_INPUT_HOLD_PAD 1]} {
+        source [file join $::env(FLOW_DIR) input_hold.tcl]
+        set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {estimate_parasitics -placement}]
+        utl::info FLW 964 "Input hold padding: $padded delay cells."
+    }
     set_dont_use $hold_cells
 }
 detailed_placement

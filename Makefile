@@ -82,10 +82,11 @@ eco: final
 
 # The second round works on the first round's block: the data-input paths whose timing windows
 # are narrower than the RVT hold cells' delay ratio between the corners allows get SLVT cells and
-# SLVT padding (flow/eco_ports.tcl). Its few new cells are routed incrementally.
+# SLVT padding (flow/eco_ports.tcl). Its incremental route stopped twice on DRT-1231 at kept scan
+# pins (eco-03), so every wire is routed again, as in the first round.
 eco2: eco
 	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=ports ECO_REROUTE_ALL=0 \
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=ports ECO_REROUTE_ALL=1 \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run

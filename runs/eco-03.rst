@@ -1,0 +1,110 @@
+========================================================
+eco-03: second ECO round on the ready inputs' windows
+========================================================
+
+eco-03 is the second ECO round (``ECO_MODE = ports``, ``make eco2``) on eco-02's block, the
+routed and ECO'd block of signoff-06 (RTL 1ea2a0d). It was run in the clone of that run at
+142b560, on ten threads, with the ORFS command line that ``make eco2`` gives. It reads the flow's
+SPEF of eco-02's block for both corners.
+
+Cause
+-----
+
+eco-02's block missed setup by 124.8 ps on ``cx_ready`` and hold by 32.1 ps at FF on
+``tc_ready``. Both paths were read at SS and FF on eco-02's block with the flow's SPEF:
+
+::
+
+  tc_ready -> u_tuner/spare_valid, hold at FF                 -32.1 ps (arrival 242.1, required 274.2)
+  tc_ready -> u_tuner/spare_valid, setup at SS                -15.1 ps
+  tc_ready -> u_tuner/tc_search, setup at SS                  -54.0 ps
+  cx_ready -> hold27534 (HB4xp67_R, 7 loads, 190.7 ps) -> u_coef_store.cx_data_q[37], setup   -124.8 ps
+
+``tc_ready`` may change at the clock edge at the pin and arrive 550 ps after it, while its
+registers are clocked 300 ps late at SS and 260 ps at FF (both derated). The path from the pin
+must therefore take at least 267 ps at FF and at most 681 ps at SS, a ratio of 2.55. The hold
+cells on it were RVT HB4 cells, whose delay at SS was 2.7 to 3.1 times that at FF on these light
+loads, and the gates between them 2.7 to 3.9 times. No amount of RVT padding fits that window,
+and the window is narrow because the clock tree's delay scales much less between the corners
+(about 1.3) than the cells do. In the first round the input padding stopped at the port's setup
+slack for that reason. The ``cx_ready`` miss is the first round's own: its hold repair put an
+RVT HB4 on a net of seven loads, costed without wire because new nets have no parasitics in the
+ECO session.
+
+Swapping the four RVT HB4 cells of the ``spare_valid`` path to SLVT, in a scratch timing session
+on eco-02's block, took 221 ps off the path at SS and 48 ps at FF. SLVT HB4 cells took 2.5 times
+longer at SS than at FF there.
+
+Fix
+---
+
+``flow/eco_ports.tcl``, sourced by ``flow/eco.tcl`` with ``ECO_MODE = ports``:
+
+- The 24 functional clock gates (ICGx4, RVT) become SLVT. The core maximum at SS was on the
+  registers behind the FIFO register's input gate (47 ps at SS in RVT), and every other cell of
+  both trees was already SLVT.
+- Every cell on a tight path from a data input gets its SLVT twin. A path is tight when its setup
+  slack is under 20 ps, or when it misses the 5 ps hold margin and its branch has under 150 ps
+  of setup slack. A Vt twin has the same footprint and pins, so these cells keep their place and
+  wires.
+- Hold on the input paths is padded again, at the load pins, with SLVT delay cells only.
+- The first round's bounded setup passes (sizing, Vt swap, pin swap) run next, and a hold repair
+  with SLVT delay cells and 20 ps of setup margin takes what is still under the hold margin.
+- The new cells are legalized with a site of padding, the touched nets are routed
+  incrementally (``ECO_REROUTE_ALL = 0``), and the block is filled.
+
+From ``6_0_eco.log``:
+
+::
+
+  [INFO FLW-0987] Clock gates swapped to SLVT: 24.
+  [INFO FLW-0981] Data-input paths: 47 under the hold margin, 271 under the setup margin.
+  [INFO FLW-0982] Port windows: 1226 cells on tight data-input paths swapped to SLVT.
+  [INFO FLW-0983] Port windows: 707 SLVT delay cells.
+  [INFO FLW-0986] Port windows: setup -12.1 ps, hold -2.4 ps before the setup repair.
+  setup repair: 49 endpoints, -12.1 -> +0.1 ps; 9 resized (7 up, 2 Vt), 4 pin swaps
+  [INFO RSZ-0032] Inserted 62 hold buffers.
+  [INFO FLW-0984] Port windows: setup 0.1 ps, hold 5.0 ps after the round (new nets without wire).
+  tc_ready:      setup +33.2 ps (u_tuner/tc_search), hold +5.3 ps
+  cx_ready:      setup +117.4 ps, hold +5.1 ps
+  m_axis_tready: setup +43.3 ps, hold +6.0 ps
+  [INFO FLW-0972] 776 new, resized or moved cells are legalized with a site of padding.
+  [INFO FLW-0951] ECO changed 1210 cells and touched 2046 nets.
+
+The setup misses before the setup repair (-12.1 ps, on ``u_correlator/u_fifo_reg.in_data_q``
+among others) come from the clock gates: the FIFO register's gated registers are now clocked
+about 14 ps earlier than the ungated read pointer that launches into them.
+
+Two earlier starts of this round were stopped: the first crashed in ``get_property`` on paths
+that a second path search had freed, and the second still ran the first round's RVT hold repair
+after the swaps, because a wrapping error had left it in.
+
+Incremental route (stopped)
+---------------------------
+
+The first full start routed the 2,046 touched nets incrementally (``ECO_REROUTE_ALL = 0``), as
+the help for ECOs on small changes suggests. The first pass over the block left 2,259 violations
+after 24 minutes and the second 313 after 22 minutes, with 42.9 GB at the peak. The third pass
+stopped a minute in:
+
+::
+
+  [ERROR DRT-1231] Pin u_correlator/acc_rf_q\[16\]$_SDFFE_PP0P_/SI does not have access point
+  [INFO FLW-0976] Pin access: u_correlator/acc_rf_q\[16\]$_SDFFE_PP0P_ moved to 48438 188730.
+  [INFO FLW-0958] 3376 neighbour nets are rerouted.
+
+The retry (the register moved and legalized alone, its neighbours' wires destroyed) left 3,519
+violations after its first pass and 592 after its second, and stopped in its third pass at
+another kept scan pin:
+
+::
+
+  [ERROR DRT-1231] Pin u_qr.units\[0\].u_unit.store\[11\]\[16\]$_DFF_P_/SI does not have access point
+
+This is the sixth such stop on this block, each on a pin of a net that the ECO did not touch
+(D, SE and SI pins of kept registers), in the second or third pass, after a pass had ripped up
+nearby wires. We did not trace why the router then has no access point for the pin; a full
+route of the block has never stopped this way. The round was run again with
+``ECO_REROUTE_ALL = 1`` (every wire destroyed and routed again on the stored guides), which is
+now the default of ``make eco2``. The repair is deterministic at a fixed thread count, so the
+second run made the same cells.

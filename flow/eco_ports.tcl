@@ -1,22 +1,10 @@
-# SECOND ECO ROUND: PORT WINDOWS
-# Sourced by eco.tcl with ECO_MODE = ports, on the block that the first round wrote.
-#
-# The ready inputs have narrow windows. tc_ready arrives up to 550 ps after the clock at the pin
-# and may change right at it, while its registers are clocked about 300 ps late at SS and 260 ps
-# at FF. So its paths must take at least about 270 ps at FF (hold) and at most about 680 ps at SS
-# (setup). The hold cells that the flow and the first round put there are RVT, whose delay at SS
-# was 2.7 to 3.1 times that at FF on those paths (eco-02's block, tc_ready into
-# u_tuner/spare_valid); the window allows 2.5. The same cells at SLVT took 2.5 times, and
-# swapping the four RVT HB4 cells of that path to SLVT took 221 ps off at SS and 48 ps at FF.
-# So this round swaps the cells on the data inputs' tight paths to their SLVT twins (same
-# footprint and pins, so they keep their place and wires), then pads hold again with SLVT delay
-# cells.
-
+# ROUTED BLOCK
 remove_fillers
 global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Data inputs: every input but the clocks and the test ports, which sign-off times in their own
+# DATA INPUTS
+# The test ports are left out: sign-off times them in their own
 # modes and whose paths this round leaves alone.
 set eco_port_inputs {}
 foreach port [all_inputs -no_clocks] {
@@ -77,10 +65,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 utl::info FLW 987 "Clock gates swapped to SLVT: $gates."
 
 # SWAPS
+# tc_ready arrives up to 550 ps after the clock at the pin and may change right at it, while its
+# registers are clocked about 300 ps late at SS and 260 ps at FF. Its paths must therefore take
+# at least about 270 ps at FF and at most about 680 ps at SS, a ratio of 2.5. RVT hold cells took
+# 2.7 to 3.1 times longer at SS than at FF on those paths, and SLVT ones 2.5 times (eco-03), so
+# the tight input paths get SLVT cells and SLVT padding. A Vt twin has the same footprint and
+# pins, so a swapped cell keeps its place and wires.
 # A path from a data input is tight when its setup slack at SS is under ECO_PORT_SETUP_MARGIN, or
 # when its hold slack is under the hold margin and the setup slack of its branch (at the first
 # load pin after the port) is under ECO_PORT_SETUP_ROOM, so that padding alone would not fit.
-# Every cell on a tight path that has an SLVT twin is swapped to it.
 # Each search is read out before the next, which frees the first one's paths.
 set hold_entries [lmap path [find_timing_paths -path_delay min -from $eco_port_inputs -group_path_count 10000 \
         -endpoint_path_count 1 -slack_max $::env(HOLD_SLACK_MARGIN)] {

@@ -4,8 +4,7 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 # DATA INPUTS
-# The test ports are left out: sign-off times them in their own
-# modes and whose paths this round leaves alone.
+# The test ports are left out, because sign-off times them in their own modes.
 set eco_port_inputs {}
 foreach port [all_inputs -no_clocks] {
     set name [get_full_name $port]

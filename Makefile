@@ -39,7 +39,7 @@ CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -
 .PHONY: all synth floorplan place cts route-memory route final eco eco2 gds image image-routed ci ci-place ci-signoff ci-early \
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
-	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views \
+	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views port-margins \
 	occ-routed test-occ-routed formal ci-simulation ci-layout
 
 all: eco2
@@ -254,6 +254,20 @@ views-liberty: views-spef views-sdc
 		$(VIEWS_OPENROAD) -threads 3 scripts/views/timing_model.tcl > $(VIEWS)/logs/lib_$${mode}_$$corner.log 2>&1 || \
 		{ grep -E "VIEWS|ERROR" $(VIEWS)/logs/lib_$${mode}_$$corner.log; exit 1; }; \
 		grep "^VIEWS" $(VIEWS)/logs/lib_$${mode}_$$corner.log; \
+	done; done
+
+# Worst setup and hold slack of each port group with the sign-off derates, for the integration
+# notes. The constraints are the models' (input slews in place of driving cells, test_mode free
+# in func), from the views that make views wrote.
+port-margins:
+	mkdir -p $(VIEWS)/compare $(VIEWS)/logs
+	for mode in $(VIEWS_MODES); do for corner in $(VIEWS_CORNERS); do \
+		VIEWS_CORNER=$$corner VIEWS_MODE=$$mode VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_KEEP_DERATES=1 \
+		VIEWS_MODEL_SDC=$(VIEWS)/model/cootehill_atc_$$mode.sdc \
+		VIEWS_FLAT_SLACKS=$(VIEWS)/compare/margins_$${mode}_$$corner.txt \
+		$(VIEWS_OPENROAD) -threads 3 scripts/views/flat_ports.tcl > $(VIEWS)/logs/margins_$${mode}_$$corner.log 2>&1 || \
+		{ grep -E "VIEWS|ERROR" $(VIEWS)/logs/margins_$${mode}_$$corner.log; exit 1; }; \
+		echo "$$mode $$corner"; cat $(VIEWS)/compare/margins_$${mode}_$$corner.txt; \
 	done; done
 
 views-lef:

@@ -17,8 +17,11 @@ read_spef $spef
 read_sdc $model_sdc
 
 # write_timing_model leaves the OCV derates of the constraints out of its arcs, so the model is
-# compared with flat timing without them. The top level applies its own.
-unset_timing_derate
+# compared with flat timing without them. The top level applies its own. The port margins of the
+# integration notes keep them (VIEWS_KEEP_DERATES = 1), as sign-off does.
+if {![info exists ::env(VIEWS_KEEP_DERATES)] || $::env(VIEWS_KEEP_DERATES) ne "1"} {
+    unset_timing_derate
+}
 set file [open $flat_slacks w]
 foreach row [port_group_slacks] {
     puts $file $row

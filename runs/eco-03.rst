@@ -4,7 +4,7 @@ eco-03: second ECO round on the ready inputs' windows
 
 eco-03 is the second ECO round (``ECO_MODE = ports``, ``make eco2``) on eco-02's block, the
 routed and ECO'd block of signoff-06 (RTL 1ea2a0d). It was run in the clone of that run at
-142b560, on ten threads, with the ORFS command line that ``make eco2`` gives. It reads the flow's
+3e83800, on ten threads, with the ORFS command line that ``make eco2`` gives. It reads the flow's
 SPEF of eco-02's block for both corners.
 
 Cause
@@ -108,3 +108,44 @@ route of the block has never stopped this way. The round was run again with
 ``ECO_REROUTE_ALL = 1`` (every wire destroyed and routed again on the stored guides), which is
 now the default of ``make eco2``. The repair is deterministic at a fixed thread count, so the
 second run made the same cells.
+
+Full reroute
+------------
+
+With ``ECO_REROUTE_ALL = 1`` the repair made the same cells, and the router laid the whole block
+again on the stored guides:
+
+::
+
+  [INFO FLW-0977] Every wire is routed again: 135462 nets.
+  passes: 32,671 / 4,019 / 2,578 / 92 / 3 / 3 / 0 violations
+  [INFO DRT-0267] cpu time = 17:14:32, elapsed time = 01:54:15, memory = 38904.19 (MB), peak = 44406.72 (MB)
+  Total wire length = 756275 um.
+  [INFO ANT-0001] Found 0 pin violations.
+
+The route took 1 hour 54 minutes on ten threads (eco-02: 1 hour 47), beside a CI run, with
+44.4 GB at its peak. The ECO's closing estimate on global-route parasitics read setup -67.6 ps
+and hold -24.8 ps (eco-02's read -167.3 and -37.2 ps against sign-off's -124.8 and -32.1), and
+is not used.
+
+.. list-table:: Figures of the ECO session (``figures_eco_before.txt`` and ``figures_eco.txt``)
+   :header-rows: 1
+
+   * - Figure
+     - eco-02's block
+     - after eco-03
+   * - Cells (without fill and taps)
+     - 133,582
+     - 134,351
+   * - Cell area, um2
+     - 19,009.3
+     - 19,082.4
+   * - Utilization of the core
+     - 54.69%
+     - 54.83%
+   * - SLVT share
+     - 10.82%
+     - 12.21%
+   * - Wire length, um
+     - 755,473
+     - 756,275

@@ -10,39 +10,31 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed and ECO'd block of run signoff-06 (RTL 1ea2a0d, ECO eco-02 with the
-flow of 091d40a; core 101.74 x 508.68 um, written by `make image-routed`) without its supply
-grid: macros in two columns along the long edges with their pins facing the middle, the capture
-memories at the south end (bottom), the QR engine in the middle, and the tuner tables and packet
-interface at the north end. The long north-south wires are on M3 and M5.
+The picture shows the routed block of run signoff-06 (RTL 1ea2a0d) after both ECO rounds
+(eco-02 and eco-03, flow of 3e83800; core 101.74 x 508.68 um, written by `make image-routed`)
+without its supply grid: macros in two columns along the long edges with their pins facing the
+middle, the capture memories at the south end (bottom), the QR engine in the middle, and the
+tuner tables and packet interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off. The last complete sign-off run is on the routed block of signoff-05
-(RTL 316d5cd, before its timing ECO; `runs/signoff-05.rst`), whose verdict was SIGNOFF FAIL. No
-full sign-off run has been made since; the classes below were run alone on the blocks named.
+The block is not signed off. The last complete sign-off run with a verdict is on the routed
+block of signoff-05 (RTL 316d5cd, before its timing ECO; `runs/signoff-05.rst`): SIGNOFF FAIL.
 
 signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 and routed it
-clean. Its ECO (`runs/eco-02.rst`) now runs to its end: it centres the fb leaf buffers that lay
-up to 125 um from their registers, repairs data slew 10% under the limit, closes the internal
-setup paths and `tc_valid` by sizing, pads the input hold paths, and then routes every wire again
-on the stored guides (1 hour 47 minutes, 0 violations), because each incremental route had
-stopped on a kept pin without access point (DRT-1231), at a new pin each time. On the ECO'd block,
-`signoff run --only slack,electrical,clocks,drc,lvs,routing,antenna,ir` gave:
+clean. Two ECO rounds on that routed block followed, each ending in a full reroute on the stored
+guides, because every incremental route stopped on a kept pin without access point (DRT-1231):
 
-- lvs, electrical and ir pass (ir: VDD 2.11%, VSS 1.68%); their pending rows are removed.
-- slack is open: setup -124.8 ps at SS on `cx_ready` into `u_coef_store.cx_data_q` (276
-  endpoints), through a delay cell that the ECO's hold repair put on a net of seven loads while
-  its new nets had no parasitics; hold -32.1 ps at FF on `tc_ready` into `u_tuner/spare_valid`
-  (46 endpoints, 94 in shift), where the padding stops at the port's own setup slack. The
-  internal setup paths (-18.8 ps) and `tc_valid` (-9.4 ps) are closed.
-- drc and clocks pass on the ECO'd block (clock-pin slew fixed by the leaf centring; the clocks
-  row is removed); routing passes (`runs/eco-02.rst`). clocks and electrical read FAIL in that run only
-  because their pending rows, now removed, had nothing left under them.
-- The project's clock report (extracted): core insertion 353.3 ps at SS in func (357.6 ps in
-  shift) against 350, fb 356.8 ps in shift, 80.2 ps across both trees in shift against 80;
-  skew within each domain meets 80 ps.
-- views_models: the timing models' output arcs against flat timing (views-01).
+- eco-02 (`make eco`, `runs/eco-02.rst`) centred the fb leaf buffers, repaired data slew,
+  closed the internal setup paths and `tc_valid` by sizing, and padded input hold. Sign-off's
+  lvs, electrical, clocks, drc, routing and ir passed on its block, and slack missed on the
+  ready inputs (setup -124.8 ps on `cx_ready`, hold -32.1 ps at FF on `tc_ready`).
+- eco-03 (`make eco2`, `runs/eco-03.rst`) works on those windows. `tc_ready` may arrive 550 ps
+  after the clock at the pin and change right at it, so its paths must take at least about
+  270 ps at FF and at most 680 ps at SS. RVT hold cells take 2.7 to 3.1 times longer at SS than
+  at FF there, SLVT ones 2.5 times, so the round swaps the cells of the tight input paths to
+  SLVT (1,226 cells, same footprints), pads them again with SLVT delay cells (707), and swaps the
+  24 functional clock gates to SLVT. It routed clean in 1 hour 54 minutes.
 
 The figures in the table come from the run that each row names.
 
@@ -50,24 +42,24 @@ The figures in the table come from the run that each row names.
 |---|---|---|---|
 | Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,415 (133,076 after the tree) | signoff-06, 7185031 |
 | Utilization before the clock tree | 53% | 52.65% | signoff-06, 7185031 |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on d989c59 |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 3e83800 |
 | Shift-mode hold false paths proven on the layout | pass | pass, 424 endpoints | signoff-05, 6bf13f5 |
 | Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
 | Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-05, 6bf13f5 |
 | Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-05, 6bf13f5 |
 | Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | signoff-05, 6bf13f5 |
-| Routing, LVS | clean | 0 router violations, wire 755,473 um; LVS passes | signoff-06 after its ECO (eco-02, 091d40a) |
-| Setup at SS in func, routed | met | -124.8 ps, 276 endpoints, on `cx_ready` through an ECO hold cell; outputs met (not met) | signoff-06 after its ECO (eco-02) |
-| Hold in every mode, routed | met | -32.1 ps at FF in func, -36.1 ps in shift, on `tc_ready` (not met) | signoff-06 after its ECO (eco-02) |
-| Core clock insertion at SS (max, mean) | 350 ps | 353.3 ps, 327.2 ps in func, 357.6 ps max in shift (not met) | eco-02, clock report |
-| Skew within each domain at SS | 80 ps | core 72.2 ps, fb 79.4 ps | eco-02, clock report |
-| Skew across both trees in shift | 80 ps | 80.2 ps at SS (not met), 73.3 ps at FF | eco-02, clock report |
+| Routing | clean | 0 router violations, wire 756,275 um | eco-03 (3e83800) |
+| LVS | match | passes | eco-03's block, sign-off's lvs class |
+| Setup and hold, routed, every mode | met | not yet judged on eco-03's block; on eco-02's: setup -124.8 ps at SS on `cx_ready`, hold -32.1 ps at FF on `tc_ready`; eco-03's ECO session (extracted parasitics, its new nets without wire): setup +0.1 ps, hold +5.0 ps | eco-02, eco-03 |
+| Core clock insertion at SS (max, mean) | 350 ps | 349.9 ps, 326.8 ps in func; 354.2 ps max in shift (not met) | eco-03, clock report |
+| Skew within each domain at SS | 80 ps | core 68.8 ps, fb 61.6 ps | eco-03, clock report |
+| Skew across both trees in shift | 80 ps | 76.3 ps at SS | eco-03, clock report |
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
 | Clock pin slew at TT | 60 ps | pass (sign-off's clocks class) | eco-02 |
 | Port skew at port registers | 50 ps | pass (sign-off's clocks class) | eco-02 |
 | Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-02, sign-off's ir class |
 | Power of the workload | | 108 mW | signoff-05 |
-| SLVT share | 32% | 10.82% | eco-02, `make slvt-share` |
+| SLVT share | 32% | 12.21% | eco-03, `make slvt-share` |
 
 Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06 and 1 hour
 47 minutes in its ECO's full reroute (eco-02), with peaks of 44.9 and 43.5 GB; signoff-05 took 3
@@ -113,15 +105,17 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 56 minutes on a clean clone of d989c59 with an empty HOME, beside a full flow run on
-ten threads; synthesis and placement alone take about 45 minutes of that, so CI can't come near
-20 minutes without leaving the placed-block checks out. The last run with the targets in series
-took 67 minutes on a clean clone of 81b00a5 beside an ECO and a sign-off run.
+it. It took 52 minutes on a clean clone of 3e83800 with an empty HOME, beside the ECO's detailed
+route on ten threads. Synthesis (about 20 minutes) and global placement (about 18) take most of
+that, so CI can't come near 20 minutes without leaving the placed-block checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
-(the timing ECO on the routed block, by sizing and Vt swap for setup and by delay cells for hold,
-with incremental routing), `make signoff` (the whole flow to GDS, the ECO, then the sign-off
-command and the own checks: clock report, SLVT share, utilization, reset simulation and scan
-flush), `make views` (the hand-off views of the block that `make signoff` judges, read back by `make views-check`),
+(the first timing ECO round on the routed block: clock leaves, slew, setup by sizing and Vt swap,
+hold by delay cells, then every wire routed again), `make eco2` (the second round, on the data
+inputs' timing windows: SLVT swaps and SLVT hold padding, then every wire routed again),
+`make signoff` (the whole flow to GDS, both ECO rounds, then the sign-off command and the own
+checks: clock report, SLVT share, utilization, reset simulation and scan flush), `make views`
+(the hand-off views of the block that `make signoff` judges, read back by `make views-check`),
+`make port-margins` (port-group slack with the sign-off derates, for the integration notes),
 `make occ-routed` (the clock controller simulation on the routed netlist with SDF at SS and FF)
 and `make image-routed`.

@@ -28,9 +28,45 @@ mid-south. Each drives its tree through the block's own clock controller beside 
 port budgets of the interface document count from the clock at these pins.
 
 - Insertion delay is at most 350 ps at SS, controller included, to match the neighbours' trees.
-  The core tree is planned at about 290 ps mean at SS.
 - Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
 - There are no generated or divided clocks, and no clock leaves the block.
+
+The routed block after its two ECO rounds (run eco-03) has these trees, from the project's clock
+report on the extracted block. Insertion runs from the clock pin to the register clock pins,
+controller included, without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, domain
+     - SS max / mean, ps
+     - SS skew, ps
+     - FF max / mean, ps
+     - FF skew, ps
+   * - func, ``core_clk``
+     - 349.9 / 326.8
+     - 68.8
+     - 254.9 / 233.6
+     - 56.5
+   * - func, ``fb_clk``
+     - 310.7 / 290.8
+     - 61.6
+     - 222.9 / 201.8
+     - 53.7
+   * - shift, core tree
+     - 354.2 / 331.1
+     - 68.8
+     - 258.8 / 237.4
+     - 56.5
+   * - shift, fb tree
+     - 339.5 / 319.5
+     - 61.6
+     - 239.9 / 218.9
+     - 53.7
+
+Across both trees in shift the skew is 76.3 ps at SS and 72.5 ps at FF. The core tree's
+maximum in shift is 4.2 ps over the 350 ps limit, so a top that balances ``scan_clk`` to the
+block must allow 354.2 ps at SS. Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
 

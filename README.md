@@ -50,7 +50,8 @@ The figures in the table come from the run that each row names.
 | Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | signoff-05, 6bf13f5 |
 | Routing | clean | 0 router violations, wire 756,275 um | eco-03 (3e83800) |
 | LVS | match | passes | eco-03's block, sign-off's lvs class |
-| Setup and hold, routed, every mode | met | not yet judged on eco-03's block; on eco-02's: setup -124.8 ps at SS on `cx_ready`, hold -32.1 ps at FF on `tc_ready`; eco-03's ECO session (extracted parasitics, its new nets without wire): setup +0.1 ps, hold +5.0 ps | eco-02, eco-03 |
+| Setup, routed, every mode at SS | met | -9.3 ps at SS in func and capture, 46 internal QR endpoints (not met) | eco-03's block, sign-off's slack class |
+| Hold, routed, every mode | met | func and capture met at every corner; -13.0 ps at FF in shift, 47 endpoints on `smp_data` (not met) | eco-03's block, sign-off's slack class |
 | Core clock insertion at SS (max, mean) | 350 ps | 349.9 ps, 326.8 ps in func; 354.2 ps max in shift (not met) | eco-03, clock report |
 | Skew within each domain at SS | 80 ps | core 68.8 ps, fb 61.6 ps | eco-03, clock report |
 | Skew across both trees in shift | 80 ps | 76.3 ps at SS | eco-03, clock report |

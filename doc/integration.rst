@@ -70,6 +70,68 @@ block must allow 354.2 ps at SS. Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
 
+Port timing
+===========
+
+The budgets count from the clock at the block pin, and every input may change right at that
+edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
+eco-03, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at SS
+and hold at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Budget, ps
+     - Setup at SS, ps
+     - Hold at FF, ps
+   * - ``smp_*`` in (``fb_clk``)
+     - 450
+     - 19.6
+     - 11.7
+   * - ``cx_ready`` in
+     - 400
+     - 98.7
+     - 13.4
+   * - ``cx_*`` out
+     - 400
+     - 27.5
+     - 252.7
+   * - ``s_axis_t*`` in
+     - 500
+     - 62.0
+     - 10.9
+   * - ``s_axis_tready`` out
+     - 500
+     - 74.9
+     - 224.5
+   * - ``m_axis_t*`` out
+     - 500
+     - 22.6
+     - 230.9
+   * - ``m_axis_tready`` in
+     - 500
+     - 26.3
+     - 18.8
+   * - ``tc_*`` out
+     - 550
+     - 14.9
+     - 231.4
+   * - ``tc_ready`` in
+     - 550
+     - 2.5
+     - 19.5
+   * - ``scan_in`` in
+     - 30% of the period
+     - 99.6
+     - 16.1
+
+These figures come from the models' constraints (each input driven by a slew in place of its
+driving cell) and are within a few ps of sign-off's. Sign-off itself misses hold at FF in shift
+on the ``smp_*`` inputs by 13.0 ps, which the top must cover until the block is closed (see the
+last section). ``tc_ready`` has the least room: its paths must take between about 270 ps at FF
+and 680 ps at SS, so the top must never let it change before the clock edge at the pin.
+
 Resets and the far ends
 =======================
 
@@ -285,17 +347,17 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views were first built from a routed block in the run views-01 (signoff-05's routed block
-before the ECO). Every view was built and the LEF, SPEF and STIL read-backs passed. The models
-agree with flat timing within 3.6 ps at every input group, mode and corner, but the comparison
-still fails at the outputs, where ``write_timing_model`` itself falls short:
+The views of the routed block after both ECO rounds were built and read back in the run
+views-03 (``make views`` and ``make views-check`` on eco-03's block). The LEF, SPEF and STIL
+read-backs pass, with 17,775 scan cells on the eight chains. The models agree with flat timing
+within 3.0 ps at every input group, mode and corner, but the comparison still fails at the
+outputs, where ``write_timing_model`` itself falls short, as on every earlier block:
 
-- Hold at every output group is 6 to 24 ps better in the models than in flat timing. The tool
-  writes one clock-to-output arc per port from the latest arrival, and a top level times hold
-  with it as well.
-- Setup at ``tc_`` (6 ps at SS, 8 ps at FF) and at ``cx_`` at FF (6 ps) is better in the models.
-  The tool adds the port load back at the port buffer but not on the wire from the buffer to the
-  pin.
+- Hold at every output group is 10.0 to 23.8 ps better in the models than in flat timing. The
+  tool writes one clock-to-output arc per port from the latest arrival, and a top level times
+  hold with it as well.
+- Setup at ``tc_`` at FF is 6.4 ps better in the models. The tool adds the port load back at the
+  port buffer but not on the wire from the buffer to the pin.
 
 A top level must therefore not take hold at the block's outputs from the models, and must allow
 8 ps of setup at ``tc_`` and ``cx_``.

@@ -371,7 +371,7 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On signoff-05's routed block
-(views-01) it passed at both corners, with 10 seeds of 40 patterns each, 208 core and 222 fb
-launch-capture pairs. ``make test-occ-routed`` replaces both clock gates by AND gates, which
+starts within 200 ps of a change may pass or be held, whole. On the routed block after eco-03
+it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb
+launch-capture pairs (as on signoff-05's block in views-01). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.

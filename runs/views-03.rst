@@ -25,3 +25,13 @@ views-01 and views-02, and for the same causes (pending row ``views_models``):
 integration notes quote (func: least setup at SS 2.5 ps on ``tc_ready``, least hold at FF
 10.9 ps on ``s_axis``; shift at FF: hold -5.9 ps on ``smp``, where sign-off reads -13.0 ps with
 the driving cells).
+
+``make occ-routed`` on the same block (SDF written from it at SS and at FF):
+
+::
+
+  run_occ_routed: ss PASS, 10 seeds x 40 patterns, core 208 pairs, fb 222 pairs, latency at the observed registers core 281.1 ps fb 289.3 ps
+  run_occ_routed: ff PASS, 10 seeds x 40 patterns, core 208 pairs, fb 222 pairs, latency at the observed registers core 192.2 ps fb 197.8 ps
+  run_occ_routed: PASS
+
+The same run on eco-02's block passed with the same counts (core 281.0 and fb 288.7 ps at SS).

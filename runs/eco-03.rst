@@ -149,3 +149,67 @@ is not used.
    * - Wire length, um
      - 755,473
      - 756,275
+
+Sign-off on the block
+---------------------
+
+``signoff run signoff/cootehill_atc.toml -D final=base_eco2 -j 12 --record`` (every check, own
+output folder) ran on the block in the clone of signoff-06 at 423a7c1, beside ``make views``:
+
+::
+
+  FAIL  slack        51 of 54 items passed, 1638 s
+          fail setup/func/SS: -0.009254 ns (at least 0), u_qr.units[0].u_unit.sum_r_i[12]$_DFF_P_/QN to u_qr.units[0].u_unit.diag_file[2][20]$_DFFE_PP_/D; 46 of 36739 endpoints miss, by 0.1184 ns in all
+          fail hold/shift/FF: -0.012977 ns (at least 0), smp_data[58] to u_capture.sample[58]$_DFF_P_/D; 47 of 36737 endpoints miss, by 0.2541 ns in all
+          fail setup/capture/SS: -0.009254 ns, the same path; 46 endpoints
+  PASS  ir           2 of 2 items passed, 3101 s      (VDD 2.11%, VSS 1.68%)
+  PASS  power        4 of 4 items passed, 2707 s      (109 mW on the workload at TT)
+  N/A   record       16 figures were written to runs/signoff.csv, not compared
+  SIGNOFF FAIL cootehill_atc (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt, levels, record
+
+Every other check passed: lock, size, placement, design, structure, bench, coverage, grid, equiv,
+lvs, crossings, electrical, parasitics, corners, macros, gatesim, constrained, exceptions,
+clocks, sdc, drc, mutants, ir, rtl, routing, goals and faults.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - eco-02's block
+     - eco-03's block
+   * - Setup at SS, func and capture
+     - -124.8 ps, 276 endpoints (``cx_ready``)
+     - -9.3 ps, 46 endpoints (internal QR)
+   * - Hold at FF, func and capture
+     - -32.1 ps, 46 endpoints (``tc_ready``)
+     - met
+   * - Hold at FF, shift
+     - -36.1 ps, 94 endpoints (``tc_ready``)
+     - -13.0 ps, 47 endpoints (``smp_data``)
+   * - Output setup at SS
+     - +1.1 ps
+     - met
+   * - Core insertion at SS, func / shift (clock report)
+     - 353.3 / 357.6 ps
+     - 349.9 / 354.2 ps
+   * - Across both trees in shift at SS
+     - 80.2 ps
+     - 76.3 ps
+
+The ready inputs are closed. What is left has two causes:
+
+- Setup. The worst path is a chain of 15 SLVT OR3 gates from ``sum_r_i[12]`` into
+  ``diag_file[2][20]``, launched 28 ps later than it is captured (raw arrivals 324.7 and
+  296.6 ps at SS). The round's setup repair had the block at +0.1 ps on eco-02's parasitics;
+  every wire was then routed again, and this path came out 9.3 ps short. Whether the new wires
+  alone moved it was not read. Three cells on it are still LVT (two BUFx6f and an AND2x4 of
+  71 ps), so a Vt swap, which needs no new wire, is the next step, with setup margin in the
+  round for the reroute.
+- Hold in shift. The round padded against the functional clocks only (the flow's constraints),
+  and in shift the fb tree is later (mean 218.9 ps at FF against 201.8 ps in func). The
+  padding must be sized against the later of the two arrivals, as the port rules ask, or the
+  shift paths into D pins that ``scan_en`` deselects must get a proven exception.
+
+The project's own checks on the block: ``make clock-report`` misses only
+``core_shift_ss_insertion_max_ps`` (354.2 ps against 350), ``make slvt-share`` 12.21% (pass),
+``make utilization`` 52.65% (pass).

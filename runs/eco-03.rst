@@ -182,13 +182,13 @@ clocks, sdc, drc, mutants, ir, rtl, routing, goals and faults.
      - -9.3 ps, 46 endpoints (internal QR)
    * - Hold at FF, func and capture
      - -32.1 ps, 46 endpoints (``tc_ready``)
-     - met
+     - +4.0 ps
    * - Hold at FF, shift
      - -36.1 ps, 94 endpoints (``tc_ready``)
      - -13.0 ps, 47 endpoints (``smp_data``)
-   * - Output setup at SS
+   * - Output setup at SS (``tc_data``)
      - +1.1 ps
-     - met
+     - +0.1 ps
    * - Core insertion at SS, func / shift (clock report)
      - 353.3 / 357.6 ps
      - 349.9 / 354.2 ps

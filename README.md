@@ -18,8 +18,16 @@ tuner tables and packet interface at the north end. The long north-south wires a
 
 ## Status
 
-The block is not signed off. The last complete sign-off run with a verdict is on the routed
-block of signoff-05 (RTL 316d5cd, before its timing ECO; `runs/signoff-05.rst`): SIGNOFF FAIL.
+The block is not signed off. The full sign-off run on the routed block after both ECO rounds
+(`signoff run --record` at 423a7c1 on eco-03's block, `runs/eco-03.rst`) gave SIGNOFF FAIL on
+slack alone: setup misses by 9.3 ps at SS on 46 internal QR endpoints, and hold by 13.0 ps at FF
+in shift on 47 `smp_data` paths. The other 28 checks pass, DRC, LVS, IR drop, clocks,
+electrical, the RTL and netlist simulations and the mutants among them. Of the project's own
+checks only the clock report misses, on core insertion in shift (354.2 ps against 350 ps).
+
+That block was not built by one `make signoff` from a clean checkout: its flow stages come from
+signoff-06 (7185031, RTL 1ea2a0d), which the flow at this commit rebuilds with its default
+settings, and its two ECO rounds ran at the commits named in their records.
 
 signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 and routed it
 clean. Two ECO rounds on that routed block followed, each ending in a full reroute on the stored
@@ -34,7 +42,8 @@ guides, because every incremental route stopped on a kept pin without access poi
   270 ps at FF and at most 680 ps at SS. RVT hold cells take 2.7 to 3.1 times longer at SS than
   at FF there, SLVT ones 2.5 times, so the round swaps the cells of the tight input paths to
   SLVT (1,226 cells, same footprints), pads them again with SLVT delay cells (707), and swaps the
-  24 functional clock gates to SLVT. It routed clean in 1 hour 54 minutes.
+  24 functional clock gates to SLVT. It routed clean in 1 hour 54 minutes. Every ready input
+  and func and capture hold now meet, and core insertion in func fell to 349.9 ps.
 
 The figures in the table come from the run that each row names.
 
@@ -45,26 +54,26 @@ The figures in the table come from the run that each row names.
 | Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 3e83800 |
 | Shift-mode hold false paths proven on the layout | pass | pass, 424 endpoints | signoff-05, 6bf13f5 |
 | Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-05, 6bf13f5 |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-05, 6bf13f5 |
-| Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | signoff-05, 6bf13f5 |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | eco-03's block, full sign-off run |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | eco-03's block, full sign-off run |
+| Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | eco-03's block, full sign-off run |
 | Routing | clean | 0 router violations, wire 756,275 um | eco-03 (3e83800) |
-| LVS | match | passes | eco-03's block, sign-off's lvs class |
-| Setup, routed, every mode at SS | met | -9.3 ps at SS in func and capture, 46 internal QR endpoints (not met) | eco-03's block, sign-off's slack class |
-| Hold, routed, every mode | met | func and capture met at every corner; -13.0 ps at FF in shift, 47 endpoints on `smp_data` (not met) | eco-03's block, sign-off's slack class |
+| LVS, DRC | clean | both pass | eco-03's block, full sign-off run |
+| Setup, routed, every mode at SS | met | -9.3 ps at SS in func and capture, 46 internal QR endpoints (not met) | eco-03's block, full sign-off run |
+| Hold, routed, every mode | met | func and capture met at every corner (+4.0 ps at FF); -13.0 ps at FF in shift, 47 endpoints on `smp_data` (not met) | eco-03's block, full sign-off run |
 | Core clock insertion at SS (max, mean) | 350 ps | 349.9 ps, 326.8 ps in func; 354.2 ps max in shift (not met) | eco-03, clock report |
 | Skew within each domain at SS | 80 ps | core 68.8 ps, fb 61.6 ps | eco-03, clock report |
 | Skew across both trees in shift | 80 ps | 76.3 ps at SS | eco-03, clock report |
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
-| Clock pin slew at TT | 60 ps | pass (sign-off's clocks class) | eco-02 |
-| Port skew at port registers | 50 ps | pass (sign-off's clocks class) | eco-02 |
-| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-02, sign-off's ir class |
-| Power of the workload | | 108 mW | signoff-05 |
+| Clock pin slew at TT | 60 ps | 48.6 ps | eco-03's block, full sign-off run |
+| Port skew at port registers | 50 ps | 43.0 ps (core, SS) | eco-03's block, full sign-off run |
+| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-03's block, full sign-off run |
+| Power of the workload | | 109 mW at TT | eco-03's block, full sign-off run |
 | SLVT share | 32% | 12.21% | eco-03, `make slvt-share` |
 
-Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06 and 1 hour
-47 minutes in its ECO's full reroute (eco-02), with peaks of 44.9 and 43.5 GB; signoff-05 took 3
-hours 10 minutes on six threads. The memory grows with the first pass's progress, about 0.3 GB
+Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06, and
+1 hour 47 and 1 hour 54 minutes in the ECO rounds' full reroutes (eco-02, eco-03), with peaks of
+44.9, 43.5 and 44.4 GB; signoff-05 took 3 hours 10 minutes on six threads. The memory grows with the first pass's progress, about 0.3 GB
 per thousand cells, while pin access takes 2 GB, and no run with other router settings was made.
 So `make route` and everything after it first run `scripts/route_memory.sh`, which adds a swap
 file under `build/` when memory and swap together are under 80 GB. That needs root; without it

@@ -249,9 +249,15 @@ on it and captures one period later must mask the capture.
 Power
 =====
 
-The block's static IR drop is limited to 3% per rail. We analyse it with feed points on the M9
-straps at a 40 um pitch and take the whole 3% at those points, so the chip top's own drop to
-them comes on top and is budgeted at the chip level.
+The supply pins are ``VDD`` and ``VSS`` on the M9 straps, each rail's straps 10 um apart. The block's static
+IR drop is limited to 3% per rail. We analyse it with feed points on the M9 straps at a 40 um
+pitch and take the whole 3% at those points, so the chip top's own drop to them comes on top and
+is budgeted at the chip level. On the routed block of eco-03 the drop is 2.11% on VDD (14.8 mV,
+at the R-matrix macro of the first QR bank) and 1.68% on VSS.
+
+The workload run of the testbench draws 109 mW at TT in func mode on that block: 51.7 mW in the
+SRAM macros, 24.0 mW in registers, 18.6 mW in logic and 14.6 mW in the clock trees, with
+1.5 mW of leakage. The SRAM share rests on their typical-only views and is an estimate.
 
 Hand-off views
 ==============
@@ -375,3 +381,17 @@ starts within 200 ps of a change may pass or be held, whole. On the routed block
 it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb
 launch-capture pairs (as on signoff-05's block in views-01). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
+
+What is not signed off
+======================
+
+The full sign-off run on eco-03's block gave SIGNOFF FAIL on slack alone. Until a later block
+closes them, the top must allow for these misses:
+
+- Setup at SS inside the QR engine, 9.3 ps on 46 endpoints. No port path is involved.
+- Hold at FF in shift mode on ``smp_*`` into the input registers of the capture unit, 13.0 ps
+  on 47 endpoints. Func and capture hold meet.
+- Core insertion in shift, 354.2 ps at SS against the 350 ps limit (349.9 ps in func).
+
+Every figure that rests on the SRAMs' timing, the Liberty models and the port margins included,
+is an estimate, because the SRAMs have typical-only views, derated by 10% at both corners.

@@ -461,3 +461,23 @@ macros.
      - 0
      - -
      - 18,997
+   * - eco-03, first run (incremental route)
+     - 1ea2a0d (eco_ports.tcl of 142b560)
+     - second round on eco-02's block: 24 clock gates and 1,226 input-path cells to SLVT, 707 SLVT pad cells, 62 hold cells; incremental routing stopped on DRT-1231 twice
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-03, second run (full reroute)
+     - 1ea2a0d (eco_ports.tcl of 3e83800)
+     - routed again on the stored guides, 0 violations, 756,275 um; full sign-off run SIGNOFF FAIL on slack alone
+     - 134,351
+     - -9.3
+     - -0.1
+     - -13.0 (shift; func +4.0)
+     - -
+     - 0 (router)
+     - 19,082

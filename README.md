@@ -26,8 +26,10 @@ electrical, the RTL and netlist simulations and the mutants among them. Of the p
 checks only the clock report misses, on core insertion in shift (354.2 ps against 350 ps).
 
 That block was not built by one `make signoff` from a clean checkout: its flow stages come from
-signoff-06 (7185031, RTL 1ea2a0d), which the flow at this commit rebuilds with its default
-settings, and its two ECO rounds ran at the commits named in their records.
+signoff-06 (7185031, RTL 1ea2a0d), and its two ECO rounds ran at the commits named in their
+records. The tree options added since signoff-06 are off by default and ten threads are pinned,
+so that the flow at this commit is meant to rebuild that block; no rebuild has been run to show
+it.
 
 signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 and routed it
 clean. Two ECO rounds on that routed block followed, each ending in a full reroute on the stored

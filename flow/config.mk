@@ -86,7 +86,7 @@ export CTS_REPAIR            ?= setup hold
 export CTS_SETUP_ITERATIONS  ?= 400
 export CTS_TRUNK             ?= 1
 # Tree changes made after signoff-06 and judged only at global route (cts-14): leaf centring, input
-# hold padding at the tree and a 26 ps first step in the shift balance. The signed-off block was
+# hold padding at the tree and a 26 ps first step in the shift balance. signoff-06's block was
 # built without them, so they stay off here, for the flow to rebuild that block.
 export CTS_LEAF_CENTRING     ?= 0
 export CTS_INPUT_HOLD_PAD    ?= 0

@@ -261,7 +261,7 @@ utl::info FLW 954 "Leaf split: $split_nets leaf nets over $leaf_limit_um um or $
 # signoff-06's tree left 74 leaf buffers 15 to 125 um from the median of their registers, seven
 # of them fb leaves whose clock pins reached 215 ps of slew at TT. Each such buffer is moved to
 # that median (atc_center_leaves), ahead of the balancing below. It ran in cts-14 and has not
-# been routed, so it is off unless CTS_LEAF_CENTRING is 1; the signed-off block was built without.
+# been routed, so it is off unless CTS_LEAF_CENTRING is 1; signoff-06's block was built without.
 if {[env_var_equals CTS_LEAF_CENTRING 1]} {
     set centred [atc_center_leaves 15.0]
     utl::info FLW 973 "Leaf centring: [llength $centred] clock cells moved."
@@ -525,7 +525,7 @@ set initial_gap $gap
 lassign [atc_iterm_center $delay_pin] x y
 set load_pin [sta::find_pin [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName]]
 # One BUFx2 moved the fb mean by about 26 ps here (signoff-06, where a first step of 20 ps let a
-# 10.5 ps gap become -15.7 ps). cts-14 used 26; the signed-off block was built with 20.
+# 10.5 ps gap become -15.7 ps). cts-14 used 26; signoff-06's block was built with 20.
 set step $::env(CTS_BALANCE_STEP_PS)
 set added 0
 while {$gap > $step / 2 && $added < 24} {

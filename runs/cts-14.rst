@@ -66,5 +66,4 @@ The three changes of this run (leaf centring, input padding at the tree, and a f
 of 26 ps) are now behind ``CTS_LEAF_CENTRING``, ``CTS_INPUT_HOLD_PAD`` and
 ``CTS_BALANCE_STEP_PS`` in ``flow/config.mk``, off and 20 ps by default, so that the flow
 is set to rebuild signoff-06's tree, on which the ECO rounds eco-02 and eco-03 were made (no
-rebuild has been run). This run used
-1, 1 and 26.
+rebuild has been run). This run used 1, 1 and 26.

@@ -11,16 +11,18 @@ REPORTS   = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 SIGNOFF   = signoff/$(DESIGN).toml
 
 # The timing ECO works on the routed variant and writes its own, which holds the final views.
-# FINAL_STAGE picks the views that sign-off and the own checks judge: the second ECO round's
-# variant (eco2), the first round's (eco), or the routed block (final) for a look at it without
-# the ECO.
+# FINAL_STAGE picks the views that sign-off and the own checks judge: the third ECO round's
+# variant (eco3), the second's (eco2), the first's (eco), or the routed block (final) for a look at
+# it without the ECO.
 ECO_VARIANT   = $(FLOW_VARIANT)_eco
 ECO2_VARIANT  = $(FLOW_VARIANT)_eco2
-FINAL_STAGE  ?= eco2
-FINAL_VARIANT = $(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT)))
+ECO3_VARIANT  = $(FLOW_VARIANT)_eco3
+FINAL_STAGE  ?= eco3
+FINAL_VARIANT = $(if $(filter eco3,$(FINAL_STAGE)),$(ECO3_VARIANT),$(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT))))
 FINAL         = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
+ECO3_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO3_VARIANT)
 
 # The platform sets its own don't-use list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
@@ -36,13 +38,13 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -no_splash -threads 1 \
 	scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts route-memory route final eco eco2 gds image image-routed ci ci-place ci-signoff ci-early \
+.PHONY: all synth floorplan place cts route-memory route final eco eco2 eco3 gds image image-routed ci ci-place ci-signoff ci-early \
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
 	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views port-margins \
 	occ-routed test-occ-routed formal ci-simulation ci-layout
 
-all: eco2
+all: eco3
 
 # FLOW STAGES
 synth:
@@ -91,6 +93,25 @@ eco2: eco
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
+
+# The third round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
+# their SLVT twins, keeping hold at FF above the ECO's hold margin, and pads the scan inputs' hold
+# to ECO_SCAN_HOLD_MARGIN for the later scan_clk arrival in shift (flow/eco_vt.tcl). The twins have
+# the same footprint and pins and keep their wires; only the new delay cells' nets are routed,
+# and a stop on a pin without access point (DRT-1231) is retried with the neighbours' wires
+# destroyed, up to ECO_ROUTE_ATTEMPTS times.
+ECO_VT_SETUP_MARGIN   ?= 15
+ECO_VT_PASSES         ?= 4
+ECO_SCAN_HOLD_MARGIN  ?= 28
+eco3: eco2
+	rm -f $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.sdc
+	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) ECO_FROM=$(ECO2_VARIANT) ECO_MODE=vt ECO_REROUTE_ALL=0 \
+		ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
+		ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report do-gds
 
 gds: $(FINAL_STAGE)
 

@@ -208,8 +208,16 @@ they meet the second condition because the clock select drops their output in sh
 is traced in the timing graph under the case analysis of ``shift.sdc``, so arcs that
 ``test_mode`` and ``scan_en`` hold are not followed.
 
+``shift.sdc`` has one hold false path of its own: from ``smp_data`` to the 96 capture
+registers ``u_capture.sample``. Each is a scan flop that ``smp_data`` reaches at D alone, so in
+shift its D input is deselected, and the hold of the sample bus matters only in the functional
+and capture modes, where it is met. The sample bus is padded against the fb tree's functional
+arrival, and in shift the tree's ``scan_clk`` leg clocks these registers about 17 ps later at FF,
+which left 46 of the 47 hold misses in shift on eco-03's block (the other, at ``scan_in[1]``, is
+padded). Its endpoints go through the same proof.
+
 ``scripts/shift_exceptions.tcl`` makes the check. It reads ``shift.sdc`` as it stands and
-records every hold false path with the objects that the patterns of ``crossings.tcl`` return, so
+records every hold false path with the objects that the patterns of the mode file return, so
 the proof covers the same registers as timing. A ``-to`` clock stands for the registers of that
 clock's domain that the launching registers reach. The script lists the endpoints of each false
 path, prints a count for each class and ends with ``SHIFT EXCEPTIONS PASS`` or

@@ -15,10 +15,12 @@ load_design $source_dir/6_final.odb $source_sdc
 # ECO_MODE = full (the first round, on the flow's routed block) repairs clock leaves, slew, setup
 # and hold. ECO_MODE = ports (the second round, on the first round's block) works only on the
 # paths from the data inputs, where the ready inputs' timing windows are narrower than the hold
-# cells' delay ratio between the corners allows (eco-03).
+# cells' delay ratio between the corners allows (eco-03). ECO_MODE = vt (the third round, on the
+# second round's block) swaps cells on the paths under a setup margin to their SLVT twins, which
+# keep their place and wires, and pads the scan inputs' hold for shift (flow/eco_vt.tcl).
 set ::eco_mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "full"}]
-if {$::eco_mode ni {full ports}} {
-    utl::error FLW 980 "ECO_MODE is $::eco_mode; it must be full or ports."
+if {$::eco_mode ni {full ports vt}} {
+    utl::error FLW 980 "ECO_MODE is $::eco_mode; it must be full, ports or vt."
 }
 set block [atc_block]
 
@@ -66,7 +68,7 @@ proc eco_same_footprint {old new} {
     if {$old eq $new} {
         return 1
     }
-    if {$::eco_mode ne "ports"} {
+    if {$::eco_mode eq "full"} {
         return 0
     }
     return [expr {[regsub {_ASAP7_75t_(R|L|SL)$} $old {} a] && [regsub {_ASAP7_75t_(R|L|SL)$} $new {} b]
@@ -79,6 +81,8 @@ foreach net [$block getNets] {
 
 if {$::eco_mode eq "ports"} {
     source [file join $::env(FLOW_DIR) eco_ports.tcl]
+} elseif {$::eco_mode eq "vt"} {
+    source [file join $::env(FLOW_DIR) eco_vt.tcl]
 } else {
     # CLOCK LEAVES
     # Leaf buffers far from their registers gave clock-pin slew up to 215 ps at TT against 60 ps
@@ -116,43 +120,46 @@ if {$::eco_mode eq "ports"} {
     set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
     repair_design_helper
 }
-# Scan flops of larger drive have the same pins and function; the ECO may size port and path
-# registers up to them.
-unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-set setup_moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -max_iterations $::env(ECO_SETUP_ITERATIONS)]
-# The output ports miss by the clock insertion, so a first pass leaves them out and spends its
-# moves on the internal paths.
-# A repair that stops on a net whose stored global route misses a pin (RSZ-0074 in eco-01) keeps
-# the moves made before it, and the ECO goes on with the next repair.
-proc eco_repair {what args} {
-    if {[catch {repair_timing_helper {*}$args} message]} {
-        utl::warn FLW 959 "The $what repair stopped ($message); its moves so far are kept."
+# The third round makes no sizing, setup or hold repair of its own.
+if {$::eco_mode ne "vt"} {
+    # Scan flops of larger drive have the same pins and function; the ECO may size port and path
+    # registers up to them.
+    unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
+    set setup_moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+        -max_iterations $::env(ECO_SETUP_ITERATIONS)]
+    # The output ports miss by the clock insertion, so a first pass leaves them out and spends its
+    # moves on the internal paths.
+    # A repair that stops on a net whose stored global route misses a pin (RSZ-0074 in eco-01) keeps
+    # the moves made before it, and the ECO goes on with the next repair.
+    proc eco_repair {what args} {
+        if {[catch {repair_timing_helper {*}$args} message]} {
+            utl::warn FLW 959 "The $what repair stopped ($message); its moves so far are kept."
+        }
     }
+
+    set_false_path -setup -to [all_outputs]
+    eco_repair "first setup" -setup {*}$setup_moves
+    unset_path_exceptions -setup -to [all_outputs]
+    # A second bounded pass with the outputs in sizes the stages of the output paths (as after the
+    # tree, cts-07).
+    eco_repair "second setup" -setup {*}$setup_moves
+
+    # The HB delay cells are freed for hold repair, as after the tree. ECO_HOLD=0 leaves hold repair
+    # out, for a setup-only variant. The second round repairs hold with SLVT delay cells alone.
+    if {$::eco_mode eq "ports"} {
+        eco_ports_hold
+    } elseif {![env_var_equals ECO_HOLD 0]} {
+        set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+        unset_dont_use $hold_cells
+        eco_repair hold -hold -skip_buffer_removal
+        source [file join $::env(FLOW_DIR) input_hold.tcl]
+        set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {}]
+        utl::info FLW 964 "Input hold padding: $padded delay cells."
+        set_dont_use $hold_cells
+    }
+
+    set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 }
-
-set_false_path -setup -to [all_outputs]
-eco_repair "first setup" -setup {*}$setup_moves
-unset_path_exceptions -setup -to [all_outputs]
-# A second bounded pass with the outputs in sizes the stages of the output paths (as after the
-# tree, cts-07).
-eco_repair "second setup" -setup {*}$setup_moves
-
-# The HB delay cells are freed for hold repair, as after the tree. ECO_HOLD=0 leaves hold repair
-# out, for a setup-only variant. The second round repairs hold with SLVT delay cells alone.
-if {$::eco_mode eq "ports"} {
-    eco_ports_hold
-} elseif {![env_var_equals ECO_HOLD 0]} {
-    set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-    unset_dont_use $hold_cells
-    eco_repair hold -hold -skip_buffer_removal
-    source [file join $::env(FLOW_DIR) input_hold.tcl]
-    set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {}]
-    utl::info FLW 964 "Input hold padding: $padded delay cells."
-    set_dont_use $hold_cells
-}
-
-set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # PIN ACCESS
 # The ECO's detailed routing stopped on DRT-1231 (no access point) at the D pin of
@@ -347,8 +354,16 @@ proc eco_access_cell {block} {
     return [expr {$inst eq "NULL" ? "" : $inst}]
 }
 
-if {[catch {detailed_route {*}$route_args} message]} {
-    utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting the neighbourhood."
+# Each stop on a pin without access costs another first pass, so the routing is tried up to
+# ECO_ROUTE_ATTEMPTS times in all.
+set route_attempts [expr {[env_var_exists_and_non_empty ECO_ROUTE_ATTEMPTS] ? $::env(ECO_ROUTE_ATTEMPTS) : 3}]
+set attempt 1
+while {[catch {detailed_route {*}$route_args} message]} {
+    if {$attempt >= $route_attempts} {
+        utl::error FLW 978 "Detailed routing of the ECO stopped in all $attempt attempts; the last: $message"
+    }
+    incr attempt
+    utl::warn FLW 957 "Detailed routing of the ECO stopped ($message); rerouting the neighbourhood, attempt $attempt."
     set access_cell [eco_access_cell $block]
     if {$access_cell ne ""} {
         set others {}
@@ -377,7 +392,6 @@ if {[catch {detailed_route {*}$route_args} message]} {
     }
     utl::info FLW 958 "[dict size $neighbours] neighbour nets are rerouted."
     eco_destroy_wires $neighbours
-    detailed_route {*}$route_args
 }
 if {![design_is_routed]} {
     utl::error FLW 952 "The ECO left nets unrouted."

@@ -12,14 +12,16 @@ set ::atc_hold_pad_cells {{HB4xp67_ASAP7_75t_R 95} {HB3xp67_ASAP7_75t_R 73} {HB2
     {HB1xp67_ASAP7_75t_R 34}}
 
 # reestimate is run after each round (estimate_parasitics before routing, nothing on extracted
-# parasitics, where the new nets lie under their load pin).
-proc atc_pad_input_hold {margin_ps rounds reestimate} {
+# parasitics, where the new nets lie under their load pin). ports limits the padding to the paths
+# from those inputs (all inputs when empty); prefix names the new cells and nets.
+proc atc_pad_input_hold {margin_ps rounds reestimate {ports {}} {prefix input_hold_pad}} {
     set cells $::atc_hold_pad_cells
     set added 0
+    set from [expr {[llength $ports] > 0 ? [list -from $ports] : {}}]
     for {set round 0} {$round < $rounds} {incr round} {
         set chains {}
         foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                -slack_max $margin_ps] {
+                -slack_max $margin_ps {*}$from] {
             if {![[get_property $path startpoint] is_top_level_port]} {
                 continue
             }
@@ -71,7 +73,7 @@ proc atc_pad_input_hold {margin_ps rounds reestimate} {
             lassign $target pin cell
             lassign [atc_iterm_center [sta::sta_to_db_pin $pin]] x y
             insert_buffer -buffer_cell $cell -load_pins $pin -location [list [atc_um $x] [atc_um $y]] \
-                -buffer_name input_hold_pad_$added -net_name input_hold_pad_net_$added
+                -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
             incr added
         }
         eval $reestimate

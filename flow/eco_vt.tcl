@@ -1,0 +1,150 @@
+# THIRD ROUND: THRESHOLD-VOLTAGE SWAPS AND SCAN-INPUT HOLD
+# Sourced by eco.tcl with ECO_MODE = vt, on the second round's routed block with its extracted
+# parasitics. eco-03's block missed setup at SS by 9.3 ps on internal QR paths (a chain of SLVT
+# OR3 cells with three LVT cells on it, launched 28 ps after its capture clock), after the second
+# round's setup repair had reached +0.1 ps before every wire was routed again. An LVT or RVT cell
+# and its SLVT twin have the same footprint and pin shapes in the kit, so a swapped cell keeps its
+# place and its wires (eco.tcl reroutes only the nets of new or moved cells).
+#
+# Each pass swaps every LVT and RVT cell on the worst path to each endpoint whose setup slack is
+# under ECO_VT_SETUP_MARGIN, the flops included, and then swaps back each cell that left hold
+# slack at FF under the hold margin on any of its pins. Clock-network cells are left out, so the
+# trees stay as built. The margin covers what is left between this session's extraction and
+# sign-off's, which agreed to 0.1 ps on eco-02's block.
+
+remove_fillers
+global_route -start_incremental
+set_dont_use $::env(DONT_USE_CELLS)
+
+set vt_setup_margin $::env(ECO_VT_SETUP_MARGIN)
+set vt_hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc eco_vt_twin {cell_name} {
+    if {![regsub {_ASAP7_75t_(R|L)$} $cell_name {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    set lib_cell [get_lib_cells -quiet */$twin]
+    return [expr {[llength $lib_cell] == 0 ? "" : [lindex $lib_cell 0]}]
+}
+
+# Cells on the data path, read out before any slack query, which can rebuild the paths' storage.
+proc eco_vt_path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    return $cells
+}
+
+proc eco_vt_worst_hold {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_min]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# Clock-network cells: clock gates and every cell that drives a clock net. The flops themselves
+# stay candidates.
+set clock_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set clock_cells [$inst getName] 1
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            dict set clock_cells [$inst getName] 1
+        }
+    }
+}
+utl::info FLW 990 "Vt swaps: [dict size $clock_cells] clock-network cells are left as they are."
+
+set swapped [dict create]
+set reverted [dict create]
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+    set entries [lmap path [find_timing_paths -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $vt_setup_margin] {
+        eco_vt_path_cells $path
+    }]
+    set candidates [dict create]
+    foreach cells $entries {
+        foreach name $cells {
+            if {[dict exists $clock_cells $name] || [dict exists $reverted $name]} {
+                continue
+            }
+            set inst [sta::find_instance $name]
+            set master [get_property $inst ref_name]
+            set twin [eco_vt_twin $master]
+            if {$twin ne ""} {
+                dict set candidates $name $master
+            }
+        }
+    }
+    if {[dict size $candidates] == 0} {
+        utl::info FLW 991 "Vt swaps, pass $pass: [llength $entries] endpoints under the setup margin, no cell left to swap."
+        break
+    }
+    dict for {name master} $candidates {
+        replace_cell [sta::find_instance $name] [eco_vt_twin $master]
+    }
+    # After the swaps, the incremental update left the worst setup slack at -8,900 ps with every
+    # path reported met (a first run of this round), so delays and arrivals are found again in full
+    # before hold is read.
+    sta::delays_invalid
+    set back 0
+    dict for {name master} $candidates {
+        set inst [sta::find_instance $name]
+        if {[eco_vt_worst_hold $inst] < $vt_hold_margin} {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            dict set reverted $name 1
+            incr back
+        } else {
+            dict set swapped $name $master
+        }
+    }
+    if {$back > 0} {
+        sta::delays_invalid
+    }
+    utl::info FLW 992 [format "Vt swaps, pass %d: %d endpoints under the setup margin, %d cells swapped, %d swapped back for hold; setup %.1f ps, hold %.1f ps." \
+        $pass [llength $entries] [expr {[dict size $candidates] - $back}] $back \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+# A cell swapped in one pass and swapped back in a later one for hold is counted once.
+set kept 0
+dict for {name master} $swapped {
+    if {![dict exists $reverted $name]} {
+        incr kept
+    }
+}
+utl::info FLW 993 "Vt swaps: $kept cells to SLVT."
+report_checks -path_delay max -format end -group_path_count 10
+report_checks -path_delay min -format end -group_path_count 10
+report_checks -path_delay max -fields {slew cap input_pin} -digits 1
+
+# SCAN-INPUT HOLD
+# In shift both trees run on scan_clk, whose leg into the fb controller clocks the fb registers
+# about 18 ps later at FF than fb_clk does. scan_in[1] into u_capture.sample[92] had 9.3 ps of
+# hold at FF in capture and -8.6 ps in shift on eco-03's block (scan_in[0]: 28.3 and 10.4 ps; one
+# corner at a time, extracted). The flow's constraints time the scan inputs against the
+# functional clocks only, so here their paths are padded to ECO_SCAN_HOLD_MARGIN, which covers
+# that offset and the hold margin.
+source [file join $::env(FLOW_DIR) input_hold.tcl]
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
+    */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+set padded [atc_pad_input_hold $::env(ECO_SCAN_HOLD_MARGIN) 3 {} [get_ports scan_in*] eco_scan_hold_pad]
+set_dont_use $hold_cells
+utl::info FLW 994 [format "Scan-input hold: %d delay cells; setup %.1f ps, hold %.1f ps (new nets without wire)." \
+    $padded [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach index {0 1 2 3 4 5 6 7} {
+    report_checks -path_delay min -from [get_ports scan_in[$index]] -format end
+}

@@ -95,14 +95,15 @@ eco2: eco
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
 
 # The third round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
-# their SLVT twins, keeping hold at FF above the ECO's hold margin, and pads the scan inputs' hold
-# to ECO_SCAN_HOLD_MARGIN for the later scan_clk arrival in shift (flow/eco_vt.tcl). The twins have
-# the same footprint and pins and keep their wires; only the new delay cells' nets are routed,
-# and a stop on a pin without access point (DRT-1231) is retried with the neighbours' wires
-# destroyed, up to ECO_ROUTE_ATTEMPTS times.
+# their SLVT twins, keeping hold at FF above the ECO's hold margin (flow/eco_vt.tcl). The twins
+# have the same footprint and pins and keep their wires, so no wire changes. ECO_SCAN_HOLD_MARGIN
+# above 0 (28 in eco-04) also pads the scan inputs' hold for the later scan_clk arrival in shift;
+# only the new cells' nets are then routed, and a stop on a pin without access point (DRT-1231) is
+# retried with the neighbours' wires destroyed, up to ECO_ROUTE_ATTEMPTS times. All three
+# attempts stopped so in eco-04, so the padding is off by default.
 ECO_VT_SETUP_MARGIN   ?= 15
 ECO_VT_PASSES         ?= 4
-ECO_SCAN_HOLD_MARGIN  ?= 28
+ECO_SCAN_HOLD_MARGIN  ?= 0
 eco3: eco2
 	rm -f $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) ECO_FROM=$(ECO2_VARIANT) ECO_MODE=vt ECO_REROUTE_ALL=0 \

@@ -83,6 +83,14 @@ if {$::eco_mode eq "ports"} {
     source [file join $::env(FLOW_DIR) eco_ports.tcl]
 } elseif {$::eco_mode eq "vt"} {
     source [file join $::env(FLOW_DIR) eco_vt.tcl]
+    # Without padding only masters changed: every cell keeps its place and every wire, fill
+    # included, and the flow's final report extracts the block again.
+    if {!$::eco_vt_padded} {
+        atc_report_figures eco
+        orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+        orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+        exit
+    }
 } else {
     # CLOCK LEAVES
     # Leaf buffers far from their registers gave clock-pin slew up to 215 ps at TT against 60 ps

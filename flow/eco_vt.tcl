@@ -12,8 +12,6 @@
 # trees stay as built. The margin covers what is left between this session's extraction and
 # sign-off's, which agreed to 0.1 ps on eco-02's block.
 
-remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 set vt_setup_margin $::env(ECO_VT_SETUP_MARGIN)
@@ -135,13 +133,23 @@ report_checks -path_delay max -fields {slew cap input_pin} -digits 1
 # about 18 ps later at FF than fb_clk does. scan_in[1] into u_capture.sample[92] had 9.3 ps of
 # hold at FF in capture and -8.6 ps in shift on eco-03's block (scan_in[0]: 28.3 and 10.4 ps; one
 # corner at a time, extracted). The flow's constraints time the scan inputs against the
-# functional clocks only, so here their paths are padded to ECO_SCAN_HOLD_MARGIN, which covers
-# that offset and the hold margin.
+# functional clocks only, so here their paths can be padded to ECO_SCAN_HOLD_MARGIN, which covers
+# that offset and the hold margin. The new cells' nets must then be routed, and on this block the
+# incremental route stopped on a kept pin without access point (DRT-1231) in all three attempts
+# (eco-04), so the padding is off (0) by default and the round only swaps cells.
+set ::eco_vt_padded 0
+if {$::env(ECO_SCAN_HOLD_MARGIN) <= 0} {
+    utl::info FLW 995 "Scan-input hold: no padding (ECO_SCAN_HOLD_MARGIN = $::env(ECO_SCAN_HOLD_MARGIN))."
+    return
+}
+remove_fillers
+global_route -start_incremental
 source [file join $::env(FLOW_DIR) input_hold.tcl]
 set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
     */HB4xp67_ASAP7_75t_R}]
 unset_dont_use $hold_cells
 set padded [atc_pad_input_hold $::env(ECO_SCAN_HOLD_MARGIN) 3 {} [get_ports scan_in*] eco_scan_hold_pad]
+set ::eco_vt_padded 1
 set_dont_use $hold_cells
 utl::info FLW 994 [format "Scan-input hold: %d delay cells; setup %.1f ps, hold %.1f ps (new nets without wire)." \
     $padded [sta::worst_slack -max] [sta::worst_slack -min]]

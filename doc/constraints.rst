@@ -208,10 +208,12 @@ they meet the second condition because the clock select drops their output in sh
 is traced in the timing graph under the case analysis of ``shift.sdc``, so arcs that
 ``test_mode`` and ``scan_en`` hold are not followed.
 
-``shift.sdc`` has one hold false path of its own: from ``smp_data`` to the 96 capture
-registers ``u_capture.sample``. Each is a scan flop that ``smp_data`` reaches at D alone, so in
-shift its D input is deselected, and the hold of the sample bus matters only in the functional
-and capture modes, where it is met. The sample bus is padded against the fb tree's functional
+``shift.sdc`` has one false path of its own: from ``smp_data`` to the 96 capture registers
+``u_capture.sample``. Each is a scan flop that ``smp_data`` reaches at D alone, so in shift its D
+input is deselected, and the timing of the sample bus matters only in the functional and capture
+modes, where it is met. The path is cut for setup as well as hold, because sign-off's
+``constrained`` check rejects a port that is timed for setup with its hold cut (seen in the
+early run of CI on 38f1a47). The sample bus is padded against the fb tree's functional
 arrival, and in shift the tree's ``scan_clk`` leg clocks these registers about 17 ps later at FF,
 which left 46 of the 47 hold misses in shift on eco-03's block (the other, at ``scan_in[1]``, is
 padded). Its endpoints go through the same proof.

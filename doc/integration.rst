@@ -32,7 +32,10 @@ port budgets of the interface document count from the clock at these pins.
 - There are no generated or divided clocks, and no clock leaves the block.
 
 The routed block after its two ECO rounds (run eco-03) has these trees, from the project's clock
-report on the extracted block. Insertion runs from the clock pin to the register clock pins,
+report on the extracted block. The third round (eco-04) changed only cells' threshold voltages
+and no wire; on its block the clock report moved by at most 0.1 ps (core 350.0 ps in func and
+354.3 ps in shift at SS, 76.4 ps across both trees in shift at SS). The port margins and the
+views below are those of eco-03's block and were not rebuilt for eco-04's. Insertion runs from the clock pin to the register clock pins,
 controller included, without derates.
 
 .. list-table::
@@ -385,13 +388,15 @@ failed at both corners as it must.
 What is not signed off
 ======================
 
-The full sign-off run on eco-03's block gave SIGNOFF FAIL on slack alone. Until a later block
-closes them, the top must allow for these misses:
+The full sign-off run on eco-04's block (the routed block after three ECO rounds) gave SIGNOFF
+OPEN, with slack the only open check. Until a later block closes them, the top must allow for
+these misses:
 
-- Setup at SS inside the QR engine, 9.3 ps on 46 endpoints. No port path is involved.
-- Hold at FF in shift mode on ``smp_*`` into the input registers of the capture unit, 13.0 ps
-  on 47 endpoints. Func and capture hold meet.
-- Core insertion in shift, 354.2 ps at SS against the 350 ps limit (349.9 ps in func).
+- Hold at FF in shift mode from ``scan_in[1]`` to the first register of scan chain 1
+  (``u_capture.sample[92]``), 8.6 ps. The tester must hold ``scan_in[1]`` at least 9 ps past the
+  rising edge of ``scan_clk`` at the pin. Every other hold and every setup path meet.
+- Core insertion in shift, 354.3 ps at SS against the 350 ps limit (350.0 ps in func).
+- Output setup at ``tc_data`` at SS has 0.1 ps left.
 
 Every figure that rests on the SRAMs' timing, the Liberty models and the port margins included,
 is an estimate, because the SRAMs have typical-only views, derated by 10% at both corners.

@@ -481,3 +481,23 @@ macros.
      - -
      - 0 (router)
      - 19,082
+   * - eco-04, first run (padding, incremental route)
+     - 1ea2a0d (eco_vt.tcl of 38f1a47)
+     - third round on eco-03's block: 434 cells to SLVT, 2 scan-input delay cells; incremental routing of 12 nets stopped on DRT-1231 in two attempts, the third stopped by hand
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - eco-04, second run (swaps only)
+     - 1ea2a0d (eco_vt.tcl of c42d70e)
+     - the same 434 swaps, no wire changed; full sign-off run at 183cfdd SIGNOFF OPEN, slack the only open check
+     - 134,351
+     - +0.1
+     - 0.0
+     - -8.6 (shift, one endpoint; func +4.0)
+     - -
+     - 0 (router)
+     - 19,082

@@ -10,30 +10,34 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-06 (RTL 1ea2a0d) after both ECO rounds
-(eco-02 and eco-03, flow of 3e83800; core 101.74 x 508.68 um, written by `make image-routed`)
+The picture shows the routed block of run signoff-06 (RTL 1ea2a0d) after its three ECO rounds
+(eco-02 to eco-04, flow of 183cfdd; core 101.74 x 508.68 um, written by `make image-routed`)
 without its supply grid: macros in two columns along the long edges with their pins facing the
 middle, the capture memories at the south end (bottom), the QR engine in the middle, and the
 tuner tables and packet interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off. The full sign-off run on the routed block after both ECO rounds
-(`signoff run --record` at 423a7c1 on eco-03's block, `runs/eco-03.rst`) gave SIGNOFF FAIL on
-slack alone: setup misses by 9.3 ps at SS on 46 internal QR endpoints, and hold by 13.0 ps at FF
-in shift on 47 `smp_data` paths. The other 28 checks pass, DRC, LVS, IR drop, clocks,
-electrical, the RTL and netlist simulations and the mutants among them. Of the project's own
-checks only the clock report misses, on core insertion in shift (354.2 ps against 350 ps).
+The block is not signed off. The full sign-off run on the routed block after three ECO rounds
+(`signoff run --record` at 183cfdd on eco-04's block, `runs/eco-04.rst`) gave SIGNOFF OPEN: 28 checks pass, DRC, LVS, IR drop, clocks, electrical,
+the RTL and netlist simulations and the mutants among them, and the one open check is slack,
+with a single endpoint: hold misses by 8.6 ps at FF in shift from `scan_in[1]` to the first
+register of scan chain 1. Setup is met in every mode at every corner (+13.6 ps inside the block
+and +0.1 ps at `tc_data` at SS), and hold in func and capture (+4.0 ps at FF). Of the project's
+own checks only the clock report misses, on core insertion in shift (354.3 ps against 350 ps).
 
 That block was not built by one `make signoff` from a clean checkout: its flow stages come from
-signoff-06 (7185031, RTL 1ea2a0d), and its two ECO rounds ran at the commits named in their
+signoff-06 (7185031, RTL 1ea2a0d), and its three ECO rounds ran at the commits named in their
 records. The tree options added since signoff-06 are off by default and ten threads are pinned,
 so that the flow at this commit is meant to rebuild that block; no rebuild has been run to show
-it.
+it. Such a rebuild takes about nine hours here (the flow with its detailed route, two ECO rounds
+that each route every wire again for about two hours, the third round and the sign-off run),
+longer than one working session on this machine.
 
 signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 and routed it
-clean. Two ECO rounds on that routed block followed, each ending in a full reroute on the stored
-guides, because every incremental route stopped on a kept pin without access point (DRT-1231):
+clean. Three ECO rounds on that routed block followed. The first two end in a full reroute on
+the stored guides, because every incremental route on this block has stopped on a kept pin
+without access point (DRT-1231), eight times now:
 
 - eco-02 (`make eco`, `runs/eco-02.rst`) centred the fb leaf buffers, repaired data slew,
   closed the internal setup paths and `tc_valid` by sizing, and padded input hold. Sign-off's
@@ -45,7 +49,14 @@ guides, because every incremental route stopped on a kept pin without access poi
   at FF there, SLVT ones 2.5 times, so the round swaps the cells of the tight input paths to
   SLVT (1,226 cells, same footprints), pads them again with SLVT delay cells (707), and swaps the
   24 functional clock gates to SLVT. It routed clean in 1 hour 54 minutes. Every ready input
-  and func and capture hold now meet, and core insertion in func fell to 349.9 ps.
+  and func and capture hold met; sign-off then missed setup by 9.3 ps at SS on 46 internal QR
+  endpoints and hold by 13.0 ps at FF in shift on 47 input paths.
+- eco-04 (`make eco3`, `runs/eco-04.rst`) swaps the LVT and RVT cells on every path under 15 ps of
+  setup slack to their SLVT twins (434 cells), which keep their place and wires, so no wire
+  changes. The 46 `smp_data` misses in shift end on D pins that `scan_en` deselects, so
+  `shift.sdc` cuts those paths, and the project's shift-exception proof covers the 96 endpoints.
+  The last miss, `scan_in[1]`, needs a delay cell; its incremental route stopped twice on
+  DRT-1231 at kept scan pins, and a full reroute did not fit in the session, so it stays open.
 
 The figures in the table come from the run that each row names.
 
@@ -53,25 +64,25 @@ The figures in the table come from the run that each row names.
 |---|---|---|---|
 | Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,415 (133,076 after the tree) | signoff-06, 7185031 |
 | Utilization before the clock tree | 53% | 52.65% | signoff-06, 7185031 |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 3e83800 |
-| Shift-mode hold false paths proven on the layout | pass | pass, 424 endpoints | signoff-05, 6bf13f5 |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 183cfdd |
+| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints (96 on the sample bus) | CI on 183cfdd; eco-04's block |
 | Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | eco-03's block, full sign-off run |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | eco-03's block, full sign-off run |
-| Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | eco-03's block, full sign-off run |
-| Routing | clean | 0 router violations, wire 756,275 um | eco-03 (3e83800) |
-| LVS, DRC | clean | both pass | eco-03's block, full sign-off run |
-| Setup, routed, every mode at SS | met | -9.3 ps at SS in func and capture, 46 internal QR endpoints (not met) | eco-03's block, full sign-off run |
-| Hold, routed, every mode | met | func and capture met at every corner (+4.0 ps at FF); -13.0 ps at FF in shift, 47 endpoints on `smp_data` (not met) | eco-03's block, full sign-off run |
-| Core clock insertion at SS (max, mean) | 350 ps | 349.9 ps, 326.8 ps in func; 354.2 ps max in shift (not met) | eco-03, clock report |
-| Skew within each domain at SS | 80 ps | core 68.8 ps, fb 61.6 ps | eco-03, clock report |
-| Skew across both trees in shift | 80 ps | 76.3 ps at SS | eco-03, clock report |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | eco-04's block, full sign-off run |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | eco-04's block, full sign-off run |
+| Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | eco-04's block, full sign-off run |
+| Routing | clean | 0 router violations, wire 756,276 um (eco-04 changed no wire) | eco-04's block, full sign-off run |
+| LVS, DRC | clean | both pass | eco-04's block, full sign-off run |
+| Setup, routed, every mode at SS | met | met: +13.6 ps internal, +0.1 ps at `tc_data` outputs | eco-04's block, full sign-off run |
+| Hold, routed, every mode | met | func and capture met at every corner (+4.0 ps at FF); -8.6 ps at FF in shift on one endpoint, `scan_in[1]` (not met) | eco-04's block, full sign-off run |
+| Core clock insertion at SS (max) | 350 ps | 350.0 ps in func; 354.3 ps in shift (not met) | eco-04, clock report |
+| Skew within each domain at SS | 80 ps | core 68.9 ps, fb 61.6 ps | eco-04, clock report |
+| Skew across both trees in shift | 80 ps | 76.4 ps at SS, 72.5 ps at FF | eco-04, clock report |
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
-| Clock pin slew at TT | 60 ps | 48.6 ps | eco-03's block, full sign-off run |
-| Port skew at port registers | 50 ps | 43.0 ps (core, SS) | eco-03's block, full sign-off run |
-| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-03's block, full sign-off run |
-| Power of the workload | | 109 mW at TT | eco-03's block, full sign-off run |
-| SLVT share | 32% | 12.21% | eco-03, `make slvt-share` |
+| Clock pin slew at TT | 60 ps | 48.6 ps | eco-04's block, full sign-off run |
+| Port skew at port registers | 50 ps | 43.0 ps (core, SS) | eco-04's block, full sign-off run |
+| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-04's block, full sign-off run |
+| Power of the workload | | 109 mW at TT | eco-04's block, full sign-off run |
+| SLVT share | 32% | 12.54% | eco-04, `make slvt-share` |
 
 Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06, and
 1 hour 47 and 1 hour 54 minutes in the ECO rounds' full reroutes (eco-02, eco-03), with peaks of
@@ -117,15 +128,18 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 52 minutes on a clean clone of 3e83800 with an empty HOME, beside the ECO's detailed
-route on ten threads. Synthesis (about 20 minutes) and global placement (about 18) take most of
+it. It took 50 minutes on a clean clone of 183cfdd with an empty HOME, beside a full sign-off run on
+ten threads. Synthesis (about 20 minutes) and global placement (about 18) take most of
 that, so CI can't come near 20 minutes without leaving the placed-block checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the first timing ECO round on the routed block: clock leaves, slew, setup by sizing and Vt swap,
 hold by delay cells, then every wire routed again), `make eco2` (the second round, on the data
 inputs' timing windows: SLVT swaps and SLVT hold padding, then every wire routed again),
-`make signoff` (the whole flow to GDS, both ECO rounds, then the sign-off command and the own
+`make eco3` (the third round: SLVT swaps on the paths under 15 ps of setup slack, which keep
+their wires; with `ECO_SCAN_HOLD_MARGIN` above 0 also hold padding on the scan inputs, whose
+nets alone are then routed),
+`make signoff` (the whole flow to GDS, the three ECO rounds, then the sign-off command and the own
 checks: clock report, SLVT share, utilization, reset simulation and scan flush), `make views`
 (the hand-off views of the block that `make signoff` judges, read back by `make views-check`),
 `make port-margins` (port-group slack with the sign-off derates, for the integration notes),

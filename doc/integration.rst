@@ -34,8 +34,8 @@ port budgets of the interface document count from the clock at these pins.
 The routed block after its two ECO rounds (run eco-03) has these trees, from the project's clock
 report on the extracted block. The third round (eco-04) changed only cells' threshold voltages
 and no wire; on its block the clock report moved by at most 0.1 ps (core 350.0 ps in func and
-354.3 ps in shift at SS, 76.4 ps across both trees in shift at SS). The port margins and the
-views below are those of eco-03's block and were not rebuilt for eco-04's. Insertion runs from the clock pin to the register clock pins,
+354.3 ps in shift at SS, 76.4 ps across both trees in shift at SS). The port margins, power,
+IR drop and views below are those of eco-04's block. Insertion runs from the clock pin to the register clock pins,
 controller included, without derates.
 
 .. list-table::
@@ -78,7 +78,7 @@ Port timing
 
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
-eco-03, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at SS
+eco-04, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at SS
 and hold at FF.
 
 .. list-table::
@@ -110,20 +110,20 @@ and hold at FF.
      - 224.5
    * - ``m_axis_t*`` out
      - 500
-     - 22.6
+     - 25.6
      - 230.9
    * - ``m_axis_tready`` in
      - 500
      - 26.3
-     - 18.8
+     - 13.9
    * - ``tc_*`` out
      - 550
      - 14.9
      - 231.4
    * - ``tc_ready`` in
      - 550
-     - 2.5
-     - 19.5
+     - 3.3
+     - 19.7
    * - ``scan_in`` in
      - 30% of the period
      - 99.6
@@ -131,8 +131,8 @@ and hold at FF.
 
 These figures come from the models' constraints (each input driven by a slew in place of its
 driving cell) and are within a few ps of sign-off's. Sign-off itself misses hold at FF in shift
-on the ``smp_*`` inputs by 13.0 ps, which the top must cover until the block is closed (see the
-last section). ``tc_ready`` has the least room: its paths must take between about 270 ps at FF
+at ``scan_in[1]`` by 8.6 ps (port margins in shift at FF: -1.5 ps without the driving cell),
+which the top must cover until the block is closed (see the last section). ``tc_ready`` has the least room: its paths must take between about 270 ps at FF
 and 680 ps at SS, so the top must never let it change before the clock edge at the pin.
 
 Resets and the far ends
@@ -255,11 +255,11 @@ Power
 The supply pins are ``VDD`` and ``VSS`` on the M9 straps, each rail's straps 10 um apart. The block's static
 IR drop is limited to 3% per rail. We analyse it with feed points on the M9 straps at a 40 um
 pitch and take the whole 3% at those points, so the chip top's own drop to them comes on top and
-is budgeted at the chip level. On the routed block of eco-03 the drop is 2.11% on VDD (14.8 mV,
+is budgeted at the chip level. On the routed block of eco-04 the drop is 2.11% on VDD (14.8 mV,
 at the R-matrix macro of the first QR bank) and 1.68% on VSS.
 
 The workload run of the testbench draws 109 mW at TT in func mode on that block: 51.7 mW in the
-SRAM macros, 24.0 mW in registers, 18.6 mW in logic and 14.6 mW in the clock trees, with
+SRAM macros, 24.0 mW in registers, 18.7 mW in logic and 14.6 mW in the clock trees, with
 1.5 mW of leakage. The SRAM share rests on their typical-only views and is an estimate.
 
 Hand-off views
@@ -356,8 +356,9 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views of the routed block after both ECO rounds were built and read back in the run
-views-03 (``make views`` and ``make views-check`` on eco-03's block). The LEF, SPEF and STIL
+The views of the routed block after its three ECO rounds were built and read back in the run
+views-04 (``make views`` and ``make views-check`` on eco-04's block), with the same model
+differences as views-03 on eco-03's block. The LEF, SPEF and STIL
 read-backs pass, with 17,775 scan cells on the eight chains. The models agree with flat timing
 within 3.0 ps at every input group, mode and corner, but the comparison still fails at the
 outputs, where ``write_timing_model`` itself falls short, as on every earlier block:
@@ -380,9 +381,10 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On the routed block after eco-03
-it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb
-launch-capture pairs (as on signoff-05's block in views-01). ``make test-occ-routed`` replaces both clock gates by AND gates, which
+starts within 200 ps of a change may pass or be held, whole. On the routed blocks after eco-03
+and after eco-04 it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222
+fb launch-capture pairs (as on signoff-05's block in views-01); on eco-04's block the latency at
+the observed registers was 281.1 and 289.3 ps at SS, 192.2 and 197.8 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
 
 What is not signed off

@@ -25,6 +25,9 @@ with a single endpoint: hold misses by 8.6 ps at FF in shift from `scan_in[1]` t
 register of scan chain 1. Setup is met in every mode at every corner (+13.6 ps inside the block
 and +0.1 ps at `tc_data` at SS), and hold in func and capture (+4.0 ps at FF). Of the project's
 own checks only the clock report misses, on core insertion in shift (354.3 ps against 350 ps).
+The hand-off views of this block build and read back (`runs/views-04.rst`); their Liberty models
+still differ from flat timing at output hold, as on every earlier block, and the clock
+controller simulation passes on its routed netlist at SS and FF.
 
 That block was not built by one `make signoff` from a clean checkout: its flow stages come from
 signoff-06 (7185031, RTL 1ea2a0d), and its three ECO rounds ran at the commits named in their

@@ -17,7 +17,8 @@ load_design $source_dir/6_final.odb $source_sdc
 # paths from the data inputs, where the ready inputs' timing windows are narrower than the hold
 # cells' delay ratio between the corners allows (eco-03). ECO_MODE = vt (the third round, on the
 # second round's block) swaps cells on the paths under a setup margin to their SLVT twins, which
-# keep their place and wires, and pads the scan inputs' hold for shift (flow/eco_vt.tcl).
+# keep their place and wires, and with ECO_SCAN_HOLD_MARGIN above 0 pads the scan inputs' hold
+# for shift (flow/eco_vt.tcl).
 set ::eco_mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "full"}]
 if {$::eco_mode ni {full ports vt}} {
     utl::error FLW 980 "ECO_MODE is $::eco_mode; it must be full, ports or vt."
@@ -77,6 +78,28 @@ proc eco_same_footprint {old new} {
 set old_pin_counts [dict create]
 foreach net [$block getNets] {
     dict set old_pin_counts [$net getName] [llength [$net getITerms]]
+}
+
+# The SLVT twin of an LVT or RVT cell, and a path's cells, for the second and third rounds.
+proc eco_sl_twin {cell_name} {
+    if {![regsub {_ASAP7_75t_(R|L)$} $cell_name {_ASAP7_75t_SL} twin]} {
+        return ""
+    }
+    set lib_cell [get_lib_cells -quiet */$twin]
+    return [expr {[llength $lib_cell] == 0 ? "" : [lindex $lib_cell 0]}]
+}
+
+# The cells of a path, read out before any slack query, which can rebuild the paths' storage.
+proc eco_path_cells {path} {
+    set cells {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        lappend cells [get_full_name [get_cells -of_objects $pin]]
+    }
+    return $cells
 }
 
 if {$::eco_mode eq "ports"} {

@@ -13,27 +13,6 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 
-proc eco_sl_twin {cell_name} {
-    if {![regsub {_ASAP7_75t_(R|L)$} $cell_name {_ASAP7_75t_SL} twin]} {
-        return ""
-    }
-    set lib_cell [get_lib_cells -quiet */$twin]
-    return [expr {[llength $lib_cell] == 0 ? "" : [lindex $lib_cell 0]}]
-}
-
-# The cells of a path, read out before any slack query, which can rebuild the paths' storage.
-proc eco_path_cells {path} {
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-            continue
-        }
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
-    }
-    return $cells
-}
-
 # First load pin on a path, whose worst setup slack covers every path from the port's branch.
 proc eco_path_first_load {path} {
     foreach point [get_property $path points] {

@@ -17,27 +17,6 @@ set_dont_use $::env(DONT_USE_CELLS)
 set vt_setup_margin $::env(ECO_VT_SETUP_MARGIN)
 set vt_hold_margin $::env(HOLD_SLACK_MARGIN)
 
-proc eco_vt_twin {cell_name} {
-    if {![regsub {_ASAP7_75t_(R|L)$} $cell_name {_ASAP7_75t_SL} twin]} {
-        return ""
-    }
-    set lib_cell [get_lib_cells -quiet */$twin]
-    return [expr {[llength $lib_cell] == 0 ? "" : [lindex $lib_cell 0]}]
-}
-
-# Cells on the data path, read out before any slack query, which can rebuild the paths' storage.
-proc eco_vt_path_cells {path} {
-    set cells {}
-    foreach point [get_property $path points] {
-        set pin [get_property $point pin]
-        if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} {
-            continue
-        }
-        lappend cells [get_full_name [get_cells -of_objects $pin]]
-    }
-    return $cells
-}
-
 proc eco_vt_worst_hold {inst} {
     set worst 1e30
     foreach pin [get_pins -of_objects $inst] {
@@ -71,7 +50,7 @@ set reverted [dict create]
 for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     set entries [lmap path [find_timing_paths -path_delay max -group_path_count 100000 \
             -endpoint_path_count 1 -slack_max $vt_setup_margin] {
-        eco_vt_path_cells $path
+        eco_path_cells $path
     }]
     set candidates [dict create]
     foreach cells $entries {
@@ -81,7 +60,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
             }
             set inst [sta::find_instance $name]
             set master [get_property $inst ref_name]
-            set twin [eco_vt_twin $master]
+            set twin [eco_sl_twin $master]
             if {$twin ne ""} {
                 dict set candidates $name $master
             }
@@ -92,7 +71,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         break
     }
     dict for {name master} $candidates {
-        replace_cell [sta::find_instance $name] [eco_vt_twin $master]
+        replace_cell [sta::find_instance $name] [eco_sl_twin $master]
     }
     # After the swaps, the incremental update left the worst setup slack at -8,900 ps with every
     # path reported met (a first run of this round), so delays and arrivals are found again in full
@@ -116,14 +95,8 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
         $pass [llength $entries] [expr {[dict size $candidates] - $back}] $back \
         [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-# A cell swapped in one pass and swapped back in a later one for hold is counted once.
-set kept 0
-dict for {name master} $swapped {
-    if {![dict exists $reverted $name]} {
-        incr kept
-    }
-}
-utl::info FLW 993 "Vt swaps: $kept cells to SLVT."
+# A kept swap is SLVT and never a candidate again, so no cell is both swapped and reverted.
+utl::info FLW 993 "Vt swaps: [dict size $swapped] cells to SLVT."
 report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 report_checks -path_delay max -fields {slew cap input_pin} -digits 1

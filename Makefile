@@ -11,18 +11,15 @@ REPORTS   = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 SIGNOFF   = signoff/$(DESIGN).toml
 
 # The timing ECO works on the routed variant and writes its own, which holds the final views.
-# FINAL_STAGE picks the views that sign-off and the own checks judge: the third ECO round's
-# variant (eco3), the second's (eco2), the first's (eco), or the routed block (final) for a look at
-# it without the ECO.
+# FINAL_STAGE picks the views that sign-off and the own checks judge: the second ECO round's
+# variant (eco2), the first's (eco), or the routed block (final) for a look at it without the ECO.
 ECO_VARIANT   = $(FLOW_VARIANT)_eco
 ECO2_VARIANT  = $(FLOW_VARIANT)_eco2
-ECO3_VARIANT  = $(FLOW_VARIANT)_eco3
-FINAL_STAGE  ?= eco3
-FINAL_VARIANT = $(if $(filter eco3,$(FINAL_STAGE)),$(ECO3_VARIANT),$(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT))))
+FINAL_STAGE  ?= eco2
+FINAL_VARIANT = $(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT)))
 FINAL         = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
-ECO3_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO3_VARIANT)
 
 # The platform sets its own don't-use list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
@@ -38,13 +35,13 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -no_splash -threads 1 \
 	scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts route-memory route final eco eco2 eco3 gds image image-routed ci ci-place ci-signoff ci-early \
+.PHONY: all synth floorplan place cts route-memory route final eco eco2 gds image image-routed ci ci-place ci-signoff ci-early \
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
 	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views port-margins \
 	occ-routed test-occ-routed formal ci-simulation ci-layout
 
-all: eco3
+all: eco2
 
 # FLOW STAGES
 synth:
@@ -69,50 +66,36 @@ route: route-memory
 final: route-memory
 	$(ORFS) finish
 
-# Sizing and buffering on the routed block with extracted parasitics, then incremental routing,
-# fill, and the flow's own final report and GDS in the ECO variant. Extracted timing there matches
-# sign-off's to 0.1 ps (signoff-05), so the ECO's margins are smaller than the tree's: none for
-# setup, and 5 ps of hold for what flat timing at the top adds.
+# The first round works on the routed block with extracted parasitics: leaf centring, slew,
+# setup and hold repair, then the data-input windows (SLVT cells and padding where the ready
+# inputs' windows are narrower than the RVT hold cells' delay ratio between the corners allows)
+# and the scan inputs' hold (flow/eco_ports.tcl). Its incremental route stopped on DRT-1231 at kept
+# pins in every attempt (eco-02, eco-03), so every wire is routed again on the stored guides.
+# Extracted timing matches sign-off's to 0.1 ps (signoff-05), so the ECO's margins are smaller
+# than the tree's: none for setup, and 5 ps of hold for what flat timing at the top adds.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 5
 eco: final
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) ECO_MODE=full RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# The second round works on the first round's block: the data-input paths whose timing windows
-# are narrower than the RVT hold cells' delay ratio between the corners allows get SLVT cells and
-# SLVT padding (flow/eco_ports.tcl). Its incremental route stopped twice on DRT-1231 at kept scan
-# pins (eco-03), so every wire is routed again, as in the first round.
+# The second round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
+# their SLVT twins, and the cells of paths under the hold margin at FF to their slower twins,
+# each kept only where the other check stays above its margin (flow/eco_vt.tcl). The twins have
+# the same footprint and pins and keep their wires, so no wire changes.
+ECO_VT_SETUP_MARGIN   ?= 15
+ECO_VT_PASSES         ?= 4
 eco2: eco
 	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=ports ECO_REROUTE_ALL=1 \
+	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=vt \
+		ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
-
-# The third round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
-# their SLVT twins, keeping hold at FF above the ECO's hold margin (flow/eco_vt.tcl). The twins
-# have the same footprint and pins and keep their wires, so no wire changes. ECO_SCAN_HOLD_MARGIN
-# above 0 (28 in eco-04) also pads the scan inputs' hold for the later scan_clk arrival in shift;
-# only the new cells' nets are then routed, and a stop on a pin without access point (DRT-1231) is
-# retried with the neighbours' wires destroyed, up to ECO_ROUTE_ATTEMPTS times. All three
-# attempts stopped so in eco-04, so the padding is off by default.
-ECO_VT_SETUP_MARGIN   ?= 15
-ECO_VT_PASSES         ?= 4
-ECO_SCAN_HOLD_MARGIN  ?= 0
-eco3: eco2
-	rm -f $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) ECO_FROM=$(ECO2_VARIANT) ECO_MODE=vt ECO_REROUTE_ALL=0 \
-		ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
-		ECO_SCAN_HOLD_MARGIN=$(ECO_SCAN_HOLD_MARGIN) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report do-gds
 
 gds: $(FINAL_STAGE)
 

@@ -117,12 +117,15 @@ export ECO_REROUTE_ALL ?= 1
 # one of their pins (DRT-1231) in earlier runs. Comma separated, with the database's escapes.
 export ECO_ACCESS_MOVES ?= u_qr.units\[0\].u_unit.store\[20\]\[17\]$$_DFF_P_
 
-# The second round (ECO_MODE = ports) swaps the cells of a data-input path to SLVT when its setup
-# slack at SS is under ECO_PORT_SETUP_MARGIN, or when it misses hold and its branch has less setup
-# slack than ECO_PORT_SETUP_ROOM (ps). The setup margin also guards its hold repair, whose new
-# nets have no parasitics in the session.
+# The port windows swap the cells of a data-input path to SLVT when its setup slack at SS is under
+# ECO_PORT_SETUP_MARGIN, or when it misses hold and its branch has less setup slack than
+# ECO_PORT_SETUP_ROOM (ps). The setup margin also guards their hold repair, whose new nets have
+# no parasitics in the session.
 export ECO_PORT_SETUP_MARGIN ?= 20
 export ECO_PORT_SETUP_ROOM ?= 150
+# Scan-input hold in the functional timing, for the fb registers' later scan_clk in shift (18 ps
+# at FF) and the hold margin.
+export ECO_SCAN_HOLD_MARGIN ?= 28
 
 # FINISH
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final.tcl

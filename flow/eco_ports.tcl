@@ -1,8 +1,3 @@
-# ROUTED BLOCK
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-
 # DATA INPUTS
 # The test ports are left out, because sign-off times them in their own modes.
 set eco_port_inputs {}
@@ -106,29 +101,43 @@ utl::info FLW 983 "Port windows: $padded SLVT delay cells."
 utl::info FLW 986 [format "Port windows: setup %.1f ps, hold %.1f ps before the setup repair." \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 
-# Internal paths through the swapped cells are now faster, and the setup repair that eco.tcl runs
-# next sizes cells. Any hold miss that is left after it is repaired with SLVT delay cells, with
-# setup margin for the new nets, which have no parasitics here.
-proc eco_ports_hold {} {
-    set sl_hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_SL */HB2xp67_ASAP7_75t_SL
-        */HB3xp67_ASAP7_75t_SL */HB4xp67_ASAP7_75t_SL}]
-    unset_dont_use $sl_hold_cells
-    if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
-        set setup_margin $::env(SETUP_SLACK_MARGIN)
-        set ::env(SETUP_SLACK_MARGIN) $::env(ECO_PORT_SETUP_MARGIN)
-        if {[catch {repair_timing_helper -hold -skip_buffer_removal} message]} {
-            utl::warn FLW 985 "The hold repair stopped ($message); its moves so far are kept."
-        }
-        set ::env(SETUP_SLACK_MARGIN) $setup_margin
-    }
-    set_dont_use $sl_hold_cells
-
-    utl::info FLW 984 [format "Port windows: setup %.1f ps, hold %.1f ps after the round (new nets without wire)." \
-        [sta::worst_slack -max] [sta::worst_slack -min]]
-    foreach port {tc_ready cx_ready m_axis_tready} {
-        report_checks -path_delay max -from [get_ports $port] -format end
-        report_checks -path_delay min -from [get_ports $port] -format end
-    }
-    report_checks -path_delay max -format end -group_path_count 5
-    report_checks -path_delay min -format end -group_path_count 5
+# Internal paths through the swapped cells are now faster, so setup is repaired again by sizing.
+# Any hold miss that is left after it is repaired with SLVT delay cells, with setup margin for the
+# new nets, which have no parasitics here.
+eco_setup_passes
+unset_dont_use $sl_hold_cells
+if {[sta::worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+    set setup_margin $::env(SETUP_SLACK_MARGIN)
+    set ::env(SETUP_SLACK_MARGIN) $::env(ECO_PORT_SETUP_MARGIN)
+    eco_repair "port hold" -hold -skip_buffer_removal
+    set ::env(SETUP_SLACK_MARGIN) $setup_margin
 }
+set_dont_use $sl_hold_cells
+utl::info FLW 984 [format "Port windows: setup %.1f ps, hold %.1f ps after the repair (new nets without wire)." \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach port {tc_ready cx_ready m_axis_tready} {
+    report_checks -path_delay max -from [get_ports $port] -format end
+    report_checks -path_delay min -from [get_ports $port] -format end
+}
+
+# SCAN INPUTS
+# In shift both trees run on scan_clk, whose leg into the fb controller clocks the fb registers
+# about 18 ps later at FF than fb_clk does. scan_in[1] into u_capture.sample[92] had 9.3 ps of
+# hold at FF in capture and -8.6 ps in shift on eco-03's block (scan_in[0]: 28.3 and 10.4 ps; one
+# corner at a time, extracted). These constraints time the scan inputs against the functional
+# clocks only, so their paths are padded to ECO_SCAN_HOLD_MARGIN, which covers that offset and the
+# hold margin.
+set ::atc_hold_pad_cells {{HB4xp67_ASAP7_75t_R 95} {HB3xp67_ASAP7_75t_R 73} {HB2xp67_ASAP7_75t_R 52}
+    {HB1xp67_ASAP7_75t_R 34}}
+set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
+    */HB4xp67_ASAP7_75t_R}]
+unset_dont_use $hold_cells
+set padded [atc_pad_input_hold $::env(ECO_SCAN_HOLD_MARGIN) 3 {} [get_ports scan_in*] eco_scan_hold_pad]
+set_dont_use $hold_cells
+utl::info FLW 994 [format "Scan-input hold: %d delay cells; setup %.1f ps, hold %.1f ps (new nets without wire)." \
+    $padded [sta::worst_slack -max] [sta::worst_slack -min]]
+foreach index {0 1 2 3 4 5 6 7} {
+    report_checks -path_delay min -from [get_ports scan_in[$index]] -format end
+}
+report_checks -path_delay max -format end -group_path_count 5
+report_checks -path_delay min -format end -group_path_count 5

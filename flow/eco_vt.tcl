@@ -4,7 +4,7 @@
 # OR3 cells with three LVT cells on it, launched 28 ps after its capture clock), after the second
 # round's setup repair had reached +0.1 ps before every wire was routed again. An LVT or RVT cell
 # and its SLVT twin have the same footprint and pin shapes in the kit, so a swapped cell keeps its
-# place and its wires (eco.tcl reroutes only the nets of new or moved cells).
+# place and its wires (eco.tcl writes the block without routing).
 #
 # Each pass swaps every LVT and RVT cell on the worst path to each endpoint whose setup slack is
 # under ECO_VT_SETUP_MARGIN, the flops included, and then swaps back each cell that left hold
@@ -17,10 +17,10 @@ set_dont_use $::env(DONT_USE_CELLS)
 set vt_setup_margin $::env(ECO_VT_SETUP_MARGIN)
 set vt_hold_margin $::env(HOLD_SLACK_MARGIN)
 
-proc eco_vt_worst_hold {inst} {
+proc eco_vt_worst {inst property} {
     set worst 1e30
     foreach pin [get_pins -of_objects $inst] {
-        set slack [get_property $pin slack_min]
+        set slack [get_property $pin $property]
         if {$slack ne "" && $slack < $worst} {
             set worst $slack
         }
@@ -80,7 +80,7 @@ for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
     set back 0
     dict for {name master} $candidates {
         set inst [sta::find_instance $name]
-        if {[eco_vt_worst_hold $inst] < $vt_hold_margin} {
+        if {[eco_vt_worst $inst slack_min] < $vt_hold_margin} {
             replace_cell $inst [lindex [get_lib_cells */$master] 0]
             dict set reverted $name 1
             incr back
@@ -101,31 +101,65 @@ report_checks -path_delay max -format end -group_path_count 10
 report_checks -path_delay min -format end -group_path_count 10
 report_checks -path_delay max -fields {slew cap input_pin} -digits 1
 
-# SCAN-INPUT HOLD
-# In shift both trees run on scan_clk, whose leg into the fb controller clocks the fb registers
-# about 18 ps later at FF than fb_clk does. scan_in[1] into u_capture.sample[92] had 9.3 ps of
-# hold at FF in capture and -8.6 ps in shift on eco-03's block (scan_in[0]: 28.3 and 10.4 ps; one
-# corner at a time, extracted). The flow's constraints time the scan inputs against the
-# functional clocks only, so here their paths can be padded to ECO_SCAN_HOLD_MARGIN, which covers
-# that offset and the hold margin. The new cells' nets must then be routed, and on this block the
-# incremental route stopped on a kept pin without access point (DRT-1231) in all three attempts
-# (eco-04), so the padding is off (0) by default and the round only swaps cells.
-set ::eco_vt_padded 0
-if {$::env(ECO_SCAN_HOLD_MARGIN) <= 0} {
-    utl::info FLW 995 "Scan-input hold: no padding (ECO_SCAN_HOLD_MARGIN = $::env(ECO_SCAN_HOLD_MARGIN))."
-    return
+
+# HOLD
+# The first round's reroute moves slack by a few ps both ways (eco-03: setup from +0.1 to -9.3 ps
+# at SS). A hold miss left here is mended without new wires: each pass swaps the SLVT and LVT
+# cells on the worst path to each endpoint under the hold margin to their next slower twin, and
+# swaps back each cell that leaves setup slack under ECO_VT_SETUP_MARGIN on any of its pins.
+proc eco_slow_twin {cell_name} {
+    if {[regsub {_ASAP7_75t_SL$} $cell_name {_ASAP7_75t_L} twin] == 0
+            && [regsub {_ASAP7_75t_L$} $cell_name {_ASAP7_75t_R} twin] == 0} {
+        return ""
+    }
+    set lib_cell [get_lib_cells -quiet */$twin]
+    return [expr {[llength $lib_cell] == 0 ? "" : [lindex $lib_cell 0]}]
 }
-remove_fillers
-global_route -start_incremental
-source [file join $::env(FLOW_DIR) input_hold.tcl]
-set hold_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R
-    */HB4xp67_ASAP7_75t_R}]
-unset_dont_use $hold_cells
-set padded [atc_pad_input_hold $::env(ECO_SCAN_HOLD_MARGIN) 3 {} [get_ports scan_in*] eco_scan_hold_pad]
-set ::eco_vt_padded 1
-set_dont_use $hold_cells
-utl::info FLW 994 [format "Scan-input hold: %d delay cells; setup %.1f ps, hold %.1f ps (new nets without wire)." \
-    $padded [sta::worst_slack -max] [sta::worst_slack -min]]
-foreach index {0 1 2 3 4 5 6 7} {
-    report_checks -path_delay min -from [get_ports scan_in[$index]] -format end
+
+set slowed [dict create]
+set kept_fast [dict create]
+for {set pass 1} {$pass <= $::env(ECO_VT_PASSES)} {incr pass} {
+    set entries [lmap path [find_timing_paths -path_delay min -group_path_count 100000 \
+            -endpoint_path_count 1 -slack_max $vt_hold_margin] {
+        eco_path_cells $path
+    }]
+    set candidates [dict create]
+    foreach cells $entries {
+        foreach name $cells {
+            if {[dict exists $clock_cells $name] || [dict exists $kept_fast $name]} {
+                continue
+            }
+            set master [get_property [sta::find_instance $name] ref_name]
+            if {[eco_slow_twin $master] ne ""} {
+                dict set candidates $name $master
+            }
+        }
+    }
+    if {[dict size $candidates] == 0} {
+        utl::info FLW 996 "Hold swaps, pass $pass: [llength $entries] endpoints under the hold margin, no cell left to swap."
+        break
+    }
+    dict for {name master} $candidates {
+        replace_cell [sta::find_instance $name] [eco_slow_twin $master]
+    }
+    sta::delays_invalid
+    set back 0
+    dict for {name master} $candidates {
+        set inst [sta::find_instance $name]
+        if {[eco_vt_worst $inst slack_max] < $vt_setup_margin} {
+            replace_cell $inst [lindex [get_lib_cells */$master] 0]
+            dict set kept_fast $name 1
+            incr back
+        } else {
+            dict set slowed $name $master
+        }
+    }
+    if {$back > 0} {
+        sta::delays_invalid
+    }
+    utl::info FLW 997 [format "Hold swaps, pass %d: %d endpoints under the hold margin, %d cells slowed, %d swapped back for setup; setup %.1f ps, hold %.1f ps." \
+        $pass [llength $entries] [expr {[dict size $candidates] - $back}] $back \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
 }
+utl::info FLW 998 "Hold swaps: [dict size $slowed] cells slowed."
+report_checks -path_delay min -format end -group_path_count 10

@@ -1,7 +1,9 @@
 FLOW_HOME    ?= /opt/orfs/flow
-# The recorded blocks were built on ten threads, and the router's result depends on the thread
-# count, so it is pinned (detailed routing peaks at about 45 GB there; see route-memory).
+# The router's and the placer's results depend on the thread count, so both are pinned: ten
+# threads up to the clock tree, fourteen from global routing on, where detailed routing takes
+# most of the time (it peaks at about 45 GB; see route-memory).
 NUM_CORES    ?= 10
+ROUTE_CORES  ?= 14
 FLOW_VARIANT ?= base
 
 DESIGN    = cootehill_atc
@@ -61,10 +63,12 @@ route-memory:
 	scripts/route_memory.sh
 
 route: route-memory
-	$(ORFS) route
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) route
 
 final: route-memory
-	$(ORFS) finish
+	$(ORFS) cts
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) finish
 
 # The first round works on the routed block with extracted parasitics: leaf centring, slew,
 # setup and hold repair, then the data-input windows (SLVT cells and padding where the ready
@@ -77,10 +81,11 @@ ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 5
 eco: final
 	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) ECO_MODE=full RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) ECO_MODE=full \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The second round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
 # their SLVT twins, and the cells of paths under the hold margin at FF to their slower twins,
@@ -90,12 +95,12 @@ ECO_VT_SETUP_MARGIN   ?= 15
 ECO_VT_PASSES         ?= 4
 eco2: eco
 	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
-	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=vt \
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=vt \
 		ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
 
 gds: $(FINAL_STAGE)
 

@@ -137,12 +137,10 @@ that, so CI can't come near 20 minutes without leaving the placed-block checks o
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the first timing ECO round on the routed block: clock leaves, slew, setup by sizing and Vt swap,
-hold by delay cells, then every wire routed again), `make eco2` (the second round, on the data
-inputs' timing windows: SLVT swaps and SLVT hold padding, then every wire routed again),
-`make eco3` (the third round: SLVT swaps on the paths under 15 ps of setup slack, which keep
-their wires; with `ECO_SCAN_HOLD_MARGIN` above 0 also hold padding on the scan inputs, whose
-nets alone are then routed),
-`make signoff` (the whole flow to GDS, the three ECO rounds, then the sign-off command and the own
+hold by delay cells, the data inputs' timing windows by SLVT swaps and SLVT padding, and the scan
+inputs' hold, then every wire routed again), `make eco2` (the second round: Vt swaps on the paths
+under 15 ps of setup slack and on the paths under the hold margin, which keep their wires),
+`make signoff` (the whole flow to GDS, the two ECO rounds, then the sign-off command and the own
 checks: clock report, SLVT share, utilization, reset simulation and scan flush), `make views`
 (the hand-off views of the block that `make signoff` judges, read back by `make views-check`),
 `make port-margins` (port-group slack with the sign-off derates, for the integration notes),

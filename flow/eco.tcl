@@ -28,6 +28,10 @@ set ::clock_tree_built 1
 set ::input_hold_margin 0
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
+# The scan inputs reach only SI pins, whose setup sign-off times in shift at scan_clk's 10 ns.
+# Against the functional clocks here their hold padding read as a setup miss of 8 ps (a trial on
+# the global-routed block), which the Vt round would have undone with faster cells.
+set_false_path -setup -from [get_ports scan_in*]
 
 # PARASITICS
 # Each corner reads its own SPEF, because one read serves only the first corner and left

@@ -131,9 +131,10 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 50 minutes on a clean clone of 183cfdd with an empty HOME, beside a full sign-off run on
-ten threads. Synthesis (about 20 minutes) and global placement (about 18) take most of
-that, so CI can't come near 20 minutes without leaving the placed-block checks out.
+it. It took 29 minutes on a clean clone of 3e1dc9c with an empty HOME, beside the flow's placement
+and clock tree on ten threads. Synthesis (9 minutes 25 seconds) and global placement (8 minutes
+33 seconds) take most of that, so CI can't come near 20 minutes without leaving the placed-block
+checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the first timing ECO round on the routed block: clock leaves, slew, setup by sizing and Vt swap,

@@ -98,8 +98,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_route.tcl
 # The ECO routes every wire again on the stored guides, so the flow's own detailed route only
-# gives it wires to extract. Its first pass lays every net; the later passes, which clear the
-# last violations, took an hour of signoff-06's 1 h 49 min and change wires only locally.
+# gives it wires to extract. It stops after two passes (iterations 0 and 1), which lay every net
+# and leave a few thousand violations; the later passes change wires only locally.
 export DETAILED_ROUTE_END_ITERATION ?= 1
 
 # The repair after global routing would spend its passes on the output ports, which miss by the

@@ -13,15 +13,18 @@ REPORTS   = $(FLOW_WORK)/reports/asap7/$(DESIGN)/$(FLOW_VARIANT)
 SIGNOFF   = signoff/$(DESIGN).toml
 
 # The timing ECO works on the routed variant and writes its own, which holds the final views.
-# FINAL_STAGE picks the views that sign-off and the own checks judge: the second ECO round's
-# variant (eco2), the first's (eco), or the routed block (final) for a look at it without the ECO.
+# FINAL_STAGE picks the views that sign-off and the own checks judge: the last ECO round's
+# variant (eco3), an earlier round's (eco2, eco), or the routed block (final) for a look at it
+# without the ECO.
 ECO_VARIANT   = $(FLOW_VARIANT)_eco
 ECO2_VARIANT  = $(FLOW_VARIANT)_eco2
-FINAL_STAGE  ?= eco2
-FINAL_VARIANT = $(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT)))
+ECO3_VARIANT  = $(FLOW_VARIANT)_eco3
+FINAL_STAGE  ?= eco3
+FINAL_VARIANT = $(if $(filter eco3,$(FINAL_STAGE)),$(ECO3_VARIANT),$(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT))))
 FINAL         = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
 ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
 ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
+ECO3_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO3_VARIANT)
 
 # The platform sets its own don't-use list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
@@ -37,13 +40,13 @@ ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile \
 CHECK_FLOORPLAN = FLOW_CONFIG=$(CURDIR)/flow/config.mk openroad -exit -no_init -no_splash -threads 1 \
 	scripts/check_floorplan.tcl
 
-.PHONY: all synth floorplan place cts route-memory route final eco eco2 gds image image-routed ci ci-place ci-signoff ci-early \
+.PHONY: all synth floorplan place cts route-memory route final eco eco2 eco3 gds image image-routed ci ci-place ci-signoff ci-early \
 	check-floorplan test-check-floorplan check-shift-exceptions test-check-shift-exceptions check-power-sources test-check-power-sources power-sources signoff \
 	ci-occ ci-unit ci-reset4 clock-report clock-report-cts clock-calibration slvt-share utilization reset4 scan-flush test-own-checks own-checks \
 	views views-gds views-netlist views-spef views-sdc views-liberty views-lef views-scan views-check test-views port-margins \
 	occ-routed test-occ-routed formal ci-simulation ci-layout
 
-all: eco2
+all: eco3
 
 # FLOW STAGES
 synth:
@@ -87,20 +90,31 @@ eco: final
 		RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# The second round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
+# The second round takes delay cells out of the data-input paths that the first round's padding
+# left under ECO_TRIM_SETUP_PS of setup at SS, where hold at FF keeps ECO_TRIM_HOLD_PS, and routes
+# every wire again (flow/eco_trim.tcl).
+eco2: eco
+	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=trim \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
+		RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
+
+# The third round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
 # their SLVT twins, and the cells of paths under the hold margin at FF to their slower twins,
 # each kept only where the other check stays above its margin (flow/eco_vt.tcl). The twins have
 # the same footprint and pins and keep their wires, so no wire changes.
 ECO_VT_SETUP_MARGIN   ?= 15
 ECO_VT_PASSES         ?= 4
-eco2: eco
-	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=vt \
+eco3: eco2
+	rm -f $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO3_VARIANT) ECO_FROM=$(ECO2_VARIANT) ECO_MODE=vt \
 		ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report do-gds
 
 gds: $(FINAL_STAGE)
 

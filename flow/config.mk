@@ -127,6 +127,12 @@ export ECO_ACCESS_MOVES ?= u_qr.units\[0\].u_unit.store\[20\]\[17\]$$_DFF_P_
 # no parasitics in the session.
 export ECO_PORT_SETUP_MARGIN ?= 20
 export ECO_PORT_SETUP_ROOM ?= 150
+# The trim round takes delay cells out of data-input paths under ECO_TRIM_SETUP_PS of setup at SS
+# where every path through the cell keeps ECO_TRIM_HOLD_PS of hold at FF (ps), so that the window
+# paths sit well inside both limits ahead of the reroute.
+export ECO_TRIM_SETUP_PS ?= 20
+export ECO_TRIM_HOLD_PS ?= 20
+export ECO_TRIM_PASSES ?= 4
 # Scan-input hold in the functional timing, for the fb registers' later scan_clk in shift (18 ps
 # at FF) and the hold margin.
 export ECO_SCAN_HOLD_MARGIN ?= 28

@@ -13,12 +13,14 @@ if {![file exists $::env(RESULTS_DIR)/$source_sdc]} {
 }
 load_design $source_dir/6_final.odb $source_sdc
 # ECO_MODE = full (the first round, on the flow's routed block) repairs clock leaves, slew, setup
-# and hold, then the data-input windows and the scan inputs' hold (flow/eco_ports.tcl), and routes
-# every wire again. ECO_MODE = vt (the second round, on the first round's block) swaps cells to
-# their Vt twins, which keep their place and wires (flow/eco_vt.tcl).
+# and hold, then the data-input windows and the scan inputs' hold (flow/eco_repair.tcl,
+# flow/eco_ports.tcl). ECO_MODE = trim (the second round) takes delay cells out of data-input
+# paths that the first round's padding left short of setup (flow/eco_trim.tcl). Both route every
+# wire again. ECO_MODE = vt (the third round) swaps cells to their Vt twins, which keep their
+# place and wires (flow/eco_vt.tcl).
 set ::eco_mode [expr {[env_var_exists_and_non_empty ECO_MODE] ? $::env(ECO_MODE) : "full"}]
-if {$::eco_mode ni {full vt}} {
-    utl::error FLW 980 "ECO_MODE is $::eco_mode; it must be full or vt."
+if {$::eco_mode ni {full trim vt}} {
+    utl::error FLW 980 "ECO_MODE is $::eco_mode; it must be full, trim or vt."
 }
 set block [atc_block]
 
@@ -109,78 +111,13 @@ if {$::eco_mode eq "vt"} {
     exit
 }
 
-# CLOCK LEAVES
-# Leaf buffers far from their registers gave clock-pin slew up to 215 ps at TT against 60 ps
-# (signoff-06, seven fb leaves). A leaf whose registers see more than ECO_LEAF_SLEW_PS of clock
-# slew at either corner and whose buffer lies more than 15 um from their median gets its buffer
-# moved there. The moved nets keep their extracted parasitics until they are routed again, so
-# the repairs below see those registers' clocks as before the move, when the long wire lay on the
-# leaf (at most a few ps late; the leaf wire's delay moves ahead of the buffer).
-proc eco_slow_leaf {net} {
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
-        }
-        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-        if {$pin ne "NULL" && $pin ne "" && [get_property $pin slew_max] > $::env(ECO_LEAF_SLEW_PS)} {
-            return 1
-        }
-    }
-    return 0
+if {$::eco_mode eq "trim"} {
+    remove_fillers
+    global_route -start_incremental
+    source [file join $::env(FLOW_DIR) eco_trim.tcl]
+} else {
+    source [file join $::env(FLOW_DIR) eco_repair.tcl]
 }
-set moved_leaf_cells [atc_center_leaves 15.0 eco_slow_leaf]
-utl::info FLW 971 "Leaf centring moved [llength $moved_leaf_cells] clock cells."
-
-# REPAIR
-# Setup is repaired by sizing and Vt swap alone. Rebuffering builds its trees from the global
-# routes, which no longer reach every pin of a routed net, and stopped the first ECO with RSZ-0074
-# (eco-01). Buffer removal and gate cloning are left out as well, because they merge or split
-# routed nets.
-remove_fillers
-global_route -start_incremental
-set_dont_use $::env(DONT_USE_CELLS)
-# Data slew: the lib limit is 320 ps, and sign-off read up to 336 ps at FF on a 99-load net that
-# the ECO of signoff-06 left (one slew violation found, one buffer added). The repair here works
-# to ECO_SLEW_MARGIN percent below the limit.
-set ::env(SLEW_MARGIN) $::env(ECO_SLEW_MARGIN)
-repair_design_helper
-
-# Scan flops of larger drive have the same pins and function; the ECO may size port and path
-# registers up to them.
-unset_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
-
-# A repair that stops on a net whose stored global route misses a pin (RSZ-0074 in eco-01) keeps
-# the moves made before it, and the ECO goes on with the next repair.
-proc eco_repair {what args} {
-    if {[catch {repair_timing_helper {*}$args} message]} {
-        utl::warn FLW 959 "The $what repair stopped ($message); its moves so far are kept."
-    }
-}
-
-# The output ports miss by the clock insertion, so a first pass leaves them out and spends its
-# moves on the internal paths. A second bounded pass with the outputs in sizes the stages of the
-# output paths (as after the tree, cts-07).
-proc eco_setup_passes {} {
-    set moves [list -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-        -max_iterations $::env(ECO_SETUP_ITERATIONS)]
-    set_false_path -setup -to [all_outputs]
-    eco_repair "first setup" -setup {*}$moves
-    unset_path_exceptions -setup -to [all_outputs]
-    eco_repair "second setup" -setup {*}$moves
-}
-eco_setup_passes
-
-# The HB delay cells are freed for hold repair, as after the tree.
-set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-unset_dont_use $hold_cells
-eco_repair hold -hold -skip_buffer_removal
-source [file join $::env(FLOW_DIR) input_hold.tcl]
-set padded [atc_pad_input_hold $::env(HOLD_SLACK_MARGIN) 8 {}]
-utl::info FLW 964 "Input hold padding: $padded delay cells."
-set_dont_use $hold_cells
-
-source [file join $::env(FLOW_DIR) eco_ports.tcl]
-set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 
 # PIN ACCESS
 # The ECO's detailed routing stopped on DRT-1231 (no access point) at the D pin of
@@ -188,7 +125,7 @@ set_dont_use [get_lib_cells {*/SDFHx2_* */SDFHx3_* */SDFHx4_*}]
 # and with and without padding beside the new cells; the full route of the block had reached
 # that pin. A cell named in ECO_ACCESS_MOVES is moved two sites east before the legalization, so
 # that the router computes its access afresh and its nets are routed again.
-set access_moves [expr {[env_var_exists_and_non_empty ECO_ACCESS_MOVES] ?
+set access_moves [expr {$::eco_mode eq "full" && [env_var_exists_and_non_empty ECO_ACCESS_MOVES] ?
     $::env(ECO_ACCESS_MOVES) : ""}]
 foreach name [split $access_moves ","] {
     set name [string trim $name]

@@ -3,9 +3,9 @@
 # parasitics. The first round pads the data inputs' hold on nets that have no wire in its
 # session, and after the reroute the tc_ready paths into u_tuner/tc_state read 53 ps more at SS
 # and 19 ps more at FF than the session had timed them: setup -22 ps at SS with +48 ps of hold at
-# FF (signoff-07). Delay cells are therefore taken out again where a data-input path misses
-# ECO_TRIM_SETUP_PS of setup at SS and the cell's removal keeps ECO_TRIM_HOLD_PS of hold at FF on
-# every path through it, which centres the path in its window with room for the next reroute.
+# FF (signoff-07). Delay cells are therefore taken out again, or made smaller, where a data-input
+# path misses ECO_TRIM_SETUP_PS of setup at SS and every path through the cell keeps
+# ECO_TRIM_HOLD_PS of hold at FF, which centres the path in its window with room for the reroute.
 
 set_dont_use $::env(DONT_USE_CELLS)
 set trim_setup_target $::env(ECO_TRIM_SETUP_PS)
@@ -70,7 +70,10 @@ proc eco_trim_remove {name} {
     return 1
 }
 
+# Delay of each HB size at FF into one light load (ps), read on the first round's routed paths.
+set trim_cell_delays {1 11.0 2 17.0 3 23.0 4 30.0}
 set removed_cells 0
+set resized_cells 0
 for {set pass 1} {$pass <= $::env(ECO_TRIM_PASSES)} {incr pass} {
     set entries [lmap path [find_timing_paths -path_delay max -from $trim_inputs -group_path_count 2000 \
             -endpoint_path_count 1 -slack_max $trim_setup_target] {
@@ -101,15 +104,38 @@ for {set pass 1} {$pass <= $::env(ECO_TRIM_PASSES)} {incr pass} {
                     set fast_delay [lindex $hold_item 1]
                 }
             }
-            if {$fast_delay eq "" || $hold - $fast_delay < $trim_hold_target} {
+            if {$fast_delay eq ""} {
                 continue
             }
-            lappend chosen $name
+            # The cell is taken out where its whole delay can go, and otherwise made the smallest
+            # delay cell whose delay keeps the hold target, its delay scaled from the current
+            # cell's by the cells' delays at FF into one light load.
+            set room [expr {$hold - $trim_hold_target}]
+            set master [get_property [get_cells $name] ref_name]
+            regexp {^HB(\d)xp67_ASAP7_75t_(\w+)$} $master -> size vt
+            set action ""
+            if {$fast_delay <= $room} {
+                set action remove
+                set saved $setup_delay
+            } else {
+                for {set smaller 1} {$smaller < $size} {incr smaller} {
+                    set ratio [expr {[dict get $trim_cell_delays $smaller] / [dict get $trim_cell_delays $size]}]
+                    if {$fast_delay * (1.0 - $ratio) <= $room} {
+                        set action HB${smaller}xp67_ASAP7_75t_$vt
+                        set saved [expr {$setup_delay * (1.0 - $ratio)}]
+                        break
+                    }
+                }
+            }
+            if {$action eq ""} {
+                continue
+            }
+            lappend chosen [list $name $action]
             foreach other [concat $cells $hold_cells] {
                 dict set blocked [lindex $other 0] 1
             }
-            utl::info FLW 1001 [format "Trim: %s out (setup %.1f ps at SS, %.1f ps of it in the cell; hold %.1f ps at FF, %.1f ps of it in the cell)." \
-                $name $slack $setup_delay $hold $fast_delay]
+            utl::info FLW 1001 [format "Trim: %s %s (setup %.1f ps at SS, %.1f ps of it in the cell, %.1f ps saved; hold %.1f ps at FF, %.1f ps of it in the cell)." \
+                $name [expr {$action eq "remove" ? "out" : "to $action"}] $slack $setup_delay $saved $hold $fast_delay]
             break
         }
     }
@@ -117,14 +143,20 @@ for {set pass 1} {$pass <= $::env(ECO_TRIM_PASSES)} {incr pass} {
         utl::info FLW 1002 "Trim, pass $pass: [llength $entries] data-input endpoints under the setup target, no cell to take out."
         break
     }
-    foreach name $chosen {
-        incr removed_cells [eco_trim_remove $name]
+    foreach entry $chosen {
+        lassign $entry name action
+        if {$action eq "remove"} {
+            incr removed_cells [eco_trim_remove $name]
+        } else {
+            replace_cell [get_cells $name] [lindex [get_lib_cells */$action] 0]
+            incr resized_cells
+        }
     }
     sta::delays_invalid
-    utl::info FLW 1003 [format "Trim, pass %d: %d data-input endpoints under the setup target, %d delay cells taken out; setup %.1f ps, hold %.1f ps." \
+    utl::info FLW 1003 [format "Trim, pass %d: %d data-input endpoints under the setup target, %d delay cells taken out or made smaller; setup %.1f ps, hold %.1f ps." \
         $pass [llength $entries] [llength $chosen] [sta::worst_slack -max] [sta::worst_slack -min]]
 }
-utl::info FLW 1004 "Trim: $removed_cells delay cells taken out."
+utl::info FLW 1004 "Trim: $removed_cells delay cells taken out, $resized_cells made smaller."
 foreach port {tc_ready cx_ready m_axis_tready} {
     report_checks -path_delay max -from [get_ports $port] -format end
     report_checks -path_delay min -from [get_ports $port] -format end

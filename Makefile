@@ -1,7 +1,7 @@
 FLOW_HOME    ?= /opt/orfs/flow
 # The router's and the placer's results depend on the thread count, so both are pinned: ten
 # threads up to the clock tree, fourteen from global routing on, where detailed routing takes
-# most of the time (it peaks at about 45 GB; see route-memory).
+# most of the time (it peaked at 47.7 GB there in signoff-07; see route-memory).
 NUM_CORES    ?= 10
 ROUTE_CORES  ?= 14
 FLOW_VARIANT ?= base

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Detailed routing of the full block peaks at about 43 GB on six threads. On a machine with less
+# Detailed routing of the full block peaked at 47.7 GB on fourteen threads. On a machine with less
 # memory and swap than ROUTE_MEMORY_GB, a swap file is added under build/ before routing.
 set -euo pipefail
 

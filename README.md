@@ -87,13 +87,14 @@ The figures in the table come from the run that each row names.
 | Power of the workload | | 109 mW at TT | eco-04's block, full sign-off run |
 | SLVT share | 32% | 12.54% | eco-04, `make slvt-share` |
 
-Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06, and
-1 hour 47 and 1 hour 54 minutes in the ECO rounds' full reroutes (eco-02, eco-03), with peaks of
-44.9, 43.5 and 44.4 GB; signoff-05 took 3 hours 10 minutes on six threads. The memory grows with the first pass's progress, about 0.3 GB
-per thousand cells, while pin access takes 2 GB, and no run with other router settings was made.
-So `make route` and everything after it first run `scripts/route_memory.sh`, which adds a swap
-file under `build/` when memory and swap together are under 80 GB. That needs root; without it
-the step fails and says why.
+Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06. On
+fourteen threads (signoff-07) the first round's full reroute took 47 minutes with a peak of
+47.7 GB, and the flow's own route, which stops after two passes because the ECO routes every
+wire again, 36 minutes at 44.8 GB. The memory grows with the first pass's progress, about
+0.3 GB per thousand cells, while pin access takes 2 GB, and no run with other router settings
+was made. So `make route` and everything after it first run `scripts/route_memory.sh`, which
+adds a swap file under `build/` when memory and swap together are under 80 GB. That needs root;
+without it the step fails and says why.
 
 ## Layout of the repository
 
@@ -139,9 +140,11 @@ checks out.
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the first timing ECO round on the routed block: clock leaves, slew, setup by sizing and Vt swap,
 hold by delay cells, the data inputs' timing windows by SLVT swaps and SLVT padding, and the scan
-inputs' hold, then every wire routed again), `make eco2` (the second round: Vt swaps on the paths
-under 15 ps of setup slack and on the paths under the hold margin, which keep their wires),
-`make signoff` (the whole flow to GDS, the two ECO rounds, then the sign-off command and the own
+inputs' hold, then every wire routed again), `make eco2` (the trim round: delay cells taken out
+of, or made smaller on, the data-input paths that the padding left short of setup, then every
+wire routed again), `make eco3` (the Vt round: Vt swaps on the paths under 15 ps of setup slack
+and on the paths under the hold margin, which keep their wires),
+`make signoff` (the whole flow to GDS, the three ECO rounds, then the sign-off command and the own
 checks: clock report, SLVT share, utilization, reset simulation and scan flush), `make views`
 (the hand-off views of the block that `make signoff` judges, read back by `make views-check`),
 `make port-margins` (port-group slack with the sign-off derates, for the integration notes),

@@ -405,9 +405,13 @@ ci-early:
 	signoff run $(SIGNOFF) --early $(RESULTS)/3_place.odb --out build/signoff/early
 
 # SIGN-OFF
-# Both the sign-off command and the project's own checks run even when the other fails.
+# The project's own checks run beside the sign-off command (together about 20 GB in signoff-07),
+# and each runs even when the other fails.
 signoff: $(FINAL_STAGE) check-power-sources
+	mkdir -p build/signoff
 	status=0; \
+	$(MAKE) -k --no-print-directory own-checks > build/signoff/own-checks.log 2>&1 & own=$$!; \
 	signoff run $(SIGNOFF) -D final=$(FINAL_VARIANT) -j 8 --out build/signoff/$(DESIGN) || status=1; \
-	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own-checks.log; \
 	exit $$status

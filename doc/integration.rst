@@ -31,12 +31,10 @@ port budgets of the interface document count from the clock at these pins.
 - Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
 - There are no generated or divided clocks, and no clock leaves the block.
 
-The routed block after its two ECO rounds (run eco-03) has these trees, from the project's clock
-report on the extracted block. The third round (eco-04) changed only cells' threshold voltages
-and no wire; on its block the clock report moved by at most 0.1 ps (core 350.0 ps in func and
-354.3 ps in shift at SS, 76.4 ps across both trees in shift at SS). The port margins, power,
-IR drop and views below are those of eco-04's block. Insertion runs from the clock pin to the register clock pins,
-controller included, without derates.
+The routed block of signoff-07 after its three ECO rounds has these trees, from the project's
+clock report on the extracted block. The port margins, power, IR drop and views below are those
+of the same block. Insertion runs from the clock pin to the register clock pins, controller
+included, without derates.
 
 .. list-table::
    :header-rows: 1
@@ -47,29 +45,30 @@ controller included, without derates.
      - FF max / mean, ps
      - FF skew, ps
    * - func, ``core_clk``
-     - 349.9 / 326.8
-     - 68.8
-     - 254.9 / 233.6
-     - 56.5
+     - 351.1 / 327.5
+     - 69.4
+     - 255.8 / 234.2
+     - 56.9
    * - func, ``fb_clk``
-     - 310.7 / 290.8
+     - 310.5 / 290.7
      - 61.6
-     - 222.9 / 201.8
-     - 53.7
+     - 222.8 / 201.7
+     - 53.6
    * - shift, core tree
-     - 354.2 / 331.1
-     - 68.8
-     - 258.8 / 237.4
-     - 56.5
+     - 355.4 / 331.9
+     - 69.4
+     - 259.7 / 238.1
+     - 56.9
    * - shift, fb tree
-     - 339.5 / 319.5
+     - 339.3 / 319.5
      - 61.6
-     - 239.9 / 218.9
-     - 53.7
+     - 239.9 / 218.8
+     - 53.6
 
-Across both trees in shift the skew is 76.3 ps at SS and 72.5 ps at FF. The core tree's
-maximum in shift is 4.2 ps over the 350 ps limit, so a top that balances ``scan_clk`` to the
-block must allow 354.2 ps at SS. Capture mode clocks the trees as func does.
+Across both trees in shift the skew is 77.7 ps at SS and 73.4 ps at FF. The core tree's
+maximum is 1.1 ps over the 350 ps limit in func and 5.4 ps over it in shift, so a top that
+balances ``core_clk`` or ``scan_clk`` to the block must allow 351.1 ps and 355.4 ps at SS.
+Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
 
@@ -78,8 +77,8 @@ Port timing
 
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
-eco-04, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at SS
-and hold at FF.
+signoff-07, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at
+SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -90,50 +89,52 @@ and hold at FF.
      - Hold at FF, ps
    * - ``smp_*`` in (``fb_clk``)
      - 450
-     - 19.6
-     - 11.7
+     - 8.8
+     - 9.8
    * - ``cx_ready`` in
      - 400
-     - 98.7
-     - 13.4
+     - 13.7
+     - 22.9
    * - ``cx_*`` out
      - 400
-     - 27.5
-     - 252.7
+     - 27.2
+     - 253.1
    * - ``s_axis_t*`` in
      - 500
-     - 62.0
-     - 10.9
+     - 58.4
+     - 17.5
    * - ``s_axis_tready`` out
      - 500
-     - 74.9
-     - 224.5
+     - 73.0
+     - 225.5
    * - ``m_axis_t*`` out
      - 500
-     - 25.6
-     - 230.9
+     - 26.9
+     - 231.4
    * - ``m_axis_tready`` in
      - 500
-     - 26.3
-     - 13.9
+     - 7.5
+     - 12.3
    * - ``tc_*`` out
      - 550
-     - 14.9
-     - 231.4
+     - 17.8
+     - 228.7
    * - ``tc_ready`` in
      - 550
-     - 3.3
-     - 19.7
+     - -4.6
+     - 26.0
    * - ``scan_in`` in
      - 30% of the period
-     - 99.6
-     - 16.1
+     - 36.4
+     - 34.4
 
 These figures come from the models' constraints (each input driven by a slew in place of its
-driving cell) and are within a few ps of sign-off's. Sign-off itself misses hold at FF in shift
-at ``scan_in[1]`` by 8.6 ps (port margins in shift at FF: -1.5 ps without the driving cell),
-which the top must cover until the block is closed (see the last section). ``tc_ready`` has the least room: its paths must take between about 270 ps at FF
-and 680 ps at SS, so the top must never let it change before the clock edge at the pin.
+driving cell, ``test_mode`` free). On earlier blocks they were within a few ps of sign-off's.
+On this block ``tc_ready`` setup reads -4.6 ps here and +5.7 ps on its path in sign-off's func
+report; the cause of that difference was not traced. In shift at FF the ``scan_in`` hold is 16.8 ps here, and sign-off
+reads +1.6 ps of hold at FF in shift as the block's worst. ``tc_ready`` has the least room: its
+paths must take between about 270 ps at FF and 680 ps at SS, so the top must never let it
+change before the clock edge at the pin.
 
 Resets and the far ends
 =======================
@@ -255,7 +256,7 @@ Power
 The supply pins are ``VDD`` and ``VSS`` on the M9 straps, each rail's straps 10 um apart. The block's static
 IR drop is limited to 3% per rail. We analyse it with feed points on the M9 straps at a 40 um
 pitch and take the whole 3% at those points, so the chip top's own drop to them comes on top and
-is budgeted at the chip level. On the routed block of eco-04 the drop is 2.11% on VDD (14.8 mV,
+is budgeted at the chip level. On the routed block of signoff-07 the drop is 2.11% on VDD (14.8 mV,
 at the R-matrix macro of the first QR bank) and 1.68% on VSS.
 
 The workload run of the testbench draws 109 mW at TT in func mode on that block: 51.7 mW in the
@@ -356,21 +357,21 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views of the routed block after its three ECO rounds were built and read back in the run
-views-04 (``make views`` and ``make views-check`` on eco-04's block), with the same model
-differences as views-03 on eco-03's block. The LEF, SPEF and STIL
+The views of signoff-07's routed block after its three ECO rounds were built and read back in
+the run views-05 (``make views`` and ``make views-check``), with the same model differences as
+on every earlier block. The LEF, SPEF and STIL
 read-backs pass, with 17,775 scan cells on the eight chains. The models agree with flat timing
 within 3.0 ps at every input group, mode and corner, but the comparison still fails at the
 outputs, where ``write_timing_model`` itself falls short, as on every earlier block:
 
-- Hold at every output group is 10.0 to 23.8 ps better in the models than in flat timing. The
+- Hold at every output group is 10.2 to 23.9 ps better in the models than in flat timing. The
   tool writes one clock-to-output arc per port from the latest arrival, and a top level times
   hold with it as well.
-- Setup at ``tc_`` at FF is 6.4 ps better in the models. The tool adds the port load back at the
+- Setup at ``tc_`` at FF is 8.4 ps better in the models. The tool adds the port load back at the
   port buffer but not on the wire from the buffer to the pin.
 
 A top level must therefore not take hold at the block's outputs from the models, and must allow
-8 ps of setup at ``tc_`` and ``cx_``.
+9 ps of setup at ``tc_`` and ``cx_``.
 
 The clock controller check also runs on the routed netlist (``make occ-routed``). Both controllers
 are cut out of the routed block together with the tree to one register behind each, and are
@@ -381,24 +382,25 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On the routed blocks after eco-03
-and after eco-04 it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222
-fb launch-capture pairs (as on signoff-05's block in views-01); on eco-04's block the latency at
-the observed registers was 281.1 and 289.3 ps at SS, 192.2 and 197.8 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
+starts within 200 ps of a change may pass or be held, whole. On signoff-07's routed block
+(views-05) it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb
+launch-capture pairs, as on every routed block since signoff-05; the latency at the observed
+registers was 281.7 and 289.0 ps at SS, 192.6 and 197.5 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
 
 What is not signed off
 ======================
 
-The full sign-off run on eco-04's block (the routed block after three ECO rounds) gave SIGNOFF
-OPEN, with slack the only open check. Until a later block closes them, the top must allow for
-these misses:
+The full sign-off run on signoff-07's block after its three ECO rounds gave SIGNOFF PASS, with
+setup met by 3.0 ps at SS and hold by 1.6 ps at FF (in shift; 3.0 ps in func and capture). The
+block is not signed off, because the project's clock report misses one limit:
 
-- Hold at FF in shift mode from ``scan_in[1]`` to the first register of scan chain 1
-  (``u_capture.sample[92]``), 8.6 ps. The tester must hold ``scan_in[1]`` at least 9 ps past the
-  rising edge of ``scan_clk`` at the pin. Every other hold and every setup path meet.
-- Core insertion in shift, 354.3 ps at SS against the 350 ps limit (350.0 ps in func).
-- Output setup at ``tc_data`` at SS has 0.1 ps left.
+- Core insertion at SS is 351.1 ps in func and capture and 355.4 ps in shift, against 350 ps.
+  A top that balances its tree to the block must allow those figures.
+
+The hold margins inside the block are small, and hold inside a block can read a few ps worse in
+flat timing at a top than in the block alone, so the top should time the block flat, with its
+SPEF, before it relies on these margins.
 
 Every figure that rests on the SRAMs' timing, the Liberty models and the port margins included,
 is an estimate, because the SRAMs have typical-only views, derated by 10% at both corners.

@@ -501,3 +501,33 @@ macros.
      - -
      - 0 (router)
      - 19,082
+   * - signoff-07 (rebuild, flow to route)
+     - 1ea2a0d (flow of 6435076)
+     - routed in two passes for extraction (3,909 violations left, as set)
+     - 133,100
+     - -18.3
+     - -0.357
+     - -108.0
+     - 0
+     - -
+     - 18,962
+   * - signoff-07, eco-05 (first round) and Vt round
+     - 1ea2a0d (eco of 095c2bc)
+     - every wire routed again, 0 violations; partial sign-off run: slack -22.0 ps on tc_ready
+     - 134,382
+     - -22.0
+     - -0.227
+     - +3.8
+     - -
+     - 0 (router)
+     - 19,086
+   * - signoff-07, trim round and eco-06 (Vt round)
+     - 1ea2a0d (eco of b617451)
+     - every wire routed again, 0 violations; full sign-off run at 1412104
+     - 134,330
+     - +2.9
+     - 0.0
+     - +3.0
+     - -
+     - 0 (router)
+     - 19,082

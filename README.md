@@ -10,82 +10,78 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-06 (RTL 1ea2a0d) after its three ECO rounds
-(eco-02 to eco-04, flow of 183cfdd; core 101.74 x 508.68 um, written by `make image-routed`)
-without its supply grid: macros in two columns along the long edges with their pins facing the
-middle, the capture memories at the south end (bottom), the QR engine in the middle, and the
-tuner tables and packet interface at the north end. The long north-south wires are on M3 and M5.
+The picture shows the routed block of run signoff-07 (RTL 1ea2a0d) after its three ECO rounds
+(flow of b617451; core 101.74 x 508.68 um, written by `make image-routed`) without its supply
+grid: macros in two columns along the long edges with their pins facing the middle, the capture
+memories at the south end (bottom), the QR engine in the middle, and the tuner tables and packet
+interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off. The full sign-off run on the routed block after three ECO rounds
-(`signoff run --record` at 183cfdd on eco-04's block, `runs/eco-04.rst`) gave SIGNOFF OPEN: 28 checks pass, DRC, LVS, IR drop, clocks, electrical,
-the RTL and netlist simulations and the mutants among them, and the one open check is slack,
-with a single endpoint: hold misses by 8.6 ps at FF in shift from `scan_in[1]` to the first
-register of scan chain 1. Setup is met in every mode at every corner (+13.6 ps inside the block
-and +0.1 ps at `tc_data` at SS), and hold in func and capture (+4.0 ps at FF). Of the project's
-own checks only the clock report misses, on core insertion in shift (354.3 ps against 350 ps).
-The hand-off views of this block build and read back (`runs/views-04.rst`); their Liberty models
-still differ from flat timing at output hold, as on every earlier block, and the clock
-controller simulation passes on its routed netlist at SS and FF.
+The sign-off command passes on the block: the full run on the routed block of signoff-07 after
+its three ECO rounds (`signoff run --record` at 1412104, `runs/signoff-07.rst`) gave SIGNOFF
+PASS, with 29 checks passed and none open. Setup is met in every mode at every corner (+3.0 ps at
+SS in func and capture, the worst), and hold too (+1.6 ps at FF in shift, +3.0 ps in func and
+capture). The block is still not signed off, because one of the project's own checks misses:
+the clock report puts core insertion at SS at 351.1 ps in func and capture and 355.4 ps in shift,
+against 350 ps (`signoff/pending`). The other own checks pass, the hand-off views build and read
+back (`runs/views-05.rst`), and the clock controller simulation passes on the routed netlist at
+SS and FF. The Liberty models still differ from flat timing at output hold, as on every earlier
+block.
 
-That block was not built by one `make signoff` from a clean checkout: its flow stages come from
-signoff-06 (7185031, RTL 1ea2a0d), and its three ECO rounds ran at the commits named in their
-records. The tree options added since signoff-06 are off by default and ten threads are pinned,
-so that the flow at this commit is meant to rebuild that block; no rebuild has been run to show
-it. Such a rebuild takes about nine hours here (the flow with its detailed route, two ECO rounds
-that each route every wire again for about two hours, the third round and the sign-off run),
-longer than one working session on this machine.
+signoff-07 rebuilt the block from synthesis on a new machine, in an empty build folder, and
+repeated signoff-06 exactly up to the clock tree. It was not one uninterrupted `make signoff`:
+the flow was restarted once as global routing began, to take the new routing settings, and the
+trim and Vt rounds were started by hand after a first Vt round on the first round's block missed
+setup on `tc_ready` and the trim round was written. The stage times of that run add up to about
+six hours for a clean `make signoff` (1 hour 37 minutes to the routed block, 1 hour 15 minutes
+for the first ECO round, 1 hour 10 minutes for the trim round, 16 minutes for the Vt round and
+1 hour 10 minutes for the sign-off command, with the own checks beside it). No such run from a
+clean checkout has been made yet.
 
-signoff-06 (`runs/signoff-06.rst`) rebuilt the block from synthesis at 7185031 and routed it
-clean. Three ECO rounds on that routed block followed. The first two end in a full reroute on
-the stored guides, because every incremental route on this block has stopped on a kept pin
-without access point (DRT-1231), eight times now:
+The flow routes the block in two passes only, since the first ECO round routes every wire
+again, and the ECO runs in three rounds:
 
-- eco-02 (`make eco`, `runs/eco-02.rst`) centred the fb leaf buffers, repaired data slew,
-  closed the internal setup paths and `tc_valid` by sizing, and padded input hold. Sign-off's
-  lvs, electrical, clocks, drc, routing and ir passed on its block, and slack missed on the
-  ready inputs (setup -124.8 ps on `cx_ready`, hold -32.1 ps at FF on `tc_ready`).
-- eco-03 (`make eco2`, `runs/eco-03.rst`) works on those windows. `tc_ready` may arrive 550 ps
-  after the clock at the pin and change right at it, so its paths must take at least about
-  270 ps at FF and at most 680 ps at SS. RVT hold cells take 2.7 to 3.1 times longer at SS than
-  at FF there, SLVT ones 2.5 times, so the round swaps the cells of the tight input paths to
-  SLVT (1,226 cells, same footprints), pads them again with SLVT delay cells (707), and swaps the
-  24 functional clock gates to SLVT. It routed clean in 1 hour 54 minutes. Every ready input
-  and func and capture hold met; sign-off then missed setup by 9.3 ps at SS on 46 internal QR
-  endpoints and hold by 13.0 ps at FF in shift on 47 input paths.
-- eco-04 (`make eco3`, `runs/eco-04.rst`) swaps the LVT and RVT cells on every path under 15 ps of
-  setup slack to their SLVT twins (434 cells), which keep their place and wires, so no wire
-  changes. The 46 `smp_data` misses in shift end on D pins that `scan_en` deselects, so
-  `shift.sdc` cuts those paths, and the project's shift-exception proof covers the 96 endpoints.
-  The last miss, `scan_in[1]`, needs a delay cell; its incremental route stopped twice on
-  DRT-1231 at kept scan pins, and a full reroute did not fit in the session, so it stays open.
+- The first round (`make eco`) centres the fb leaf buffers, repairs data slew, setup by sizing
+  and hold by delay cells, works on the data inputs' narrow windows (SLVT swaps on the tight
+  input paths, SLVT delay cells, the 24 clock gates to SLVT), and pads the scan inputs' hold for
+  the later `scan_clk` arrival in shift. Every wire is then routed again, since every
+  incremental route on this block has stopped on a kept pin without access point (DRT-1231).
+- The trim round (`make eco2`) takes delay cells out of the data-input paths that the padding
+  left short of setup, or makes them smaller, where hold at FF keeps 20 ps, and routes every
+  wire again. The padding had been timed on nets without wires, and the `tc_ready` paths came
+  out 22 ps short at SS with 48 ps of hold at FF.
+- The Vt round (`make eco3`) swaps cells on the paths under 15 ps of setup to their SLVT twins
+  and cells on the paths under the 5 ps hold margin to slower twins, with no wire change.
 
 The figures in the table come from the run that each row names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,415 (133,076 after the tree) | signoff-06, 7185031 |
-| Utilization before the clock tree | 53% | 52.65% | signoff-06, 7185031 |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 183cfdd |
-| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints (96 on the sample bus) | CI on 183cfdd; eco-04's block |
+| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | signoff-07, `--record` at 1412104 |
+| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 17,775 flops | signoff-07 |
+| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-07 |
+| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,415 (133,076 after the tree, 134,330 routed) | signoff-07 (as signoff-06) |
+| Utilization before the clock tree | 53% | 52.65% | signoff-07 (as signoff-06) |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 3e1dc9c |
+| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints (96 on the sample bus) | CI on 3e1dc9c (placed block) |
 | Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | eco-04's block, full sign-off run |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | eco-04's block, full sign-off run |
-| Bench, coverage and mutants | pass | pass: 98.1% lines, 97.8% branches, mutants 90% and 85% | eco-04's block, full sign-off run |
-| Routing | clean | 0 router violations, wire 756,276 um (eco-04 changed no wire) | eco-04's block, full sign-off run |
-| LVS, DRC | clean | both pass | eco-04's block, full sign-off run |
-| Setup, routed, every mode at SS | met | met: +13.6 ps internal, +0.1 ps at `tc_data` outputs | eco-04's block, full sign-off run |
-| Hold, routed, every mode | met | func and capture met at every corner (+4.0 ps at FF); -8.6 ps at FF in shift on one endpoint, `scan_in[1]` (not met) | eco-04's block, full sign-off run |
-| Core clock insertion at SS (max) | 350 ps | 350.0 ps in func; 354.3 ps in shift (not met) | eco-04, clock report |
-| Skew within each domain at SS | 80 ps | core 68.9 ps, fb 61.6 ps | eco-04, clock report |
-| Skew across both trees in shift | 80 ps | 76.4 ps at SS, 72.5 ps at FF | eco-04, clock report |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-07, full sign-off run |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-07, full sign-off run |
+| Bench, coverage and mutants | pass | pass: 98.2% lines, 97.9% branches, mutants 90% and 85% | signoff-07, full sign-off run |
+| Routing | clean | 0 router violations, wire 756,414 um | signoff-07, full sign-off run |
+| LVS, DRC | clean | both pass | signoff-07, full sign-off run |
+| Setup, routed, every mode at SS | met | met: +3.0 ps in func and capture, +607 ps in shift | signoff-07, full sign-off run |
+| Hold, routed, every mode | met | met: +3.0 ps at FF in func and capture, +1.6 ps at FF in shift | signoff-07, full sign-off run |
+| Core clock insertion at SS (max) | 350 ps | 351.1 ps in func and capture, 355.4 ps in shift (not met) | signoff-07, clock report |
+| Skew within each domain at SS | 80 ps | core 69.4 ps, fb 61.6 ps | signoff-07, clock report |
+| Skew across both trees in shift | 80 ps | 77.7 ps at SS, 73.4 ps at FF | signoff-07, clock report |
 | Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
-| Clock pin slew at TT | 60 ps | 48.6 ps | eco-04's block, full sign-off run |
-| Port skew at port registers | 50 ps | 43.0 ps (core, SS) | eco-04's block, full sign-off run |
-| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | eco-04's block, full sign-off run |
-| Power of the workload | | 109 mW at TT | eco-04's block, full sign-off run |
-| SLVT share | 32% | 12.54% | eco-04, `make slvt-share` |
+| Clock pin slew at TT | 60 ps | 46.8 ps | signoff-07, full sign-off run |
+| Port skew at port registers | 50 ps | 43.1 ps (core, SS) | signoff-07, full sign-off run |
+| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | signoff-07, full sign-off run |
+| Power of the workload | | 109 mW at TT | signoff-07, full sign-off run |
+| SLVT share | 32% | 12.57% | signoff-07, `make slvt-share` |
 
 Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06. On
 fourteen threads (signoff-07) the first round's full reroute took 47 minutes with a peak of

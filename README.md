@@ -37,7 +37,7 @@ setup on `tc_ready` and the trim round was written. The stage times of that run 
 six hours for a clean `make signoff` (1 hour 37 minutes to the routed block, 1 hour 15 minutes
 for the first ECO round, 1 hour 10 minutes for the trim round, 16 minutes for the Vt round and
 1 hour 10 minutes for the sign-off command, with the own checks beside it). No such run from a
-clean checkout has been made yet.
+clean checkout has been made yet, and release 1.0 has not been made: it waits for that run.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:

@@ -128,8 +128,8 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 29 minutes on a clean clone of 3e1dc9c with an empty HOME, beside the flow's placement
-and clock tree on ten threads. Synthesis (9 minutes 25 seconds) and global placement (8 minutes
+it. It took 28 minutes 32 seconds on a clean clone of fd28014 with an empty HOME, on an otherwise
+idle machine (29 minutes on 3e1dc9c beside the flow's placement and clock tree). Synthesis (9 minutes 25 seconds) and global placement (8 minutes
 33 seconds) take most of that, so CI can't come near 20 minutes without leaving the placed-block
 checks out.
 

@@ -129,9 +129,11 @@ SS and hold at FF.
      - 34.4
 
 These figures come from the models' constraints (each input driven by a slew in place of its
-driving cell, ``test_mode`` free). On earlier blocks they were within a few ps of sign-off's.
-On this block ``tc_ready`` setup reads -4.6 ps here and +5.7 ps on its path in sign-off's func
-report; the cause of that difference was not traced. In shift at FF the ``scan_in`` hold is 16.8 ps here, and sign-off
+driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
+timing models do. Sign-off counts that BUFx2 into the capture clock, about 10 ps at SS, so input
+setup reads about 10 ps worse here: ``tc_ready`` -4.6 ps against +5.7 ps in sign-off's func
+mode. The block meets its budgets with the specified driver on every port, the clock ports
+included; a top that brings the clock to the pin without that driver's delay loses the 10 ps. In shift at FF the ``scan_in`` hold is 16.8 ps here, and sign-off
 reads +1.6 ps of hold at FF in shift as the block's worst. ``tc_ready`` has the least room: its
 paths must take between about 270 ps at FF and 680 ps at SS, so the top must never let it
 change before the clock edge at the pin.

@@ -32,6 +32,7 @@ The clock controller simulation on the routed netlist with SDF from the views' S
 
 ``make port-margins`` gave the port-group slack with the sign-off derates for the integration
 notes. In func at SS, ``tc_ready`` setup reads -4.6 ps there, while sign-off's func mode reads
-+5.7 ps on the ``tc_ready`` path in its report, with the driving cells in place. The margins' constraints are the
-models' (input slews in place of driving cells, ``test_mode`` free in func); which of their
-differences costs the 10 ps was not traced. Every other group has positive slack in both views.
++5.7 ps on its ``tc_ready`` path. A timing session with the models' constraints on the same
+path shows the cause: those constraints leave out the clock ports' driving cell, as the models
+must, so the capture clock reaches ``u_tuner/tc_data_q[1]`` at 256.3 ps instead of about 10 ps
+later, and the data path is the same. Every other group has positive slack in both views.

@@ -79,6 +79,19 @@ foreach net [$block getNets] {
     dict set old_pin_counts [$net getName] [llength [$net getITerms]]
 }
 
+# The data inputs, for the port windows and the trim. The test ports are left out, because
+# sign-off times them in their own modes.
+proc eco_data_inputs {} {
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        if {![string match scan_* $name] && ![string match test_* $name]} {
+            lappend inputs $port
+        }
+    }
+    return $inputs
+}
+
 # The SLVT twin of an LVT or RVT cell, and a path's cells.
 proc eco_sl_twin {cell_name} {
     if {![regsub {_ASAP7_75t_(R|L)$} $cell_name {_ASAP7_75t_SL} twin]} {

@@ -1,12 +1,5 @@
 # DATA INPUTS
-# The test ports are left out, because sign-off times them in their own modes.
-set eco_port_inputs {}
-foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    if {![string match scan_* $name] && ![string match test_* $name]} {
-        lappend eco_port_inputs $port
-    }
-}
+set eco_port_inputs [eco_data_inputs]
 
 # First load pin on a path, whose worst setup slack covers every path from the port's branch.
 proc eco_path_first_load {path} {

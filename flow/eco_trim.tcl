@@ -11,13 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set trim_setup_target $::env(ECO_TRIM_SETUP_PS)
 set trim_hold_target $::env(ECO_TRIM_HOLD_PS)
 
-set trim_inputs {}
-foreach port [all_inputs -no_clocks] {
-    set name [get_full_name $port]
-    if {![string match scan_* $name] && ![string match test_* $name]} {
-        lappend trim_inputs $port
-    }
-}
+set trim_inputs [eco_data_inputs]
 
 # Delay cells of a path with the delay of each from input pin to output pin, in path order.
 proc eco_trim_cells {path} {

@@ -22,9 +22,6 @@ ECO3_VARIANT  = $(FLOW_VARIANT)_eco3
 FINAL_STAGE  ?= eco3
 FINAL_VARIANT = $(if $(filter eco3,$(FINAL_STAGE)),$(ECO3_VARIANT),$(if $(filter eco2,$(FINAL_STAGE)),$(ECO2_VARIANT),$(if $(filter eco,$(FINAL_STAGE)),$(ECO_VARIANT),$(FLOW_VARIANT))))
 FINAL         = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(FINAL_VARIANT)
-ECO_RESULTS   = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO_VARIANT)
-ECO2_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO2_VARIANT)
-ECO3_RESULTS  = $(FLOW_WORK)/results/asap7/$(DESIGN)/$(ECO3_VARIANT)
 
 # The platform sets its own don't-use list, so ours goes on the command line. DFFHQx4 has no
 # scan twin, and SDF* stays out of synthesis because the scan swap is done by script.
@@ -82,24 +79,26 @@ final: route-memory
 # than the tree's: none for setup, and 5 ps of hold for what flat timing at the top adds.
 ECO_SETUP_MARGIN ?= 0
 ECO_HOLD_MARGIN  ?= 5
-eco: final
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) ECO_FROM=$(FLOW_VARIANT) ECO_MODE=full \
+
+# One ECO round: mode $(1), written to variant $(2) from variant $(3), with the settings $(4),
+# then the flow's final report and GDS of that variant.
+define eco_round
+	rm -f $(FLOW_WORK)/results/asap7/$(DESIGN)/$(2)/6_1_fill.odb $(FLOW_WORK)/results/asap7/$(DESIGN)/$(2)/6_1_fill.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(2) ECO_FROM=$(3) ECO_MODE=$(1) $(4) \
 		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
 		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(2) do-6_report do-gds
+endef
+
+eco: final
+	$(call eco_round,full,$(ECO_VARIANT),$(FLOW_VARIANT))
 
 # The second round takes delay cells out of the data-input paths that the first round's padding
 # left under ECO_TRIM_SETUP_PS of setup at SS, where hold at FF keeps ECO_TRIM_HOLD_PS, and routes
 # every wire again (flow/eco_trim.tcl).
 eco2: eco
-	rm -f $(ECO2_RESULTS)/6_1_fill.odb $(ECO2_RESULTS)/6_1_fill.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) ECO_FROM=$(ECO_VARIANT) ECO_MODE=trim \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO2_VARIANT) do-6_report do-gds
+	$(call eco_round,trim,$(ECO2_VARIANT),$(ECO_VARIANT))
 
 # The third round swaps the LVT and RVT cells of the paths under ECO_VT_SETUP_MARGIN at SS to
 # their SLVT twins, and the cells of paths under the hold margin at FF to their slower twins,
@@ -108,13 +107,7 @@ eco2: eco
 ECO_VT_SETUP_MARGIN   ?= 15
 ECO_VT_PASSES         ?= 4
 eco3: eco2
-	rm -f $(ECO3_RESULTS)/6_1_fill.odb $(ECO3_RESULTS)/6_1_fill.sdc
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO3_VARIANT) ECO_FROM=$(ECO2_VARIANT) ECO_MODE=vt \
-		ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-		SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN) HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) \
-		RUN_LOG_NAME_STEM=6_0_eco run
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) FLOW_VARIANT=$(ECO3_VARIANT) do-6_report do-gds
+	$(call eco_round,vt,$(ECO3_VARIANT),$(ECO2_VARIANT),ECO_VT_SETUP_MARGIN=$(ECO_VT_SETUP_MARGIN) ECO_VT_PASSES=$(ECO_VT_PASSES))
 
 gds: $(FINAL_STAGE)
 

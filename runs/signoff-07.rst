@@ -55,6 +55,13 @@ signoff-06's fully routed block.
 First ECO round (eco-05)
 ------------------------
 
+Ahead of it, the first and Vt rounds were tried on the global-routed block, with parasitics
+estimated from the global routes, and stopped before detailed routing. The trial showed the
+scan-input padding as a setup miss of 8 ps at ``u_capture.sample[92]/SI``, because the flow's
+constraints time the scan inputs against the functional clocks, where sign-off times their setup
+in shift at 10 ns. The Vt round would have made the padding faster, so the ECO session now cuts
+setup from the scan inputs (9494703).
+
 ``make eco`` at 095c2bc, on fourteen threads. The session took 18 minutes::
 
   [INFO FLW-0971] Leaf centring moved 14 clock cells.

@@ -511,6 +511,16 @@ macros.
      - 0
      - -
      - 18,962
+   * - signoff-07, trial of the ECO rounds on the global-routed block
+     - 1ea2a0d (eco of 3e1dc9c)
+     - stopped before detailed routing by design; the scan-input padding read as an 8 ps setup miss against the functional clocks, so the ECO cuts scan-input setup
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
    * - signoff-07, eco-05 (first round) and Vt round
      - 1ea2a0d (eco of 095c2bc)
      - every wire routed again, 0 violations; partial sign-off run: slack -22.0 ps on tc_ready
@@ -521,6 +531,16 @@ macros.
      - -
      - 0 (router)
      - 19,086
+   * - signoff-07, first trim run (removal only)
+     - 1ea2a0d (eco of e61c8cf)
+     - 64 delay cells out, tc_data_q still 10 to 12 ps short of setup; stopped in its detailed route
+     - -
+     - -11.7 (session, tc_ready)
+     - -
+     - -
+     - -
+     - -
+     - -
    * - signoff-07, trim round and eco-06 (Vt round)
      - 1ea2a0d (eco of b617451)
      - every wire routed again, 0 violations; full sign-off run at 1412104

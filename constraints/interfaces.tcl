@@ -1,13 +1,28 @@
-# Port budgets count from the clock at the block pin, so every delay names its clock alone.
+# Port budgets count from the clock at the block pin, which the clock port's driving cell
+# delays by about 10 ps at SS. On the tree each delay therefore names a reference pin. OpenSTA
+# reads the clock port itself as a reference ahead of its driving cell, so the reference is the
+# first cell pin (by name) on the port's net, a short wire from the port. Before the tree the
+# clocks are ideal and each delay names its clock alone.
+proc clock_pin_reference {clock} {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction==input"]
+    if {[llength $loads] == 0} {
+        error "no cell pin on the net of clock port $clock"
+    }
+    return [lindex [lsort [lmap pin $loads {get_full_name $pin}]] 0]
+}
 
 # Inputs keep a 0 ps minimum unless the flow asks for hold margin on them (input_hold_margin).
-proc port_delay {direction clock budget ports} {
+proc port_delay {direction clock budget ports args} {
+    set reference {}
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set reference [list -reference_pin [get_pins [clock_pin_reference $clock]]]
+    }
     set minimum 0
     if {$direction eq "input" && [info exists ::input_hold_margin]} {
         set minimum [expr {-$::input_hold_margin}]
     }
-    set_${direction}_delay -clock $clock -max $budget $ports
-    set_${direction}_delay -clock $clock -min $minimum $ports
+    set_${direction}_delay -clock $clock {*}$args {*}$reference -max $budget $ports
+    set_${direction}_delay -clock $clock {*}$args {*}$reference -min $minimum $ports
 }
 
 set scan_period 10000
@@ -54,4 +69,7 @@ if {$::constraint_mode eq "shift"} {
 
 # WEST EDGE, TEST CONTROL
 # test_cap_core and test_cap_fb are asynchronous and get only the bound in the crossings.
-port_delay input scan_clk $test_budget [get_ports {scan_en test_mode}]
+# The flow's own constraints launch scan_en from the falling edge (scan_en_falling).
+set scan_en_edge [expr {[info exists ::scan_en_falling] && $::scan_en_falling ? "-clock_fall" : ""}]
+port_delay input scan_clk $test_budget [get_ports test_mode]
+port_delay input scan_clk $test_budget [get_ports scan_en] {*}$scan_en_edge

@@ -63,9 +63,14 @@ already sees port paths timed from the clock at the pin.
 Port budgets
 ------------
 
-Every budget counts from the clock at the block pin, so each delay is set with its clock alone
-and no reference pin. Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives
-5 fF. The minimum delay is 0 throughout.
+Every budget counts from the clock at the block pin. Every input is driven by
+``BUFx2_ASAP7_75t_R``, the clock ports included, and every output drives 5 fF, so the clock
+reaches the pin about 10 ps after its ideal edge at SS. On the tree each delay therefore names
+a reference pin (``-reference_pin``). OpenSTA reads a clock port given as the reference ahead of
+its driving cell, so the reference is the first cell pin, by name, on the clock port's net. That
+adds the short wire from the port to that pin, and the late and early arrivals there are not
+credited against each other, which costs a few ps more. Before the tree the clocks are ideal and
+each delay names its clock alone. The minimum delay is 0 throughout.
 
 .. list-table::
    :header-rows: 1
@@ -122,6 +127,12 @@ There are no clock groups. Each path between ``core_clk`` and ``fb_clk`` gets
 domain, 1017.25 ps into the fb domain) and ``set_false_path -hold``. The bound keeps the
 settling time of each synchronizer and the spread between the bits of a pointer or a held word
 under one cycle. Each bound is named from the launching registers.
+
+A Gray pointer can step on successive edges of its own clock. Its bits then spread by the path
+bound plus the launch skew, and two steps must never be in flight on different bits at once,
+so the pointer bound is also held to the launching period less the 80 ps skew limit within a
+domain. That gives 937.25 ps for the write pointer (launched on ``fb_clk``) and 920 ps for the
+read pointer (launched on ``core_clk``).
 
 .. list-table::
    :header-rows: 1

@@ -16,6 +16,12 @@ if {![info exists ::input_hold_margin]} {
 # TEST INPUTS
 # Unlike the functional mode, scan_en and test_mode stay free here, so that repair also sees the
 # shift paths and the paths between both trees on scan_clk, and fixes their hold.
+#
+# The tester changes scan_en only while scan_clk is low, so it is launched from the falling edge.
+# With scan_en free, the controllers' clock muxes carry gating checks on it, which a rising-edge
+# launch would fail by half a period. An input delay with a reference pin must be set only once,
+# since OpenSTA can't replace it.
+set ::scan_en_falling 1
 source [file join $constraint_dir interfaces.tcl]
 source [file join $constraint_dir crossings.tcl]
 source [file join $constraint_dir multicycle.tcl]
@@ -25,10 +31,3 @@ source [file join $constraint_dir multicycle.tcl]
 # runs between scan_clk and the functional clocks in any mode. The mode files fix test_mode by
 # case analysis and need no such group.
 set_clock_groups -logically_exclusive -group scan_clk -group {core_clk fb_clk}
-
-# SCAN ENABLE
-# The tester changes scan_en only while scan_clk is low, so it is launched from the falling edge.
-# With scan_en free, the controllers' clock muxes carry gating checks on it, which a rising-edge
-# launch would fail by half a period.
-set_input_delay -clock scan_clk -clock_fall -max 3000 [get_ports scan_en]
-set_input_delay -clock scan_clk -clock_fall -min 0 [get_ports scan_en]

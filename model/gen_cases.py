@@ -1157,6 +1157,76 @@ def run_reset_held(buffers):
     return script
 
 
+def held_search(script, branch, buffer):
+    """A capture run to its end while tc_ready is low, so that its command stays queued."""
+    result = held_capture(script, branch, buffer)
+    branch, region, beats = result.refit
+    script.block.finish_refit(result)
+    script.expect_export(branch, region, beats)
+    script.wait_idle()
+
+
+def refused_capture(script, branch, buffer):
+    """CAPTURE answered BUSY, with the marker and samples sent all the same."""
+    script.packet(top.CAPTURE, branch, status=top.BUSY)
+    script.emit(OP_PLAY, flags=1, a=BUFFER[buffer], b=ARM_DELAY_FB)
+    script.emit(OP_WAIT_CORE, b=2000)
+
+
+def release_commands(script, unknown, count):
+    """tc_ready raised after a pile-up: every command leaves and its branch is known again."""
+    script.poll(top.STATUS, held_status(script, unknown), STATUS_MASK, 2000)
+    script.mode(MODE_TC_READY, 100)
+    script.wait_event(EVENT_COMMANDS, count)
+    script.poll(top.STATUS, script.block.status_word(), STATUS_MASK, 2000)
+    script.packet(top.REG_READ, top.TUNE_LATENCY, expect=[(0xFF, 0xFF)])
+
+
+def run_tc_room(buffers):
+    script = Script("tc_room", buffers, 15)
+    script.inv_gain = [0x2AAB, 0x2DB7, 0x2800, 0x2C2C]
+    script.prologue()
+    for branch, state in enumerate([0o21, 0o35, 0o12, 0o63]):
+        script.set_state(branch, state)
+    script.drain()
+
+    # Every step stays in its region, so each refitted set is exported while tc_ready is low.
+    def stay(branch):
+        state = script.block.state[branch]
+        steer(script, branch, state, state + 1 if state & 7 != 7 else state - 1)
+
+    # TWO SET_STATE COMMANDS AHEAD
+    # They fill the output and spare registers, so the search command of branch 2 waits for room
+    # and the CAPTURE of branch 3 must be refused.
+    script.phase()
+    stay(2)
+    script.drain()
+    script.mode(MODE_TC_READY, 0)
+    script.set_state(0, 0o22)
+    script.set_state(1, 0o34)
+    held_search(script, 2, "branch2")
+    refused_capture(script, 3, "branch3")
+    release_commands(script, [0, 1, 2], 3)
+    script.set_state(2, script.block.state[2])
+    script.reg_read(top.ID, wait=True)
+
+    # THREE CAPTURES AHEAD
+    script.phase()
+    for branch in range(3):
+        stay(branch)
+    script.drain()
+    script.mode(MODE_TC_READY, 0)
+    for branch, buffer in enumerate(["second0", "second1", "second2"]):
+        held_search(script, branch, buffer)
+    refused_capture(script, 3, "second3")
+    release_commands(script, [0, 1, 2], 3)
+    script.set_state(2, script.block.state[2])
+    stay(3)
+    script.capture(3, "branch3")
+    script.finish()
+    return script
+
+
 def run_shift(buffers):
     """Shift mode from the start, with no packets: the bench watches s_axis_tready leave reset."""
     script = Script("shift", buffers, 11)
@@ -1167,7 +1237,7 @@ def run_shift(buffers):
 
 RUNS = [run_workload, run_packets, run_reset_traffic, run_reset_min, run_low_signal,
         run_stale_scrub, run_second_review, run_arm, run_after_reset, run_ready, run_shift,
-        run_buffers, run_arm_held, run_reset_held]
+        run_buffers, run_arm_held, run_reset_held, run_tc_room]
 
 
 def main():

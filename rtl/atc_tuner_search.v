@@ -707,7 +707,8 @@ module atc_tuner_search (
     wire decision_valid = magnitude_gamma;
 
     // The search and SET_STATE commands are pushed into the port buffer only while its spare
-    // register is empty, so tc_ready never reaches them.
+    // register is empty, so tc_ready never reaches them. A search command that waits here holds
+    // search_busy high, which refuses the next CAPTURE, because its decision would overwrite it.
     wire tc_open = ~spare_valid & ~rst_port;
     wire tc_load_search = search_valid & tc_open;
     wire tc_load_set = set_valid & ~search_valid & tc_open;
@@ -907,7 +908,7 @@ module atc_tuner_search (
 
     // OUTPUTS
     assign sweep_busy = sweep_active;
-    assign search_busy = capture_open;
+    assign search_busy = capture_open | search_valid;
     assign state_known = known & ~command_pending;
     assign capture_count = counter;
     assign tune_latency = latency_q;

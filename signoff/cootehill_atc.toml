@@ -410,6 +410,12 @@ patch = "tests/cases/fault_pending_ignored.patch"
 command = "sh tb/run_bench.sh +test=arm_held"
 says = "FAIL: BENCH FAIL"
 
+[[fault]]
+name = "search_overwritten"
+patch = "tests/cases/fault_search_overwritten.patch"
+command = "sh tb/run_bench.sh +test=tc_room"
+says = "FAIL: BENCH FAIL"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

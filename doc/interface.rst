@@ -557,11 +557,13 @@ Captures
 ========
 
 A capture is started by CAPTURE for branch *b*. The response is OK when the block arms. It is
-BUSY when STATUS.state is not 0 or while the fb domain is in reset, and STATE_UNKNOWN when *b*'s
-state is not known. The state is also not known while a tuner command for *b* waits to be
-accepted on ``tc_``, up to the cycle after its transfer, so a CAPTURE sent while ``tc_ready`` holds
-a command for *b* back is answered STATE_UNKNOWN. The source of the samples on ``smp_`` is chosen outside the block, so the
-feedback receiver must carry branch *b* before the marker.
+BUSY when STATUS.state is not 0, while the fb domain is in reset, or while a search command waits
+for room on ``tc_`` (see `Tuner commands`_), whatever the branch. Otherwise it is STATE_UNKNOWN
+when *b*'s state is not known. The state is also not known while a tuner command for *b* waits to
+be accepted on ``tc_``, up to the cycle after its transfer, so a CAPTURE sent while ``tc_ready``
+holds a command for *b* back is answered STATE_UNKNOWN when it is not BUSY. The source of the
+samples on ``smp_`` is chosen outside the block, so the feedback receiver must carry branch *b*
+before the marker.
 
 Once armed, the block records 1,024 samples with ``smp_valid`` high, starting with the first
 sample that has ``smp_valid`` and ``smp_marker`` both high (sample 0). Cycles with ``smp_valid``
@@ -588,6 +590,11 @@ FIFO to the edge that raises ``tc_valid`` for the search command. It must not ex
 count grows if ``tc_`` is still occupied by an earlier command that has not been accepted, so the
 limit applies with ``tc_`` free.
 
+The count stops only when a search command is loaded onto the ``tc_`` pins, and saturates at 255.
+It is started by the last pop only when no count is running. While search commands wait on
+``tc_``, also for room (see `Tuner commands`_), the figure therefore includes the wait, and it can
+be that of an earlier search command than the last.
+
 At the ports, ``tc_valid`` rises at most 1,028 fb periods plus 27 core periods after the
 ``fb_clk`` edge that registers the last recorded sample, 1,072.73 ns, again with ``tc_`` free.
 After that edge the feedback side spends four edges on writing the last word, closing the
@@ -611,6 +618,11 @@ codes taken from the table entry of the commanded state.
 - SET_STATE reads the entry and queues its command. The response is OK when the command is
   queued, not when it is accepted.
 - When a search command and a SET_STATE command both wait, the search command goes first.
+
+The block holds two commands at ``tc_``, the one offered on the pins and one behind it. A command
+queued while both places are taken waits for room inside the block, where one search command and
+one SET_STATE command can wait. No CAPTURE is accepted while a search command waits for room,
+because the next capture's search command would need its place (see `Requests that meet`_).
 
 The branch's state and region in force change when its command is accepted. A branch's state is
 known (STATUS bit 12 + *b*) once a SET_STATE has supplied it and its command has been accepted.
@@ -676,6 +688,13 @@ Requests that meet
      - BUSY
    * - CAPTURE for a branch whose command waits on ``tc_``
      - STATE_UNKNOWN
+   * - CAPTURE while a search command waits for room on ``tc_``
+     - BUSY for every branch, that of the waiting command included, until the command has taken
+       its place at ``tc_``
+   * - TBL_READ, TBL_WRITE or SET_STATE while a search command waits for room on ``tc_``
+     - TBL_READ and TBL_WRITE are served. SET_STATE follows the rows above, and the command that
+       it queues waits behind the search command. A further SET_STATE then waits until that
+       command has taken its place at ``tc_``.
    * - CANCEL before the arm has been sent to the feedback side
      - The arm is withdrawn and the capture ends as CANCELLED
    * - COEF_READ and the back substitution's write of the same set

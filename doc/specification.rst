@@ -140,6 +140,11 @@ in that time, even when ``tc_ready`` holds a search command back through the who
 the capture would otherwise prefetch the old state's neighbours and record across a tuner step.
 The wait is marked by ``command_pending``, a flop, so ``tc_ready`` reaches no further logic.
 
+A search command decided while the ``tc_`` spare register is full waits in ``search_valid`` and
+its data registers, which hold one command. ``search_busy`` stays high through that wait, so the
+sequencer answers CAPTURE with BUSY and no later decision can reload the register before the
+command has entered the buffer.
+
 Refit
 -----
 
@@ -1164,8 +1169,13 @@ interface document, are:
      - A core reset with both entries of one link full, on each link in turn, with ready low
        through the reset and with ready high on the ``rst_port`` edge. On ``tc_`` the held words
        are SET_STATE commands, then a search command.
+   * - ``tc_room``
+     - ``tc_ready`` low with two SET_STATE commands, then with two search commands, ahead of a
+       search command that waits for room. The next CAPTURE is refused although its samples are
+       sent, every command leaves in order once ready rises, every branch is known again,
+       TUNE_LATENCY reads 255, and a SET_STATE for the waiting command's branch is served.
 
-The sign-off bench takes at most twelve runs, so the last three are in the extra bench of the
+The sign-off bench takes at most twelve runs, so the last four are in the extra bench of the
 sign-off configuration, with two more runs. The extra bench counts for coverage and mutants but
 not at a release, and is not simulated on the netlists:
 
@@ -1174,7 +1184,11 @@ not at a release, and is not simulated on the netlists:
   ``scan_clk``, with the ``core_clk`` pin at a different period. ``s_axis_tready`` must leave
   the core reset within 8 ``scan_clk`` edges. On a stitched netlist the flops shift their chains
   in this mode, so the run has no meaning there.
-- ``buffers``, ``arm_held`` and ``reset_held``.
+- ``buffers``, ``arm_held``, ``reset_held`` and ``tc_room``.
+
+The bench builds the block with one rotation unit. ``BENCH_ROTATION_UNITS=2 sh tb/run_bench.sh``
+builds it with two, from a copy of the top with the other default, because the bench may not
+override the block's parameters.
 
 Ready inputs
 ------------
@@ -1311,6 +1325,12 @@ the half rate on ``m_axis_`` and ``cx_``. The half-rate faults must fail the ``r
 Because the buffer runs are in the extra bench, each of the others runs its buffer run
 through tb/run_bench.sh and must print a failure. We applied each patch by hand to a copy of the
 project and saw its run fail. The sign-off faults check was not run with them.
+
+The fault ``search_overwritten`` takes ``search_valid`` out of ``search_busy``, so a CAPTURE behind
+a search command that waits for room is accepted and its decision replaces the waiting command.
+``tc_room`` must fail with it. Its first failure is the CAPTURE answered OK instead of BUSY,
+followed by the later command sent in place of the lost one, and the SET_STATE for the lost
+command's branch never answered. We saw this with one and with two rotation units.
 
 These cases are still not covered:
 

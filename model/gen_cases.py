@@ -1167,7 +1167,8 @@ def held_search(script, branch, buffer):
 
 
 def refused_capture(script, branch, buffer):
-    """CAPTURE answered BUSY, with the marker and samples sent all the same."""
+    """CAPTURE answered BUSY. The samples are sent all the same, and the wait lets a capture
+    accepted in error reach its decision."""
     script.packet(top.CAPTURE, branch, status=top.BUSY)
     script.emit(OP_PLAY, flags=1, a=BUFFER[buffer], b=ARM_DELAY_FB)
     script.emit(OP_WAIT_CORE, b=2000)

@@ -319,7 +319,8 @@ model = ["tests/models/fakeram7_64x256.v"]
 [[extra_bench]]
 top = "tb_cootehill_atc"
 files = ["tb/tb_cootehill_atc.sv"]
-plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held"]
+plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held",
+            "+test=tc_room"]
 
 # BENCH FAULTS
 # Each patch breaks one of the bench's own link, goal or shift checks, which must then fail.
@@ -407,6 +408,12 @@ says = "FAIL: BENCH FAIL"
 name = "pending_ignored"
 patch = "tests/cases/fault_pending_ignored.patch"
 command = "sh tb/run_bench.sh +test=arm_held"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "search_overwritten"
+patch = "tests/cases/fault_search_overwritten.patch"
+command = "sh tb/run_bench.sh +test=tc_room"
 says = "FAIL: BENCH FAIL"
 
 # CROSSINGS

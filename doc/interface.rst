@@ -540,7 +540,7 @@ minus the stamp (16 bits, wrapping).
 - TBL_READ returns the word with the age in [15:0], or 0xFFFF when the entry is stale.
 - TBL_WRITE stores codes, Γ and valid from the word, clears stale whatever bit 63 holds, and
   stores the stamp so that the entry's age is word[15:0]. A plain load writes age 0. An entry
-  loaded with an age of 32,768 or more goes stale when the scrub next visits it.
+  goes stale when the scrub visits it with an age of 32,768 or more.
 
 After power-up the table is undefined, so every entry must be loaded before captures give
 meaningful results.
@@ -639,8 +639,8 @@ Exports have three sources, each with at most one pending set:
 #. A tuner command accepted for a branch whose region differs from the region in force, or the
    branch's first accepted command after a core reset. The set is {branch, new region}, and its
    export starts only after the command has been accepted. Changes in quick succession may merge,
-   but the set of the branch's last region always goes out last. Branches are served lowest
-   first.
+   but the set of the branch's last region always goes out last. The order between branches is
+   free.
 #. A refit that wrote its set. The set goes out only if its region is in force for its branch in
    every cycle until the export starts. Otherwise it is dropped and stays in the store.
 #. An EXPORT packet. EXPORT answers BUSY while the set of the previous EXPORT has not started.

@@ -383,6 +383,9 @@ only when the status is OK. ``m_axis_tlast`` marks the last beat.
      - BAD_ARGUMENT
      - REG_READ of an undefined address, REG_WRITE to an undefined or read-only address
 
+With several faults the first of BAD_OPCODE, BAD_LENGTH, BAD_ARGUMENT, BUSY and STATE_UNKNOWN is
+answered.
+
 A request is answered after its last beat, so a short packet is answered when its
 ``s_axis_tlast`` arrives and the surplus beats of a long one are taken and dropped. A request
 answered with a status other than OK has no other effect.
@@ -419,7 +422,10 @@ bits read 0.
      - DIAG_FLOOR
      - RW
      - 0x0000_0000_0000_0100
-     - [31:0] floor on every diagonal element of R, Q9.22, compared unsigned
+     - [31:0] floor on every diagonal element of R, Q9.22, compared unsigned. With 0 the set is
+       also written when a diagonal element is 0. Its coefficient is then 0, and those of a lower
+       index are solved with that 0, so INV_GAIN 0, or no forward signal with FWD_FLOOR 0, gives
+       a set of zeros.
    * - 0x03
      - ARM_TIMEOUT
      - RW
@@ -550,8 +556,10 @@ Coefficient set
 
 A set is six 64-bit beats. Beat *k* (0 to 5) holds coefficient 2\ *k* in [31:0] and coefficient
 2\ *k* + 1 in [63:32]. Each coefficient is I in its low 16 bits and Q in its high 16 bits, both
-Q2.14. COEF_WRITE, COEF_READ and the export use the same layout. After power-up the store is
-undefined, so every set that can be exported must be written first.
+Q2.14. Coefficient 4\ *j* + *t* (*j* 0 to 2, *t* 0 to 3) multiplies x\|x\|\ :sup:`2j` of the
+sample *t* before the row's own, where x is the forward sample times the branch's INV_GAIN.
+COEF_WRITE, COEF_READ and the export use the same layout. After power-up the store is undefined,
+so every set that can be exported must be written first.
 
 Captures
 ========
@@ -642,7 +650,8 @@ Exports have three sources, each with at most one pending set:
    but the set of the branch's last region always goes out last. The order between branches is
    free.
 #. A refit that wrote its set. The set goes out only if its region is in force for its branch in
-   every cycle until the export starts. Otherwise it is dropped and stays in the store.
+   every cycle from the write until the export starts. Otherwise it is dropped and stays in the
+   store.
 #. An EXPORT packet. EXPORT answers BUSY while the set of the previous EXPORT has not started.
 
 When several sources wait, they go out in the order above. The export reads the whole set in one

@@ -113,7 +113,8 @@ one entry and only then advances the counter, so an entry measured in the last c
 age 1.
 
 Because the stamp wraps after 65,536 captures (about 3 s at the fastest capture rate), every
-tuning pass scrubs one entry. A 9-bit pointer walks all 512 entries. An entry whose age has
+tuning pass scrubs one entry. A 9-bit pointer walks all 512 entries. It starts at entry 0 after a
+core reset and moves to the next entry at the end of every tuning pass. An entry whose age has
 reached 32,768 gets the stale flag, unless it is the entry just written back. A stale entry reads
 with saturated age and is cleared by a new measurement or a table load. Every entry is visited
 once in 512 captures, so an old entry is stale by an age of 33,279 at the latest, long before its
@@ -144,10 +145,10 @@ Refit
 -----
 
 The basis-row generator multiplies each forward sample by the branch's inverse gain (INV_GAIN,
-taken when the refit stream starts) and forms x, x\|x\|² and x\|x\|⁴ in Q1.15. A row holds these
-three orders at taps 0 to 3 (columns 0 to 11) and the reference sample as right-hand side
-(column 12). The generator borrows the correlator's six 16 x 16 multipliers, which are idle in
-the refit pass.
+taken when the refit stream starts) and forms x, x\|x\|² and x\|x\|⁴ in Q1.15, each rounded and
+saturated. A row holds these three orders at taps 0 to 3 (columns 0 to 11) and the reference
+sample as right-hand side (column 12). The generator borrows the correlator's six 16 x 16
+multipliers, which are idle in the refit pass.
 
 The QR engine applies Givens rotations, one issued per cycle per rotation unit. Row *i* of R holds
 13 − *i* complex entries, so a row costs 12 + 11 + ... + 1 rotations on the basis columns plus

@@ -606,7 +606,8 @@ adds at most 24. In silicon a synchronizer may resolve one core cycle later.
 
 ``refit_cycles`` is the number of core cycles from the rise of ``tc_valid`` for a capture's search
 command to the first ``cx_valid`` of the refitted set's export, in a capture whose region stays
-in force. Its goal is 47,000 with one rotation unit.
+in force. Its goal is 47,000 with one rotation unit. With two units the block takes 25,219
+cycles in the testbench's workload run, against a bound of 25,300.
 
 Tuner commands
 ==============

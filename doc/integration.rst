@@ -193,6 +193,11 @@ The feedback receiver must carry the branch named in the CAPTURE before it raise
 ``smp_marker`` with ``smp_valid``. The block records 1,024 valid samples starting with the marker
 sample, so the branch must stay selected until the last of them.
 
+A CANCEL answered OK can still lose to a marker that reaches the block first, and the samples
+that follow are then recorded for the branch named in the CAPTURE. After a CANCEL the receiver
+must therefore keep that branch, or send no marker, until STATUS.state reads 0. The capture was
+cancelled only if the last result then reads CANCELLED.
+
 Test
 ====
 

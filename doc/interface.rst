@@ -573,13 +573,21 @@ feedback receiver must carry branch *b* before the marker.
 
 Once armed, the block records 1,024 samples with ``smp_valid`` high, starting with the first
 sample that has ``smp_valid`` and ``smp_marker`` both high (sample 0). Cycles with ``smp_valid``
-low are skipped, and markers are ignored at any other time.
+low are skipped, and markers are ignored at any other time. A marker counts if it is taken on the
+3rd rising edge of ``fb_clk`` after the edge that puts the CAPTURE's response header on
+``m_axis_tdata``, or later. After a capture that ended as TIMEOUT or CANCELLED the arm may first
+wait for that capture's last request handshake, and a marker then counts from the 11th edge. Each
+synchronizer that resolves late in silicon adds one edge.
 
 - If no marker arrives within ARM_TIMEOUT fb cycles of the arm, the capture ends as TIMEOUT.
 - CANCEL disarms an armed capture, which ends as CANCELLED.
 - In one fb cycle a marker wins over the timeout, and the timeout over CANCEL.
 - CANCEL always answers OK. It has no effect once recording has started or when nothing is
   armed.
+- A CANCEL answered OK can still lose to a marker that reaches the feedback side first, and the
+  capture then goes on. The cancel is certain only when STATUS.state reads 0 with last result
+  CANCELLED, and until STATUS.state reads 0 the feedback receiver must keep the branch or send no
+  marker.
 
 After the recording the tuning pass ends in one of two ways. Below FWD_FLOOR the capture ends as
 LOW_SIGNAL. Otherwise LAST_GAMMA is updated, the tuner command is sent, the measurement is

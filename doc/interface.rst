@@ -383,6 +383,9 @@ only when the status is OK. ``m_axis_tlast`` marks the last beat.
      - BAD_ARGUMENT
      - REG_READ of an undefined address, REG_WRITE to an undefined or read-only address
 
+With several faults the first of BAD_OPCODE, BAD_LENGTH, BAD_ARGUMENT, BUSY and STATE_UNKNOWN is
+answered.
+
 A request is answered after its last beat, so a short packet is answered when its
 ``s_axis_tlast`` arrives and the surplus beats of a long one are taken and dropped. A request
 answered with a status other than OK has no other effect.
@@ -419,7 +422,10 @@ bits read 0.
      - DIAG_FLOOR
      - RW
      - 0x0000_0000_0000_0100
-     - [31:0] floor on every diagonal element of R, Q9.22, compared unsigned
+     - [31:0] floor on every diagonal element of R, Q9.22, compared unsigned. With 0 the set is
+       also written when a diagonal element is 0. Its coefficient is then 0, and those of a lower
+       index are solved with that 0, so INV_GAIN 0, or no forward signal with FWD_FLOOR 0, gives
+       a set of zeros.
    * - 0x03
      - ARM_TIMEOUT
      - RW
@@ -540,7 +546,7 @@ minus the stamp (16 bits, wrapping).
 - TBL_READ returns the word with the age in [15:0], or 0xFFFF when the entry is stale.
 - TBL_WRITE stores codes, Γ and valid from the word, clears stale whatever bit 63 holds, and
   stores the stamp so that the entry's age is word[15:0]. A plain load writes age 0. An entry
-  loaded with an age of 32,768 or more goes stale when the scrub next visits it.
+  goes stale when the scrub visits it with an age of 32,768 or more.
 
 After power-up the table is undefined, so every entry must be loaded before captures give
 meaningful results.
@@ -550,8 +556,10 @@ Coefficient set
 
 A set is six 64-bit beats. Beat *k* (0 to 5) holds coefficient 2\ *k* in [31:0] and coefficient
 2\ *k* + 1 in [63:32]. Each coefficient is I in its low 16 bits and Q in its high 16 bits, both
-Q2.14. COEF_WRITE, COEF_READ and the export use the same layout. After power-up the store is
-undefined, so every set that can be exported must be written first.
+Q2.14. Coefficient 4\ *j* + *t* (*j* 0 to 2, *t* 0 to 3) multiplies x\|x\|\ :sup:`2j` of the
+sample *t* before the row's own, where x is the forward sample times the branch's INV_GAIN.
+COEF_WRITE, COEF_READ and the export use the same layout. After power-up the store is undefined,
+so every set that can be exported must be written first.
 
 Captures
 ========
@@ -567,13 +575,21 @@ before the marker.
 
 Once armed, the block records 1,024 samples with ``smp_valid`` high, starting with the first
 sample that has ``smp_valid`` and ``smp_marker`` both high (sample 0). Cycles with ``smp_valid``
-low are skipped, and markers are ignored at any other time.
+low are skipped, and markers are ignored at any other time. A marker counts if it is taken on the
+3rd rising edge of ``fb_clk`` after the edge that puts the CAPTURE's response header on
+``m_axis_tdata``, or later. After a capture that ended as TIMEOUT or CANCELLED the arm may first
+wait for that capture's last request handshake, and a marker then counts from the 11th edge. Each
+synchronizer that resolves late in silicon adds one edge.
 
 - If no marker arrives within ARM_TIMEOUT fb cycles of the arm, the capture ends as TIMEOUT.
 - CANCEL disarms an armed capture, which ends as CANCELLED.
 - In one fb cycle a marker wins over the timeout, and the timeout over CANCEL.
 - CANCEL always answers OK. It has no effect once recording has started or when nothing is
   armed.
+- A CANCEL answered OK can still lose to a marker that reaches the feedback side first, and the
+  capture then goes on. The cancel is certain only when STATUS.state reads 0 with last result
+  CANCELLED, and until STATUS.state reads 0 the feedback receiver must keep the branch or send no
+  marker.
 
 After the recording the tuning pass ends in one of two ways. Below FWD_FLOOR the capture ends as
 LOW_SIGNAL. Otherwise LAST_GAMMA is updated, the tuner command is sent, the measurement is
@@ -605,7 +621,8 @@ adds at most 24. In silicon a synchronizer may resolve one core cycle later.
 
 ``refit_cycles`` is the number of core cycles from the rise of ``tc_valid`` for a capture's search
 command to the first ``cx_valid`` of the refitted set's export, in a capture whose region stays
-in force. Its goal is 47,000 with one rotation unit.
+in force. Its goal is 47,000 with one rotation unit. With two units the block takes 25,219
+cycles in the testbench's workload run, against a bound of 25,300.
 
 Tuner commands
 ==============
@@ -651,10 +668,11 @@ Exports have three sources, each with at most one pending set:
 #. A tuner command accepted for a branch whose region differs from the region in force, or the
    branch's first accepted command after a core reset. The set is {branch, new region}, and its
    export starts only after the command has been accepted. Changes in quick succession may merge,
-   but the set of the branch's last region always goes out last. Branches are served lowest
-   first.
+   but the set of the branch's last region always goes out last. The order between branches is
+   free.
 #. A refit that wrote its set. The set goes out only if its region is in force for its branch in
-   every cycle until the export starts. Otherwise it is dropped and stays in the store.
+   every cycle from the write until the export starts. Otherwise it is dropped and stays in the
+   store.
 #. An EXPORT packet. EXPORT answers BUSY while the set of the previous EXPORT has not started.
 
 When several sources wait, they go out in the order above. The export reads the whole set in one

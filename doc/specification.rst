@@ -113,7 +113,8 @@ one entry and only then advances the counter, so an entry measured in the last c
 age 1.
 
 Because the stamp wraps after 65,536 captures (about 3 s at the fastest capture rate), every
-tuning pass scrubs one entry. A 9-bit pointer walks all 512 entries. An entry whose age has
+tuning pass scrubs one entry. A 9-bit pointer walks all 512 entries. It starts at entry 0 after a
+core reset and moves to the next entry at the end of every tuning pass. An entry whose age has
 reached 32,768 gets the stale flag, unless it is the entry just written back. A stale entry reads
 with saturated age and is cleared by a new measurement or a table load. Every entry is visited
 once in 512 captures, so an old entry is stale by an age of 33,279 at the latest, long before its
@@ -149,10 +150,10 @@ Refit
 -----
 
 The basis-row generator multiplies each forward sample by the branch's inverse gain (INV_GAIN,
-taken when the refit stream starts) and forms x, x\|x\|² and x\|x\|⁴ in Q1.15. A row holds these
-three orders at taps 0 to 3 (columns 0 to 11) and the reference sample as right-hand side
-(column 12). The generator borrows the correlator's six 16 x 16 multipliers, which are idle in
-the refit pass.
+taken when the refit stream starts) and forms x, x\|x\|² and x\|x\|⁴ in Q1.15, each rounded and
+saturated. A row holds these three orders at taps 0 to 3 (columns 0 to 11) and the reference
+sample as right-hand side (column 12). The generator borrows the correlator's six 16 x 16
+multipliers, which are idle in the refit pass.
 
 The QR engine applies Givens rotations, one issued per cycle per rotation unit. Row *i* of R holds
 13 − *i* complex entries, so a row costs 12 + 11 + ... + 1 rotations on the basis columns plus
@@ -165,6 +166,14 @@ product per cycle on the multipliers of rotation unit 0 while the engine is idle
 rotation unit's reciprocal, and rounds and saturates each coefficient to Q2.14. It writes the set
 only if every diagonal element is at least DIAG_FLOOR (Q9.22, compared unsigned). Otherwise the
 capture ends as DIAG_FLOOR and the stored set is kept.
+
+A written set c is accurate to 1.5 Q1.15 steps rms against the exact least-squares solution
+c_ls of its 512 rows. That is, with A the rows' 12 basis columns, the rms of A(c − c_ls) over the
+rows is at most 1.5 steps, so the fit error exceeds the optimum by no more. We computed this with
+the model against a double-precision solution of the same rows for 47 written sets of the
+testbench's PA model (gain 1.3 to 1.7, load 0.1 to 0.5, level 0.12 to 0.32, INV_GAIN within 20%
+of 1/G or left at 1.0). The worst was 1.33 and the mean 0.46, where c_ls rounded to Q2.14 alone
+gives up to 1.01.
 
 The Python model in model/atc_model computes every step above bit for bit. The RTL and the
 testbench are checked against it.
@@ -1039,7 +1048,8 @@ units), and back substitution takes 184 cycles. That leaves 47,000 − 46,439 �
 the goal for the delay of the first element after ``tc_valid`` and for the export's SRAM read and
 two slices, which take under 100 cycles. The workload run measures 46,706 cycles with the output
 buffers in place. The margin is less than one cycle per row, so the rotation schedule may never
-stall in steady state.
+stall in steady state. With two units the same parts come to at most 24,952 + 184 + 100 = 25,236
+cycles, which sets the two-unit bound of the interface document.
 
 Clock insertion
 ---------------

@@ -445,7 +445,8 @@ bits read 0.
      - TUNE_LATENCY
      - RO
      - 0
-     - [7:0] latency of the last search command, saturating at 255
+     - [7:0] tuning latency of the last capture whose count has stopped (see `Latency
+       figures`_), saturating at 255
    * - 0x12
      - LAST_GAMMA
      - RO
@@ -602,14 +603,15 @@ Latency figures
 ---------------
 
 TUNE_LATENCY counts the core cycles from the edge that pops the last tuning-pass sample from the
-FIFO to the edge that raises ``tc_valid`` for the search command. It must not exceed 24. The
-count grows if ``tc_`` is still occupied by an earlier command that has not been accepted, so the
-limit applies with ``tc_`` free.
+FIFO to the edge on which the search command enters the ``tc_`` output register, which raises
+``tc_valid`` when ``tc_`` was free. It must not exceed 24. The count grows while ``tc_`` is still
+occupied by an earlier command that has not been accepted, so the limit applies with ``tc_``
+free. The register keeps the previous figure until the count stops.
 
-The count stops only when a search command is loaded onto the ``tc_`` pins, and saturates at 255.
-It is started by the last pop only when no count is running. While search commands wait on
-``tc_``, also for room (see `Tuner commands`_), the figure therefore includes the wait, and it can
-be that of an earlier search command than the last.
+The count saturates at 255. It is started by the last pop only when no count is running, and it
+stops on the first edge on which the output register holds a search command that has not been
+accepted. If an earlier capture's search command is still offered on ``tc_`` when the count
+starts, the count therefore stops on that command one cycle after it started, and reads 1.
 
 At the ports, ``tc_valid`` rises at most 1,028 fb periods plus 27 core periods after the
 ``fb_clk`` edge that registers the last recorded sample, 1,072.73 ns, again with ``tc_`` free.
@@ -692,9 +694,11 @@ Requests that meet
      - The search decides on the written word. For the current entry the write-back keeps the
        written codes and replaces Γ, flags and stamp.
    * - TBL_READ, TBL_WRITE or SET_STATE arriving after the tuning pass has ended (last sample
-       popped or Γ known), before the capture's write-back, scrub write and command are done
-     - The request waits and is then served. TBL_READ returns the written-back word (age 1, valid,
-       not stale). TBL_WRITE overwrites it.
+       popped or Γ known), before the capture's write-back and scrub write are done and its
+       command is decided
+     - The request waits until then and is served, even while the command still waits on
+       ``tc_`` (SET_STATE as in the rows below). TBL_READ returns the written-back word (age 1,
+       valid, not stale). TBL_WRITE overwrites it.
    * - A table request in progress when the tuning pass ends
      - It completes first and the search sees it
    * - SET_STATE for the branch of an open capture

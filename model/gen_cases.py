@@ -31,6 +31,8 @@ OP_CLEAR = 0x0D
 OP_FIGURES = 0x0E
 OP_END = 0x0F
 OP_STALLS = 0x10
+OP_REFIT_WAIT = 0x11
+OP_REFIT_OUTCOME = 0x12
 
 MODE_SAXIS_VALID = 1
 MODE_MAXIS_READY = 2
@@ -1157,6 +1159,46 @@ def run_reset_held(buffers):
     return script
 
 
+def run_refit_end_reset(buffers):
+    """Minimum fb resets swept across the end of a refit whose region stays in force."""
+    script = Script("refit_end_reset", buffers, 12)
+    script.inv_gain = [0x2AAB, 0x2DB7, 0x2800, 0x2C2C]
+    script.prologue(table=False)
+    branch, state = 2, 0o12
+    set_index = (branch << 4) | top.region_of(state)
+    script.load_table(entries=neighbourhood(branch, state))
+    script.set_state(branch, state)
+    steer(script, branch, state, state)
+    script.drain()
+
+    # The first refit ends undisturbed and gives the bench the export's latency.
+    script.phase()
+    script.capture(branch, "branch2", check=False)
+
+    # The reset falls from 4 to 16 core cycles before the export is due.
+    samples = script.buffers[BUFFER["branch2"]]
+    for early in range(4, 17):
+        script.phase()
+        old_beats = script.random_set()
+        script.coef_write(set_index, old_beats)
+        result = script.block.capture(branch, samples)
+        assert result.new_state == state and result.refit[2] is not None
+        new_beats = result.refit[2]
+        script.expect_command(result.command, bound=True)
+        script.expect_exports(result.exports, refit_too=False)
+        script.expect_export(branch, top.region_of(state), new_beats, refit=True)
+        script.packet(top.CAPTURE, branch, wait=True)
+        script.emit(OP_PLAY, a=BUFFER["branch2"], b=ARM_DELAY_FB)
+        script.emit(OP_REFIT_WAIT, b=early)
+        script.reset(RESET_FB)
+        script.wait_idle()
+        script.emit(OP_REFIT_OUTCOME, a=set_index)
+        script.words.extend(old_beats + new_beats)
+        script.drain()
+    script.finish()
+    return script
+
+
 def run_shift(buffers):
     """Shift mode from the start, with no packets: the bench watches s_axis_tready leave reset."""
     script = Script("shift", buffers, 11)
@@ -1167,7 +1209,7 @@ def run_shift(buffers):
 
 RUNS = [run_workload, run_packets, run_reset_traffic, run_reset_min, run_low_signal,
         run_stale_scrub, run_second_review, run_arm, run_after_reset, run_ready, run_shift,
-        run_buffers, run_arm_held, run_reset_held]
+        run_buffers, run_arm_held, run_reset_held, run_refit_end_reset]
 
 
 def main():

@@ -2,7 +2,11 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
+units=${ROTATION_UNITS:-1}
 out=${BENCH_OUT:-$root/build/tb/bench}
+if [ "$units" != 1 ]; then
+  out=${BENCH_OUT:-$root/build/tb/bench_units$units}
+fi
 
 # The sign-off bench in design.json holds these twelve, the most it takes.
 runs="+test=workload
@@ -25,7 +29,8 @@ extra_runs="+test=ready +seed=2
 +test=shift
 +test=buffers
 +test=arm_held
-+test=reset_held"
++test=reset_held
++test=refit_end_reset"
 if [ "${BENCH_EXTRA:-1}" = 1 ]; then
   runs="$runs
 $extra_runs"
@@ -44,9 +49,19 @@ cd "$root" || exit 1
 python3 -B model/gen_cases.py > "$out/cases.log" || { cat "$out/cases.log"; echo "CASES FAILED"; exit 1; }
 
 # BUILD
+# ROTATION_UNITS=2 builds the top from a copy with that default, because the sign-off bench must
+# not override the design's parameters.
+sources=$(ls rtl/*.v)
+if [ "$units" != 1 ]; then
+  mkdir -p "$out/rtl"
+  sed "s/parameter ROTATION_UNITS = 1\$/parameter ROTATION_UNITS = $units/" rtl/cootehill_atc.v > "$out/rtl/cootehill_atc.v"
+  grep -q "parameter ROTATION_UNITS = $units\$" "$out/rtl/cootehill_atc.v" || { echo "BUILD FAILED (ROTATION_UNITS)"; exit 1; }
+  sources="$(ls rtl/*.v | grep -v '^rtl/cootehill_atc.v$') $out/rtl/cootehill_atc.v"
+fi
+# shellcheck disable=SC2086
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_cootehill_atc --Mdir "$out/obj" -o tb_cootehill_atc \
-  tb/tb_cootehill_atc.sv rtl/*.v tests/models/*.v > "$out/build.log" 2>&1
+  tb/tb_cootehill_atc.sv $sources tests/models/*.v > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$out/build.log"
   echo "BUILD FAILED"

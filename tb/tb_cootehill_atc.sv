@@ -20,6 +20,8 @@ module tb_cootehill_atc;
   localparam int OP_FIGURES = 8'h0E;
   localparam int OP_END = 8'h0F;
   localparam int OP_STALLS = 8'h10;
+  localparam int OP_REFIT_WAIT = 8'h11;
+  localparam int OP_REFIT_OUTCOME = 8'h12;
 
   localparam int SCRIPT_WORDS = 65536;
   localparam int SAMPLE_WORDS = 10 * 1024;
@@ -515,6 +517,7 @@ module tb_cootehill_atc;
   real export_start_time = 0.0;
   bit export_started = 1'b0;
   int refit_cycles_max = -1;
+  int last_refit_cycles = -1;
 
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -548,6 +551,7 @@ module tb_cootehill_atc;
               int cycles;
               cycles = int'((export_start_time - command_time) / core_period + 0.5);
               $display("NOTE refit export %0d core cycles after tc_valid", cycles);
+              last_refit_cycles = cycles;
               if (cycles > refit_cycles_max) refit_cycles_max = cycles;
             end
           end
@@ -867,6 +871,73 @@ module tb_cootehill_atc;
       $display("NOTE smallest margin to the port-visible latency bound %0.3f ns", bound_margin_min);
   endtask
 
+  // RESET AT THE END OF A REFIT
+  // A reset near the end of a refit may end the capture either way. The result, REFIT_COUNT, the
+  // stored set and the refit export must then agree: DONE with the new set, or ABORTED_RESET with
+  // the old one and no export.
+  logic [63:0] trial_refits = '0;
+  longint trial_exports = 0;
+  int trial_early = 0;
+
+  task automatic run_refit_wait(input logic [63:0] word);
+    longint rises;
+    longint start;
+    rises = tc_rise_count;
+    trial_early = int'(word[31:0]);
+    trial_exports = export_set_count;
+    read_register(8'h13, trial_refits);
+    start = core_cycle;
+    while (tc_rise_count == rises) begin
+      @(posedge core_clk);
+      if (core_cycle - start > 200000) begin
+        fail("no tuner command for the refit end reset");
+        return;
+      end
+    end
+    if (last_refit_cycles < 0) begin
+      fail("no refit export measured before the refit end reset");
+      return;
+    end
+    repeat (last_refit_cycles - trial_early) @(posedge core_clk);
+  endtask
+
+  task automatic run_refit_outcome(input logic [63:0] word);
+    logic [63:0] old_set [6];
+    logic [63:0] new_set [6];
+    logic [63:0] beats [$];
+    logic [63:0] status;
+    logic [63:0] refits;
+    logic [63:0] value;
+    bit stored_old;
+    bit stored_new;
+    for (int k = 0; k < 6; k++) old_set[k] = next_word();
+    for (int k = 0; k < 6; k++) new_set[k] = next_word();
+    read_register(8'h10, status);
+    read_register(8'h13, refits);
+    beats.push_back({8'h06, 8'(POLL_TAG), 40'h0, 2'b00, word[37:32]});
+    send_request(beats, 8'h00, 6, value);
+    stored_old = 1'b1;
+    stored_new = 1'b1;
+    for (int k = 0; k < 6; k++) begin
+      if (response_data[POLL_TAG][k] != old_set[k]) stored_old = 1'b0;
+      if (response_data[POLL_TAG][k] != new_set[k]) stored_new = 1'b0;
+    end
+    $display("NOTE refit end reset %0d cycles early: result %0d, %0d refits written, new set %0b, %0d exports",
+             trial_early, status[7:4], refits[15:0], stored_new, export_set_count - trial_exports);
+    if (status[7:4] == 4'd1) begin
+      if (refits[15:0] != trial_refits[15:0] + 16'd1) fail("DONE but REFIT_COUNT did not advance");
+      if (!stored_new) fail("DONE but the store does not hold the refitted set");
+      if (export_set_count != trial_exports + 1) fail("DONE but the refitted set was not exported");
+    end else if (status[7:4] == 4'd6) begin
+      if (refits[15:0] != trial_refits[15:0]) fail("ABORTED_RESET but REFIT_COUNT advanced");
+      if (!stored_old) fail("ABORTED_RESET but the store does not hold the old set");
+      if (export_set_count != trial_exports) fail("ABORTED_RESET but the refitted set was exported");
+      else if (export_queue.size() > 0) void'(export_queue.pop_back());
+    end else begin
+      fail($sformatf("refit end reset gave result %0d", status[7:4]));
+    end
+  endtask
+
   task automatic run_script();
     logic [63:0] word;
     bit running;
@@ -934,6 +1005,8 @@ module tb_cootehill_atc;
         OP_FIGURES: print_figures();
         OP_END: running = 1'b0;
         OP_STALLS: check_stalls(word);
+        OP_REFIT_WAIT: run_refit_wait(word);
+        OP_REFIT_OUTCOME: run_refit_outcome(word);
         default: begin
           fail($sformatf("bad script word %016h at %0d", word, pc - 1));
           running = 1'b0;

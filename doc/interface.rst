@@ -575,8 +575,9 @@ low are skipped, and markers are ignored at any other time.
 
 After the recording the tuning pass ends in one of two ways. Below FWD_FLOOR the capture ends as
 LOW_SIGNAL. Otherwise LAST_GAMMA is updated, the tuner command is sent, the measurement is
-written back, and the refit follows. The refit ends as DONE or DIAG_FLOOR and writes set
-{*b*, region in force when the CAPTURE was accepted}.
+written back, and the refit follows. The refit ends as DONE or DIAG_FLOOR. Only DONE writes set
+{*b*, region in force when the CAPTURE was accepted}, on the edge after the block returns to idle,
+and the set's export and REFIT_COUNT follow the same decision.
 
 The outcome of every capture is read from STATUS when STATUS.state has returned to 0.
 
@@ -678,12 +679,12 @@ Requests that meet
      - STATE_UNKNOWN
    * - CANCEL before the arm has been sent to the feedback side
      - The arm is withdrawn and the capture ends as CANCELLED
-   * - COEF_READ and the back substitution's write of the same set
+   * - COEF_READ and the refit's write of the same set
      - The write goes first in the same cycle. The read returns the set as stored in the cycle
        it is issued, so the old set only if issued earlier. A set is never mixed.
-   * - COEF_WRITE and the back substitution's write of the same set in one cycle
+   * - COEF_WRITE and the refit's write of the same set in one cycle
      - The refit writes first and the packet's set stays. Otherwise the later write stays.
-   * - An export and the back substitution's write of the same set
+   * - An export and the refit's write of the same set
      - The write goes first in the same cycle. An export started before the write carries the old
        set, and the refit's own export follows if its region is in force.
    * - Refit export pending when the region changes
@@ -763,7 +764,9 @@ Feedback reset alone
 - The capture unit and the FIFO write side are reset, and through the peer reset the FIFO read
   side and every core unit on the capture path.
 - A capture in state 1, 2 or 3 ends as ABORTED_RESET. If Γ was already known, its tuner command
-  and table write-back still complete, but no set is written.
+  and table write-back still complete, but no set is written or exported and REFIT_COUNT stays.
+  This holds up to the edge on which the refit would end as DONE. A peer reset seen after that
+  edge leaves the DONE capture, its write, count and export as they are.
 - The core ports keep working and the configuration is kept. CAPTURE answers BUSY while the
   peer reset is high, which ends 2 to 3 core edges after the fb domain's internal reset falls.
 - Samples on ``smp_`` are ignored while the fb domain is in reset.

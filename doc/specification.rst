@@ -157,9 +157,14 @@ diagonal stays real and non-negative.
 
 Back substitution solves c_i = (y_i − Σ_{j>i} R_ij c_j) / R_ii from i = 11 down to 0, one complex
 product per cycle on the multipliers of rotation unit 0 while the engine is idle, reusing the
-rotation unit's reciprocal, and rounds and saturates each coefficient to Q2.14. It writes the set
-only if every diagonal element is at least DIAG_FLOOR (Q9.22, compared unsigned). Otherwise the
-capture ends as DIAG_FLOOR and the stored set is kept.
+rotation unit's reciprocal, and rounds and saturates each coefficient to Q2.14. The set is
+written only if every diagonal element is at least DIAG_FLOOR (Q9.22, compared unsigned).
+Otherwise the capture ends as DIAG_FLOOR and the stored set is kept.
+
+Back substitution holds the solved set, and the sequencer writes it on the edge after it ends
+the capture as DONE. The write, the refit export and REFIT_COUNT thus come from the same decision
+as the result. A peer reset that reaches the sequencer first ends the capture as ABORTED_RESET,
+and the store, which the peer reset does not reach, keeps the old set.
 
 The Python model in model/atc_model computes every step above bit for bit. The RTL and the
 testbench are checked against it.
@@ -964,7 +969,7 @@ rules from this:
      - 64 + 6
      - output register of the basis generator (``u_elem_reg``) only
    * - Coefficient set write
-     - back substitution to the coefficient store
+     - back substitution to the coefficient store, write enable from the sequencer
      - 384 + 7
      - none (under 100 um)
    * - Export

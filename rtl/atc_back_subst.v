@@ -265,6 +265,8 @@ module atc_back_subst (
         end
 
     // OUTPUT
+    // The set and its index hold until the next start, because the store takes them only when
+    // the sequencer ends the capture as DONE, two or more edges after set_valid.
     function [15:0] round_output;
         input [23:0] value;
         reg   [24:0] rounded;

@@ -50,6 +50,7 @@ module atc_sequencer (
     input              qr_done,
     input              bs_written,
     input              bs_refused,
+    output reg         set_write,        // store write of the solved set
 
     // STATUS
     output reg [2:0]   status_state,
@@ -318,18 +319,19 @@ module atc_sequencer (
         end
     end
 
-    // REFIT COUNTERS
-    // The counts are bumped on the edge after the capture ends, so that their carry chains start
-    // from a flop rather than from the status crossing.
-    reg count_written;
+    // SET WRITE AND REFIT COUNTERS
+    // The solved set is written to the store, and the count bumped, on the edge after the capture
+    // ends as DONE. Taking the write from the result rather than from back substitution keeps a
+    // peer reset at the end of the refit from writing a set whose capture ends as ABORTED_RESET.
+    // The flops also start the counters' carry chains away from the status crossing.
     reg count_refused;
 
     always @(posedge clk) begin
         if (rst) begin
-            count_written <= 1'b0;
+            set_write <= 1'b0;
             count_refused <= 1'b0;
         end else begin
-            count_written <= finish_result == RESULT_DONE;
+            set_write <= finish_result == RESULT_DONE;
             count_refused <= finish_result == RESULT_DIAG_FLOOR;
         end
     end
@@ -339,7 +341,7 @@ module atc_sequencer (
             refit_written <= 16'd0;
             refit_refused <= 16'd0;
         end else begin
-            if (count_written)
+            if (set_write)
                 refit_written <= refit_written + 16'd1;
             if (count_refused)
                 refit_refused <= refit_refused + 16'd1;

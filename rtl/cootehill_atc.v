@@ -349,6 +349,7 @@ module cootehill_atc #(
 
     wire [3:0]   capture_region;
     wire         set_valid;
+    wire         set_write;
     wire [5:0]   set_index;
     wire [383:0] set_coef;
     wire         set_refused;
@@ -450,7 +451,7 @@ module cootehill_atc #(
         .rst                   (core_rst),
         .rst_port              (core_rst_port),
         .scan_en               (scan_en),
-        .bs_valid              (set_valid),
+        .bs_valid              (set_write),
         .bs_set                (set_index),
         .bs_coef               (set_coef),
         .pk_req                (coef_req),
@@ -521,6 +522,7 @@ module cootehill_atc #(
         .qr_done          (qr_done),
         .bs_written       (set_valid),
         .bs_refused       (set_refused),
+        .set_write        (set_write),
         .status_state     (status_state),
         .last_result      (last_result),
         .last_branch      (last_branch),

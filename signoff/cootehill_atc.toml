@@ -409,6 +409,13 @@ patch = "tests/cases/fault_pending_ignored.patch"
 command = "sh tb/run_bench.sh +test=arm_held"
 says = "FAIL: BENCH FAIL"
 
+# REFIT WRITE FAULT
+[[fault]]
+name = "refit_end_reset"
+patch = "tests/cases/fault_refit_end_reset.patch"
+command = "sh tb/run_bench.sh +test=refit_end_reset"
+says = "FAIL: BENCH FAIL"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -320,7 +320,7 @@ model = ["tests/models/fakeram7_64x256.v"]
 top = "tb_cootehill_atc"
 files = ["tb/tb_cootehill_atc.sv"]
 plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held",
-            "+test=tc_room"]
+            "+test=tc_room", "+test=refit_end_reset"]
 
 # BENCH FAULTS
 # Each patch breaks one of the bench's own link, goal or shift checks, which must then fail.
@@ -414,6 +414,12 @@ says = "FAIL: BENCH FAIL"
 name = "search_overwritten"
 patch = "tests/cases/fault_search_overwritten.patch"
 command = "sh tb/run_bench.sh +test=tc_room"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "refit_end_reset"
+patch = "tests/cases/fault_refit_end_reset.patch"
+command = "sh tb/run_bench.sh +test=refit_end_reset"
 says = "FAIL: BENCH FAIL"
 
 # CROSSINGS

@@ -26,7 +26,8 @@ extra_runs="+test=ready +seed=2
 +test=buffers
 +test=arm_held
 +test=reset_held
-+test=tc_room"
++test=tc_room
++test=refit_end_reset"
 if [ "${BENCH_EXTRA:-1}" = 1 ]; then
   runs="$runs
 $extra_runs"

@@ -1157,6 +1157,61 @@ def run_reset_held(buffers):
     return script
 
 
+def run_refit_held(buffers):
+    script = Script("refit_held", buffers, 15)
+    script.inv_gain = [0x2AAB, 0x2DB7, 0x2800, 0x2C2C]
+    script.prologue()
+    start = [0o21, 0o35, 0o12, 0o63]
+    for branch in range(4):
+        script.set_state(branch, start[branch])
+    script.drain()
+    script.mode(MODE_SAXIS_VALID, 100)
+
+    # EXPORT ENGINE HELD
+    # cx_ready stays low, so the first EXPORT holds the engine and the second waits.
+    script.phase()
+    script.mode(MODE_CX_READY, 0)
+    started, waiting = 0o17, 0o45
+    script.packet(top.EXPORT, started)
+    script.emit(OP_WAIT_CORE, b=20)
+    script.packet(top.EXPORT, waiting)
+    script.emit(OP_WAIT_CORE, b=20)
+    script.packet(top.EXPORT, 0o26, status=top.BUSY)
+
+    # REFITS BEHIND IT
+    # Each search steps inside its region, so every refitted set stays in force. The branches
+    # are refitted out of their numeric order, so the sets must go out in the order written.
+    refits = []
+    for branch in (3, 0, 2):
+        script.phase()
+        state = script.block.state[branch]
+        steer(script, branch, state, state + 1 if state & 7 != 7 else state - 1)
+        result = script.capture(branch, f"branch{branch}", wait_refit=False)
+        script.wait_idle()
+        written = script.block.finish_refit(result)
+        if not written:
+            raise RuntimeError(f"refit of branch {branch} wrote no exported set")
+        refits.extend(written)
+        script.poll(top.STATUS, script.block.status_word(), STATUS_MASK, 2000)
+        script.reg_read(top.REFIT_COUNT)
+        script.drain()
+
+    # A SET_STATE moves branch 0 to another region, which drops its refitted set and exports
+    # the new region's set ahead of the other refits.
+    script.phase()
+    script.expect_export(started >> 4, started & 15, script.block.sets[started])
+    script.set_state(0, away_state(script.block.state[0]))
+    script.emit(OP_WAIT_CORE, b=50)
+    for branch, region, beats, _ in refits:
+        if script.block.region_in_force[branch] == region:
+            script.expect_export(branch, region, beats)
+    script.expect_export(waiting >> 4, waiting & 15, script.block.sets[waiting])
+    script.mode(MODE_CX_READY, 100)
+    script.drain()
+    script.finish()
+    return script
+
+
 def run_shift(buffers):
     """Shift mode from the start, with no packets: the bench watches s_axis_tready leave reset."""
     script = Script("shift", buffers, 11)
@@ -1167,7 +1222,7 @@ def run_shift(buffers):
 
 RUNS = [run_workload, run_packets, run_reset_traffic, run_reset_min, run_low_signal,
         run_stale_scrub, run_second_review, run_arm, run_after_reset, run_ready, run_shift,
-        run_buffers, run_arm_held, run_reset_held]
+        run_buffers, run_arm_held, run_reset_held, run_refit_held]
 
 
 def main():

@@ -319,7 +319,7 @@ model = ["tests/models/fakeram7_64x256.v"]
 [[extra_bench]]
 top = "tb_cootehill_atc"
 files = ["tb/tb_cootehill_atc.sv"]
-plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held"]
+plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held", "+test=refit_held"]
 
 # BENCH FAULTS
 # Each patch breaks one of the bench's own link, goal or shift checks, which must then fail.

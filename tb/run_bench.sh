@@ -25,7 +25,8 @@ extra_runs="+test=ready +seed=2
 +test=shift
 +test=buffers
 +test=arm_held
-+test=reset_held"
++test=reset_held
++test=refit_held"
 if [ "${BENCH_EXTRA:-1}" = 1 ]; then
   runs="$runs
 $extra_runs"

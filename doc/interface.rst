@@ -634,16 +634,20 @@ An export is a set of seven beats on ``cx_``, and sets are never interleaved.
    * - 6 only
      - ``cx_swap`` high. The actuator switches to the new set after this beat.
 
-Exports have three sources, each with at most one pending set:
+Exports have three sources:
 
 #. A tuner command accepted for a branch whose region differs from the region in force, or the
    branch's first accepted command after a core reset. The set is {branch, new region}, and its
-   export starts only after the command has been accepted. Changes in quick succession may merge,
-   but the set of the branch's last region always goes out last. Branches are served lowest
-   first.
-#. A refit that wrote its set. The set goes out only if its region is in force for its branch in
-   every cycle until the export starts. Otherwise it is dropped and stays in the store.
-#. An EXPORT packet. EXPORT answers BUSY while the set of the previous EXPORT has not started.
+   export starts only after the command has been accepted. Each branch has at most one request
+   waiting, which takes the region in force when it is passed on to the export engine. Changes
+   in quick succession may therefore merge, but the set of the branch's last region always goes
+   out last. Branches are served lowest first.
+#. A refit that wrote its set. One set per branch can wait, because a branch has one region in
+   force, and a later refit of the branch replaces it. Waiting sets go out in the order of their
+   writes. A set goes out only if its region is in force for its branch in every cycle until the
+   export starts. Otherwise it is dropped and stays in the store.
+#. An EXPORT packet. One set can wait, and EXPORT answers BUSY while the set of the previous
+   EXPORT has not started.
 
 When several sources wait, they go out in the order above. The export reads the whole set in one
 SRAM cycle when it starts, so it carries the set as stored at that moment.

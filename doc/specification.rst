@@ -182,6 +182,10 @@ Every export carries its branch and region in a header beat and ends with ``cx_s
 set whose region has left force stays in the store and goes out when the tuner returns to that
 region.
 
+A refitted set waits for the export engine in a slot of its branch, and the slots go out in the
+order of their writes. The oldest slot is chosen one cycle ahead (``refit_head``), so the export
+address comes from flops and the region compare reaches only the issue.
+
 Units
 =====
 
@@ -1164,8 +1168,12 @@ interface document, are:
      - A core reset with both entries of one link full, on each link in turn, with ready low
        through the reset and with ready high on the ``rst_port`` edge. On ``tc_`` the held words
        are SET_STATE commands, then a search command.
+   * - ``refit_held``
+     - ``cx_ready`` held low behind a started EXPORT and a waiting one while branches 3, 0 and 2
+       are refitted in their regions and a SET_STATE moves branch 0. Then the new region's set,
+       the refitted sets of branches 3 and 2 in that order, and the waiting EXPORT.
 
-The sign-off bench takes at most twelve runs, so the last three are in the extra bench of the
+The sign-off bench takes at most twelve runs, so the last four are in the extra bench of the
 sign-off configuration, with two more runs. The extra bench counts for coverage and mutants but
 not at a release, and is not simulated on the netlists:
 
@@ -1174,7 +1182,7 @@ not at a release, and is not simulated on the netlists:
   ``scan_clk``, with the ``core_clk`` pin at a different period. ``s_axis_tready`` must leave
   the core reset within 8 ``scan_clk`` edges. On a stitched netlist the flops shift their chains
   in this mode, so the run has no meaning there.
-- ``buffers``, ``arm_held`` and ``reset_held``.
+- ``buffers``, ``arm_held``, ``reset_held`` and ``refit_held``.
 
 Ready inputs
 ------------

@@ -41,16 +41,53 @@ module atc_coef_store (
     // EXPORT QUEUE
     reg       tuner_pending;
     reg [5:0] tuner_set;
-    reg       refit_pending;
-    reg [5:0] refit_set;
     reg       packet_pending;
     reg [5:0] packet_set;
 
     assign tuner_export_ack = tuner_export_req & ~tuner_pending;
     assign packet_export_pending = packet_pending;
 
-    wire [3:0] refit_region_now = region_in_force[4 * refit_set[5:4] +: 4];
-    wire       refit_in_force = (refit_region_now == refit_set[3:0]);
+    // REFIT EXPORTS
+    // Each branch keeps one refitted set, since a branch has one region in force, and the sets
+    // go out oldest first. The oldest is chosen a cycle ahead into refit_head, which alone steers
+    // the export address, so the region compare reaches only the issue. A head that has left
+    // force stalls the engine for the cycle until it is dropped.
+    reg  [3:0]  refit_pending;
+    reg  [15:0] refit_region;            // branch b at [4b+3:4b]
+    reg  [15:0] refit_older;             // [4a+b]: branch a's set was written before branch b's
+    reg  [3:0]  refit_head;
+    reg  [3:0]  refit_sent;              // slot read by the export issued at the last edge
+    reg  [3:0]  refit_in_force;
+    reg  [3:0]  refit_kept;
+    reg  [3:0]  refit_oldest;
+    reg  [5:0]  refit_set;
+
+    wire [3:0] refit_load = {4{bs_valid}} & (4'd1 << bs_set[5:4]);
+
+    integer slot;
+    integer other;
+
+    always @* begin
+        refit_set = 6'd0;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            refit_in_force[slot] = (refit_region[4 * slot +: 4] == region_in_force[4 * slot +: 4]);
+            refit_set = refit_set
+                        | ({6{refit_head[slot]}} & {slot[1:0], refit_region[4 * slot +: 4]});
+        end
+
+        // A reloaded slot becomes the youngest, so it is left out of the kept sets.
+        refit_kept = refit_pending & refit_in_force & ~refit_sent & ~refit_load;
+        for (slot = 0; slot < 4; slot = slot + 1) begin
+            refit_oldest[slot] = refit_kept[slot];
+            for (other = 0; other < 4; other = other + 1) begin
+                if (refit_kept[other] & refit_older[4 * other + slot])
+                    refit_oldest[slot] = 1'b0;
+            end
+        end
+    end
+
+    wire refit_waiting = |refit_head;
+    wire refit_ready = |(refit_head & refit_in_force);
 
     // SRAM PORT ARBITRATION
     reg [1:0]  export_state;
@@ -59,14 +96,14 @@ module atc_coef_store (
     reg        export_read_wait;
 
     wire packet_issue = pk_req & ~pk_ack & ~packet_busy & ~bs_valid;
-    wire export_candidate = tuner_pending | (refit_pending & refit_in_force) | packet_pending;
+    wire export_candidate = tuner_pending | refit_ready | (packet_pending & ~refit_waiting);
     wire export_issue = (export_state == EXPORT_IDLE) & export_candidate & ~bs_valid & ~packet_issue;
 
     reg [5:0] export_pick;
     always @* begin
         if (tuner_pending)
             export_pick = tuner_set;
-        else if (refit_pending & refit_in_force)
+        else if (refit_waiting)
             export_pick = refit_set;
         else
             export_pick = packet_set;
@@ -134,13 +171,17 @@ module atc_coef_store (
     wire        slice_ready;
     wire        beat_push = (export_state == EXPORT_SEND) & slice_ready;
     wire        beat_final = (export_beat == 3'd6);
+    integer load_slot;
 
     always @(posedge clk) begin
         if (rst) begin
             tuner_pending <= 1'b0;
             tuner_set <= 6'd0;
-            refit_pending <= 1'b0;
-            refit_set <= 6'd0;
+            refit_pending <= 4'd0;
+            refit_region <= 16'd0;
+            refit_older <= 16'd0;
+            refit_head <= 4'd0;
+            refit_sent <= 4'd0;
             packet_pending <= 1'b0;
             packet_set <= 6'd0;
             export_state <= EXPORT_IDLE;
@@ -151,8 +192,19 @@ module atc_coef_store (
             export_read_wait <= 1'b0;
 
             // A refit whose region has left force by the time the engine is free is not exported.
-            if (refit_pending & ~refit_in_force)
-                refit_pending <= 1'b0;
+            // A slot that went out is cleared one edge later, which keeps export_issue off the
+            // pending flags. The engine is busy in that cycle, so the slot cannot go twice.
+            refit_sent <= {4{export_issue & ~tuner_pending & refit_ready}} & refit_head;
+            refit_pending <= refit_kept | refit_load;
+            refit_head <= (|refit_kept) ? refit_oldest : refit_load;
+            for (load_slot = 0; load_slot < 4; load_slot = load_slot + 1) begin
+                if (refit_load[load_slot]) begin
+                    refit_region[4 * load_slot +: 4] <= bs_set[3:0];
+                    refit_older[4 * load_slot +: 4] <= 4'd0;
+                end else begin
+                    refit_older[4 * load_slot +: 4] <= refit_older[4 * load_slot +: 4] | refit_load;
+                end
+            end
 
             if (export_issue) begin
                 export_state <= EXPORT_READ;
@@ -160,9 +212,7 @@ module atc_coef_store (
                 export_set <= export_pick;
                 if (tuner_pending)
                     tuner_pending <= 1'b0;
-                else if (refit_pending & refit_in_force)
-                    refit_pending <= 1'b0;
-                else
+                else if (~refit_ready)
                     packet_pending <= 1'b0;
             end
 
@@ -180,10 +230,6 @@ module atc_coef_store (
             if (tuner_export_ack) begin
                 tuner_pending <= 1'b1;
                 tuner_set <= tuner_export_set;
-            end
-            if (bs_valid) begin
-                refit_pending <= 1'b1;
-                refit_set <= bs_set;
             end
             if (packet_export_valid) begin
                 packet_pending <= 1'b1;

@@ -2,7 +2,7 @@
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-out=${BENCH_OUT:-$root/build/tb/bench}
+out=${BENCH_OUT:-$root/build/tb/bench${ROTATION_UNITS:+_units$ROTATION_UNITS}}
 
 # The sign-off bench in design.json holds these twelve, the most it takes.
 runs="+test=workload
@@ -45,9 +45,20 @@ cd "$root" || exit 1
 python3 -B model/gen_cases.py > "$out/cases.log" || { cat "$out/cases.log"; echo "CASES FAILED"; exit 1; }
 
 # BUILD
+# ROTATION_UNITS in the environment builds the top from a copy with that default, because the
+# bench itself must not override the design's parameters.
+rtl_files=$(ls rtl/*.v)
+if [ -n "${ROTATION_UNITS:-}" ]; then
+  sed "s/parameter ROTATION_UNITS = 1\$/parameter ROTATION_UNITS = $ROTATION_UNITS/" \
+    rtl/cootehill_atc.v > "$out/cootehill_atc.v"
+  grep -q "parameter ROTATION_UNITS = $ROTATION_UNITS\$" "$out/cootehill_atc.v" ||
+    { echo "BUILD FAILED, no ROTATION_UNITS default in rtl/cootehill_atc.v"; exit 1; }
+  rtl_files="$(echo "$rtl_files" | grep -v '/cootehill_atc\.v$') $out/cootehill_atc.v"
+fi
+# shellcheck disable=SC2086
 verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb_cootehill_atc --Mdir "$out/obj" -o tb_cootehill_atc \
-  tb/tb_cootehill_atc.sv rtl/*.v tests/models/*.v > "$out/build.log" 2>&1
+  tb/tb_cootehill_atc.sv $rtl_files tests/models/*.v > "$out/build.log" 2>&1
 if [ $? -ne 0 ]; then
   tail -30 "$out/build.log"
   echo "BUILD FAILED"

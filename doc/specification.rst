@@ -1325,6 +1325,12 @@ Because the buffer runs are in the extra bench, each of the others runs its buff
 through tb/run_bench.sh and must print a failure. We applied each patch by hand to a copy of the
 project and saw its run fail. The sign-off faults check was not run with them.
 
+``fault_refit_overwrite`` lets every refit write drop the refitted sets still waiting for the
+export engine, so the store behaves as if it had one pending refit. ``refit_held`` then receives
+branch 2's set where branch 3's is due (export beat 0 is ``c000000000000021``, expected
+``c000000000000036``), at both values of ``ROTATION_UNITS``. The fault runs ``refit_held``
+through tb/run_bench.sh.
+
 These cases are still not covered:
 
 - The rate of ``tc_`` is not checked, because its commands are single words.

@@ -409,6 +409,13 @@ patch = "tests/cases/fault_pending_ignored.patch"
 command = "sh tb/run_bench.sh +test=arm_held"
 says = "FAIL: BENCH FAIL"
 
+# EXPORT QUEUE FAULT
+[[fault]]
+name = "refit_overwrite"
+patch = "tests/cases/fault_refit_overwrite.patch"
+command = "sh tb/run_bench.sh +test=refit_held"
+says = "FAIL: BENCH FAIL"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"

@@ -201,6 +201,10 @@ Every export carries its branch and region in a header beat and ends with ``cx_s
 set whose region has left force stays in the store and goes out when the tuner returns to that
 region.
 
+A refitted set waits for the export engine in a slot of its branch, and the slots go out in the
+order of their writes. The oldest slot is chosen one cycle ahead (``refit_head``), so the export
+address comes from flops and the region compare reaches only the issue.
+
 Units
 =====
 
@@ -1189,8 +1193,16 @@ interface document, are:
        search command that waits for room. The next CAPTURE is refused although its samples are
        sent, every command leaves in order once ready rises, every branch is known again,
        TUNE_LATENCY reads 255, and a SET_STATE for the waiting command's branch is served.
+   * - ``refit_end_reset``
+     - A minimum fb reset swept from 16 to 4 core cycles ahead of a refit's export, with the
+       region in force and a known old set. Each capture must end either DONE with the new set
+       written, exported and counted, or ABORTED_RESET with the old set kept and nothing exported.
+   * - ``refit_held``
+     - ``cx_ready`` held low behind a started EXPORT and a waiting one while branches 3, 0 and 2
+       are refitted in their regions and a SET_STATE moves branch 0. Then the new region's set,
+       the refitted sets of branches 3 and 2 in that order, and the waiting EXPORT.
 
-The sign-off bench takes at most twelve runs, so the last four are in the extra bench of the
+The sign-off bench takes at most twelve runs, so the last six are in the extra bench of the
 sign-off configuration, with two more runs. The extra bench counts for coverage and mutants but
 not at a release, and is not simulated on the netlists:
 
@@ -1199,7 +1211,7 @@ not at a release, and is not simulated on the netlists:
   ``scan_clk``, with the ``core_clk`` pin at a different period. ``s_axis_tready`` must leave
   the core reset within 8 ``scan_clk`` edges. On a stitched netlist the flops shift their chains
   in this mode, so the run has no meaning there.
-- ``buffers``, ``arm_held``, ``reset_held`` and ``tc_room``.
+- ``buffers``, ``arm_held``, ``reset_held``, ``tc_room``, ``refit_end_reset`` and ``refit_held``.
 
 The bench builds the block with one rotation unit. ``BENCH_ROTATION_UNITS=2 sh tb/run_bench.sh``
 builds it with two, from a copy of the top with the other default, because the bench may not
@@ -1346,6 +1358,12 @@ a search command that waits for room is accepted and its decision replaces the w
 ``tc_room`` must fail with it. Its first failure is the CAPTURE answered OK instead of BUSY,
 followed by the later command sent in place of the lost one, and the SET_STATE for the lost
 command's branch never answered. We saw this with one and with two rotation units.
+
+``fault_refit_overwrite`` lets every refit write drop the refitted sets still waiting for the
+export engine, so the store behaves as if it had one pending refit. ``refit_held`` then receives
+branch 2's set where branch 3's is due (export beat 0 is ``c000000000000021``, expected
+``c000000000000036``), at both values of ``ROTATION_UNITS``. The fault runs ``refit_held``
+through tb/run_bench.sh.
 
 These cases are still not covered:
 

@@ -320,7 +320,7 @@ model = ["tests/models/fakeram7_64x256.v"]
 top = "tb_cootehill_atc"
 files = ["tb/tb_cootehill_atc.sv"]
 plusargs = ["+test=ready +seed=2", "+test=shift", "+test=buffers", "+test=arm_held", "+test=reset_held",
-            "+test=tc_room", "+test=refit_end_reset"]
+            "+test=tc_room", "+test=refit_end_reset", "+test=refit_held"]
 
 # BENCH FAULTS
 # Each patch breaks one of the bench's own link, goal or shift checks, which must then fail.
@@ -410,6 +410,7 @@ patch = "tests/cases/fault_pending_ignored.patch"
 command = "sh tb/run_bench.sh +test=arm_held"
 says = "FAIL: BENCH FAIL"
 
+# LOST COMMAND, LOST EXPORT AND REFIT END FAULTS
 [[fault]]
 name = "search_overwritten"
 patch = "tests/cases/fault_search_overwritten.patch"
@@ -420,6 +421,12 @@ says = "FAIL: BENCH FAIL"
 name = "refit_end_reset"
 patch = "tests/cases/fault_refit_end_reset.patch"
 command = "sh tb/run_bench.sh +test=refit_end_reset"
+says = "FAIL: BENCH FAIL"
+
+[[fault]]
+name = "refit_overwrite"
+patch = "tests/cases/fault_refit_overwrite.patch"
+command = "sh tb/run_bench.sh +test=refit_held"
 says = "FAIL: BENCH FAIL"
 
 # CROSSINGS

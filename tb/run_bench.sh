@@ -27,7 +27,8 @@ extra_runs="+test=ready +seed=2
 +test=arm_held
 +test=reset_held
 +test=tc_room
-+test=refit_end_reset"
++test=refit_end_reset
++test=refit_held"
 if [ "${BENCH_EXTRA:-1}" = 1 ]; then
   runs="$runs
 $extra_runs"

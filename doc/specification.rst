@@ -1395,10 +1395,10 @@ The controller simulation (``tests/occ/run_occ.sh``) has two parts:
 Mutants that survive
 --------------------
 
-The last mutant run, with the extra bench, caught 28 of 30 mutants over all modules (90% by the
-design's own bench alone) and 17 of 20 in control logic (85% alone). The shift run catches the
-clock controller mutant that held the core tree off ``scan_clk`` in shift mode. Five mutants
-survive in that run, and the controller change brought one more (the last below). None of them changes a port in any run that keeps to the interface document, and we
+The last mutant run, with the extra bench, caught 26 of 30 mutants over all modules (86.7% by
+the design's own bench alone, one more proved equivalent by the tool) and 17 of 20 in control
+logic (85% alone). The shift run catches the clock controller mutant that held the core tree off
+``scan_clk`` in shift mode. Seven mutants survive in that run. None of them changes a port in any run that keeps to the interface document, and we
 give the reasoning for each below. We have not changed the design for any of them.
 
 ``u_pipe_cfg_qr``, skid gate clocked on the inverted clock
@@ -1407,6 +1407,12 @@ give the reasoning for each below. We have not changed the design for any of the
    always the input register and never ``skid_data``. Whatever the gate's clock does,
    ``skid_data`` is never read, so the mutant is equivalent. This reasoning was written for the
    slice with its input register and has not yet been confirmed by a mutant run of it.
+
+``output_row[1]`` stuck at 0 where ``u_back_subst`` picks coefficient 0
+   Yosys turns the compare with index 0 into a test of ``output_row`` for zero, and the mutant
+   lets row 2 write coefficient 0 too. Back substitution solves the rows from 11 down to 0, so
+   row 0 writes coefficient 0 after row 2 has, and the set is complete before the store takes it
+   at the DONE result. The mutant is equivalent.
 
 ``fetch_live`` in ``u_capture`` without its reset
    Without the reset term ``fetch_live`` takes ``sram_read & ~load`` in reset as well.

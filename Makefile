@@ -95,8 +95,8 @@ eco: final
 	$(call eco_round,full,$(ECO_VARIANT),$(FLOW_VARIANT))
 
 # The second round takes delay cells out of the data-input paths that the first round's padding
-# left under ECO_TRIM_SETUP_PS of setup at SS, where hold at FF keeps ECO_TRIM_HOLD_PS, and routes
-# every wire again (flow/eco_trim.tcl).
+# left under ECO_TRIM_SETUP_PS of setup at SS, where hold at FF keeps ECO_TRIM_HOLD_PS, repairs
+# hold on the first round's extracted block, and routes every wire again (flow/eco_trim.tcl).
 eco2: eco
 	$(call eco_round,trim,$(ECO2_VARIANT),$(ECO_VARIANT))
 

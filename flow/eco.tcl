@@ -128,6 +128,20 @@ if {$::eco_mode eq "trim"} {
     remove_fillers
     global_route -start_incremental
     source [file join $::env(FLOW_DIR) eco_trim.tcl]
+
+    # HOLD ON THE EXTRACTED BLOCK
+    # The first round times its hold repair on the clock wires as they lay before the leaf
+    # centring, so a moved leaf can shift the clock of its parent's other loads unseen. This
+    # round reads the first round's routed block, so its hold repair sees those clocks.
+    set_dont_use $::env(DONT_USE_CELLS)
+    set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+    unset_dont_use $hold_cells
+    if {[catch {repair_timing_helper -hold -skip_buffer_removal} message]} {
+        utl::warn FLW 1005 "The hold repair of the trim round stopped ($message); its moves so far are kept."
+    }
+    set_dont_use $hold_cells
+    utl::info FLW 1006 [format "Trim round, after the hold repair: setup %.1f ps, hold %.1f ps." \
+        [sta::worst_slack -max] [sta::worst_slack -min]]
 } else {
     source [file join $::env(FLOW_DIR) eco_repair.tcl]
 }

@@ -129,9 +129,10 @@ export ECO_PORT_SETUP_MARGIN ?= 20
 export ECO_PORT_SETUP_ROOM ?= 150
 # The trim round takes delay cells out of data-input paths under ECO_TRIM_SETUP_PS of setup at SS
 # where every path through the cell keeps ECO_TRIM_HOLD_PS of hold at FF (ps), so that the window
-# paths sit well inside both limits ahead of the reroute.
+# paths sit inside both limits ahead of the reroute. The hold floor is the ECO's 5 ps margin plus
+# 5 ps for the reroute, which moved the tc_ready paths' hold by +6 ps in signoff-07.
 export ECO_TRIM_SETUP_PS ?= 20
-export ECO_TRIM_HOLD_PS ?= 20
+export ECO_TRIM_HOLD_PS ?= 10
 export ECO_TRIM_PASSES ?= 4
 # Scan-input hold in the functional timing, for the fb registers' later scan_clk in shift (18 ps
 # at FF) and the hold margin.

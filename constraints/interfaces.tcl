@@ -1,28 +1,23 @@
-# Port budgets count from the clock at the block pin, which the clock port's driving cell
-# delays by about 10 ps at SS. On the tree each delay therefore names a reference pin. OpenSTA
-# reads the clock port itself as a reference ahead of its driving cell, so the reference is the
-# first cell pin (by name) on the port's net, a short wire from the port. Before the tree the
-# clocks are ideal and each delay names its clock alone.
-proc clock_pin_reference {clock} {
-    set loads [get_pins -quiet -of_objects [get_nets -quiet $clock] -filter "direction==input"]
-    if {[llength $loads] == 0} {
-        error "no cell pin on the net of clock port $clock"
-    }
-    return [lindex [lsort [lmap pin $loads {get_full_name $pin}]] 0]
-}
+# Port budgets count from the clock at the block pin, which the clock port's BUFx2 driver puts
+# 9.7 ps after the ideal edge at SS. Input setup and output hold therefore start pin_delay after
+# the ideal edge. Input hold and output setup stay at the ideal edge, which is stricter than the
+# pin by the same amount and is the edge that sign-off reads the budgets against.
+set ::pin_delay 10
 
 # Inputs keep a 0 ps minimum unless the flow asks for hold margin on them (input_hold_margin).
 proc port_delay {direction clock budget ports args} {
-    set reference {}
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        set reference [list -reference_pin [get_pins [clock_pin_reference $clock]]]
+    if {$direction eq "input"} {
+        set maximum [expr {$budget + $::pin_delay}]
+        set minimum 0
+        if {[info exists ::input_hold_margin]} {
+            set minimum [expr {-$::input_hold_margin}]
+        }
+    } else {
+        set maximum $budget
+        set minimum [expr {-$::pin_delay}]
     }
-    set minimum 0
-    if {$direction eq "input" && [info exists ::input_hold_margin]} {
-        set minimum [expr {-$::input_hold_margin}]
-    }
-    set_${direction}_delay -clock $clock {*}$args {*}$reference -max $budget $ports
-    set_${direction}_delay -clock $clock {*}$args {*}$reference -min $minimum $ports
+    set_${direction}_delay -clock $clock {*}$args -max $maximum $ports
+    set_${direction}_delay -clock $clock {*}$args -min $minimum $ports
 }
 
 set scan_period 10000

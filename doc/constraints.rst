@@ -65,12 +65,14 @@ Port budgets
 
 Every budget counts from the clock at the block pin. Every input is driven by
 ``BUFx2_ASAP7_75t_R``, the clock ports included, and every output drives 5 fF, so the clock
-reaches the pin about 10 ps after its ideal edge at SS. On the tree each delay therefore names
-a reference pin (``-reference_pin``). OpenSTA reads a clock port given as the reference ahead of
-its driving cell, so the reference is the first cell pin, by name, on the clock port's net. That
-adds the short wire from the port to that pin, and the late and early arrivals there are not
-credited against each other, which costs a few ps more. Before the tree the clocks are ideal and
-each delay names its clock alone. The minimum delay is 0 throughout.
+reaches the pin 9.7 ps after its ideal edge at SS (sign-off's reading of signoff-08). Input
+setup and output hold therefore count from 10 ps after the ideal edge: each input's maximum is
+its budget plus 10 ps, and each output's minimum is -10 ps. Input hold and output setup count
+from the ideal edge, which is stricter than the pin by the same amount and is the edge that
+sign-off reads the budgets against. Input minimums are 0 and output maximums are the budgets.
+No reference pin is used. OpenSTA reads a clock port given as the reference ahead of its driving
+cell, and a reference on the port's first cell would ease input hold and output setup by the
+driver's delay.
 
 .. list-table::
    :header-rows: 1

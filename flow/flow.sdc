@@ -19,8 +19,7 @@ if {![info exists ::input_hold_margin]} {
 #
 # The tester changes scan_en only while scan_clk is low, so it is launched from the falling edge.
 # With scan_en free, the controllers' clock muxes carry gating checks on it, which a rising-edge
-# launch would fail by half a period. An input delay with a reference pin must be set only once,
-# since OpenSTA can't replace it.
+# launch would fail by half a period.
 set ::scan_en_falling 1
 source [file join $constraint_dir interfaces.tcl]
 source [file join $constraint_dir crossings.tcl]

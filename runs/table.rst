@@ -551,3 +551,33 @@ macros.
      - -
      - 0 (router)
      - 19,082
+   * - signoff-08 (clean clone, flow to route)
+     - eab8107 (flow of 355e7f8)
+     - routed in two passes for extraction (3,939 violations left, as set)
+     - 135,535
+     - -27.0
+     - -0.176
+     - -101.0
+     - 0
+     - -
+     - 19,148
+   * - signoff-08, first ECO round
+     - eab8107 (eco of 355e7f8)
+     - every wire routed again, 0 violations; hold -14.2 ps at u_capture.cap_rev.macro
+     - 136,780
+     - -36.3
+     - -0.783
+     - -14.2
+     - -
+     - 0 (router)
+     - 19,265
+   * - signoff-08, trim round with hold repair and Vt round
+     - eab8107 (eco of 1eaba58)
+     - every wire routed again, 0 violations; full sign-off run: SIGNOFF FAIL (slack, sdc, faults, record)
+     - 136,830
+     - -17.5
+     - -0.041
+     - +5.3
+     - -
+     - 0 (router)
+     - 19,271

@@ -18,26 +18,31 @@ interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The sign-off command passes on the block: the full run on the routed block of signoff-07 after
-its three ECO rounds (`signoff run --record` at 1412104, `runs/signoff-07.rst`) gave SIGNOFF
-PASS, with 29 checks passed and none open. Setup is met in every mode at every corner (+3.0 ps at
-SS in func and capture, the worst), and hold too (+1.6 ps at FF in shift, +3.0 ps in func and
-capture). The block is still not signed off, because one of the project's own checks misses:
-the clock report puts core insertion at SS at 351.1 ps in func and capture and 355.4 ps in shift,
-against 350 ps (`signoff/pending`). The other own checks pass, the hand-off views build and read
-back (`runs/views-05.rst`), and the clock controller simulation passes on the routed netlist at
-SS and FF. The Liberty models still differ from flat timing at output hold, as on every earlier
-block.
+The block is not signed off. The last full sign-off run, on the routed block of signoff-08 (RTL
+eab8107, flow of 1eaba58, `runs/signoff-08.rst`), gave SIGNOFF FAIL with 25 checks passed. It
+failed on setup slack (-17.5 ps at SS in func and capture, on an internal carry chain of the QR
+unit launched from a late leaf of the core tree), on the sdc check (the reference-pin port
+delays of that run eased input hold and output setup by the clock driver's 9.7 ps, see
+`doc/constraints.rst`), on one bench fault patch that no longer applied, and on the record of
+the earlier figures. The constraints and the patches have been mended since (c08718c, f35644a).
+Timed with the present constraints, the same block still misses -17.5 ps on the carry chain and
+-6.0 ps of output setup at `cx_data[63]` (`tc_valid` -3.9 ps), because it was routed against the
+eased outputs. `tc_ready` has +16.5 ps of setup at SS counted from the clock at the pin, and
+hold is met everywhere (+5.3 ps at FF). These misses stand in `signoff/pending`.
 
-signoff-07 rebuilt the block from synthesis on a new machine, in an empty build folder, and
-repeated signoff-06 exactly up to the clock tree. It was not one uninterrupted `make signoff`:
-the flow was restarted once as global routing began, to take the new routing settings, and the
-trim and Vt rounds were started by hand after a first Vt round on the first round's block missed
-setup on `tc_ready` and the trim round was written. The stage times of that run add up to about
-six hours for a clean `make signoff` (1 hour 37 minutes to the routed block, 1 hour 15 minutes
-for the first ECO round, 1 hour 10 minutes for the trim round, 16 minutes for the Vt round and
-1 hour 10 minutes for the sign-off command, with the own checks beside it). No such run from a
-clean checkout has been made yet, and release 1.0 has not been made: it waits for that run.
+signoff-08 carries three RTL repairs, each with a bench run that fails on the earlier RTL: a
+search command that waits for room on `tc_` is no longer overwritten (`tc_room`), each branch
+keeps its own waiting refit export (`refit_held`), and the set is written only on the DONE
+result (`refit_end_reset`). It was built by `make signoff` from a clean clone, but the trim
+round was stopped once and started again with two flow changes (hold repair in the trim round,
+a 10 ps trim hold floor), so it was not one uninterrupted run. Its stage times were 1 hour 18
+minutes to the routed block, 1 hour 7 minutes for the first ECO round, 52 minutes for the trim
+round, 10 minutes for the Vt round and 40 minutes for the sign-off command.
+
+Of the own checks, the clock report misses the skew across both trees in shift (98.0 ps at SS,
+83.6 ps at FF, against 80 ps), and core insertion now meets 350 ps. SLVT share, utilization, the
+four-state reset simulation and the scan flush pass. The hand-off views were not built again
+with the present constraints. Release 1.0 has not been made.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:
@@ -48,9 +53,8 @@ again, and the ECO runs in three rounds:
   the later `scan_clk` arrival in shift. Every wire is then routed again, since every
   incremental route on this block has stopped on a kept pin without access point (DRT-1231).
 - The trim round (`make eco2`) takes delay cells out of the data-input paths that the padding
-  left short of setup, or makes them smaller, where hold at FF keeps 20 ps, and routes every
-  wire again. The padding had been timed on nets without wires, and the `tc_ready` paths came
-  out 22 ps short at SS with 48 ps of hold at FF.
+  left short of setup, or makes them smaller, where hold at FF keeps 10 ps, repairs hold on the
+  first round's extracted block, and routes every wire again.
 - The Vt round (`make eco3`) swaps cells on the paths under 15 ps of setup to their SLVT twins
   and cells on the paths under the 5 ps hold margin to slower twins, with no wire change.
 
@@ -58,30 +62,30 @@ The figures in the table come from the run that each row names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed, none open | signoff-07, `--record` at 1412104 |
-| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 17,775 flops | signoff-07 |
-| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-07 |
-| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 125,415 (133,076 after the tree, 134,330 routed) | signoff-07 (as signoff-06) |
-| Utilization before the clock tree | 53% | 52.65% | signoff-07 (as signoff-06) |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 3e1dc9c |
-| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints (96 on the sample bus) | CI on 3e1dc9c (placed block) |
-| Two-cycle path of the back substitution | proof | PDR proof passes, 12 edges of margin | `make formal`, c3d964d |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-07, full sign-off run |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,706 | signoff-07, full sign-off run |
-| Bench, coverage and mutants | pass | pass: 98.2% lines, 97.9% branches, mutants 90% and 85% | signoff-07, full sign-off run |
-| Routing | clean | 0 router violations, wire 756,414 um | signoff-07, full sign-off run |
-| LVS, DRC | clean | both pass | signoff-07, full sign-off run |
-| Setup, routed, every mode at SS | met | met: +3.0 ps in func and capture, +607 ps in shift | signoff-07, full sign-off run |
-| Hold, routed, every mode | met | met: +3.0 ps at FF in func and capture, +1.6 ps at FF in shift | signoff-07, full sign-off run |
-| Core clock insertion at SS (max) | 350 ps | 351.1 ps in func and capture, 355.4 ps in shift (not met) | signoff-07, clock report |
-| Skew within each domain at SS | 80 ps | core 69.4 ps, fb 61.6 ps | signoff-07, clock report |
-| Skew across both trees in shift | 80 ps | 77.7 ps at SS, 73.4 ps at FF | signoff-07, clock report |
-| Clock estimate against extraction (core max at SS) | within about 20 ps | 14 ps short (339.0 against 353.3 ps) | signoff-06 tree against eco-02, clock reports |
-| Clock pin slew at TT | 60 ps | 46.8 ps | signoff-07, full sign-off run |
-| Port skew at port registers | 50 ps | 43.1 ps (core, SS) | signoff-07, full sign-off run |
-| Static IR drop | 3% | 2.11% on VDD, 1.68% on VSS | signoff-07, full sign-off run |
-| Power of the workload | | 109 mW at TT | signoff-07, full sign-off run |
-| SLVT share | 32% | 12.57% | signoff-07, `make slvt-share` |
+| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: slack, sdc, faults, record | signoff-08, full run at 1eaba58 |
+| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 17,811 flops | signoff-08 |
+| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-08 |
+| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 127,625 (136,830 routed) | signoff-08 |
+| Utilization before the clock tree | 53% | 52.96% | signoff-08 |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 80df9f9 |
+| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on 80df9f9 (placed block) |
+| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on 80df9f9 |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-08, full sign-off run |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,708 | signoff-08, full sign-off run |
+| Bench, coverage and mutants | pass | pass: 98.3% lines, 98.0% branches, mutants 86.7% and 85% | signoff-08, full sign-off run |
+| Routing | clean | 0 router violations, wire 761,390 um | signoff-08, full sign-off run |
+| LVS, DRC | clean | both pass | signoff-08, full sign-off run |
+| Setup, routed, every mode at SS | met | not met: -17.5 ps in func and capture (internal); -6.0 ps output setup with the present constraints | signoff-08, full run and `--only sdc,slack` at c08718c |
+| `tc_ready` setup at SS, from the clock at the pin | met | +16.5 ps | signoff-08 block, scratch timing session at c08718c |
+| Hold, routed, every mode | met | met: +5.3 ps at FF | signoff-08, full sign-off run |
+| Core clock insertion at SS (max) | 350 ps | 343.6 ps in func and capture, 347.1 ps in shift | signoff-08, clock report |
+| Skew within each domain at SS | 80 ps | core 68.8 ps, fb 79.1 ps | signoff-08, clock report |
+| Skew across both trees in shift | 80 ps | 98.0 ps at SS, 83.6 ps at FF (not met) | signoff-08, clock report |
+| Clock pin slew at TT | 60 ps | 46.2 ps | signoff-08, full sign-off run |
+| Port skew at port registers | 50 ps | 47.7 ps (core, SS) | signoff-08, full sign-off run |
+| Static IR drop | 3% | 2.11% on VDD, 1.86% on VSS | signoff-08, full sign-off run |
+| Power of the workload | | 109.5 mW at TT | signoff-08, full sign-off run |
+| SLVT share | 32% | 12.16% | signoff-08 |
 
 Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06. On
 fourteen threads (signoff-07) the first round's full reroute took 47 minutes with a peak of

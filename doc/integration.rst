@@ -31,10 +31,9 @@ port budgets of the interface document count from the clock at these pins.
 - Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
 - There are no generated or divided clocks, and no clock leaves the block.
 
-The routed block of signoff-07 after its three ECO rounds has these trees, from the project's
-clock report on the extracted block. The port margins, power, IR drop and views below are those
-of the same block. Insertion runs from the clock pin to the register clock pins, controller
-included, without derates.
+The routed block of signoff-08 after its three ECO rounds has these trees, from the project's
+clock report on the extracted block. Insertion runs from the clock pin to the register clock
+pins, controller included, without derates.
 
 .. list-table::
    :header-rows: 1
@@ -45,29 +44,27 @@ included, without derates.
      - FF max / mean, ps
      - FF skew, ps
    * - func, ``core_clk``
-     - 351.1 / 327.5
-     - 69.4
-     - 255.8 / 234.2
-     - 56.9
+     - 343.6 / 325.4
+     - 68.8
+     - 250.1 / 232.5
+     - 54.3
    * - func, ``fb_clk``
-     - 310.5 / 290.7
-     - 61.6
-     - 222.8 / 201.7
-     - 53.6
+     - 325.3 / 296.2
+     - 79.1
+     - 229.0 / 206.5
+     - 62.4
    * - shift, core tree
-     - 355.4 / 331.9
-     - 69.4
-     - 259.7 / 238.1
-     - 56.9
+     - 347.1 / 328.9
+     - 68.8
+     - 253.4 / 235.9
+     - 54.3
    * - shift, fb tree
-     - 339.3 / 319.5
-     - 61.6
-     - 239.9 / 218.8
-     - 53.6
+     - 328.3 / 299.2
+     - 79.1
+     - 232.2 / 209.7
+     - 62.4
 
-Across both trees in shift the skew is 77.7 ps at SS and 73.4 ps at FF. The core tree's
-maximum is 1.1 ps over the 350 ps limit in func and 5.4 ps over it in shift, so a top that
-balances ``core_clk`` or ``scan_clk`` to the block must allow 351.1 ps and 355.4 ps at SS.
+Across both trees in shift the skew is 98.0 ps at SS and 83.6 ps at FF, over the 80 ps limit.
 Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
@@ -77,7 +74,7 @@ Port timing
 
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
-signoff-07, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at
+signoff-07 under the earlier constraints, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at
 SS and hold at FF.
 
 .. list-table::
@@ -398,12 +395,17 @@ failed at both corners as it must.
 What is not signed off
 ======================
 
-The full sign-off run on signoff-07's block after its three ECO rounds gave SIGNOFF PASS, with
-setup met by 3.0 ps at SS and hold by 1.6 ps at FF (in shift; 3.0 ps in func and capture). The
-block is not signed off, because the project's clock report misses one limit:
+The last full sign-off run, on signoff-08's block after its three ECO rounds, gave SIGNOFF FAIL.
+Hold is met by 5.3 ps at FF in every mode. With the present constraints the block misses:
 
-- Core insertion at SS is 351.1 ps in func and capture and 355.4 ps in shift, against 350 ps.
-  A top that balances its tree to the block must allow those figures.
+- Setup at SS by 17.5 ps on an internal carry chain of the QR unit in func and capture.
+- Output setup at SS by 6.0 ps at ``cx_data`` and 3.9 ps at ``tc_``, because the block was routed
+  against port constraints that counted output setup from the clock at the pin.
+- The skew across both trees in shift, 98.0 ps at SS against 80 ps.
+
+Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift). The port margins,
+IR drop, power and views in these notes are still those of signoff-07's block, built with the
+earlier constraints.
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

@@ -10,8 +10,8 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-07 (RTL 1ea2a0d) after its three ECO rounds
-(flow of b617451; core 101.74 x 508.68 um, written by `make image-routed`) without its supply
+The picture shows the routed block of run signoff-08 (RTL eab8107) after its three ECO rounds
+(flow of 1eaba58; core 101.74 x 508.68 um, written by `make image-routed`) without its supply
 grid: macros in two columns along the long edges with their pins facing the middle, the capture
 memories at the south end (bottom), the QR engine in the middle, and the tuner tables and packet
 interface at the north end. The long north-south wires are on M3 and M5.

@@ -106,10 +106,12 @@ and output setup by the same amount. The constraints now use plain delays (c0871
 [0, budget + 10 ps], outputs [-10 ps, budget]. The three fault patches that had drifted from the
 RTL and bench were written again (f35644a).
 
-With the present constraints on the same block (``signoff run --only sdc,slack``), slack fails
-at -17.5 ps (the carry chain) and at -6.0 ps of output setup at ``cx_data[63]`` (10 of 158
-outputs; ``tc_valid`` -3.9 ps), since the block was routed against the eased output setup. In a
-scratch session with the present constraints ``tc_ready`` has +16.5 ps of setup at SS.
+With the present constraints on the same block (``signoff run --only sdc,slack`` at c08718c) the
+sdc check passes (30 of 30 items), and slack fails at -17.5 ps (the carry chain) and at -6.0 ps of
+output setup at ``cx_data[63]`` (10 of 158 outputs; ``tc_valid`` -3.9 ps), since the block was
+routed against the eased output setup. In a scratch session with the present constraints
+``tc_ready`` has +16.5 ps of setup at SS. ``signoff run --only faults`` at f35644a passes (19 of
+19 items).
 
 Own checks: the clock report misses the skew across both trees in shift (98.0 ps at SS, 83.6 ps
 at FF, against 80). Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift).

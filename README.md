@@ -24,7 +24,8 @@ failed on setup slack (-17.5 ps at SS in func and capture, on an internal carry 
 unit launched from a late leaf of the core tree), on the sdc check (the reference-pin port
 delays of that run eased input hold and output setup by the clock driver's 9.7 ps, see
 `doc/constraints.rst`), on one bench fault patch that no longer applied, and on the record of
-the earlier figures. The constraints and the patches have been mended since (c08718c, f35644a).
+the earlier figures. The constraints and the patches have been mended since (c08718c, f35644a),
+and on the same block the sdc check and the faults check then pass.
 Timed with the present constraints, the same block still misses -17.5 ps on the carry chain and
 -6.0 ps of output setup at `cx_data[63]` (`tc_valid` -3.9 ps), because it was routed against the
 eased outputs. `tc_ready` has +16.5 ps of setup at SS counted from the clock at the pin, and

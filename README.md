@@ -133,9 +133,8 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 28 minutes 32 seconds on a clean clone of fd28014 with an empty HOME, on an otherwise
-idle machine (29 minutes on 3e1dc9c beside the flow's placement and clock tree). Synthesis (9 minutes 25 seconds) and global placement (8 minutes
-33 seconds) take most of that, so CI can't come near 20 minutes without leaving the placed-block
+it. It took 23 minutes 23 seconds on a clean clone of c08718c with an empty HOME, beside sign-off and view runs of
+signoff-08 (22 minutes 37 seconds on 80df9f9). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
 checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`

@@ -116,9 +116,11 @@ routed against the eased output setup. In a scratch session with the present con
 Own checks: the clock report misses the skew across both trees in shift (98.0 ps at SS, 83.6 ps
 at FF, against 80). Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift).
 SLVT share, utilization, the four-state reset simulation (RTL and netlist) and the scan flush
-through all 8 chains pass. The views were built with the reference-pin constraints, and their
-model comparison found no port group to compare, because the references name internal pins;
-they were not built again.
+through all 8 chains pass. The views built with the reference-pin constraints could not be
+compared with their models, because the references name internal pins. Built again at f35644a
+with the present constraints (``make views views-check``), the LEF, SPEF and STIL read-backs
+pass (17,811 scan cells on 8 chains), and the models differ from flat timing only at output hold,
+by 10.1 to 24.4 ps at every output group, mode and corner, as on every earlier block.
 
 .. list-table:: signoff-07 and signoff-08
    :header-rows: 1
@@ -145,5 +147,4 @@ they were not built again.
      - 125,415
      - 127,625
 
-Not checked: the views with the present constraints, the port margins and the controller
-simulation on the routed netlist of this block.
+Not checked: the controller simulation on the routed netlist of this block.

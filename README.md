@@ -42,8 +42,9 @@ round, 10 minutes for the Vt round and 40 minutes for the sign-off command.
 
 Of the own checks, the clock report misses the skew across both trees in shift (98.0 ps at SS,
 83.6 ps at FF, against 80 ps), and core insertion now meets 350 ps. SLVT share, utilization, the
-four-state reset simulation and the scan flush pass. The hand-off views were not built again
-with the present constraints. Release 1.0 has not been made.
+four-state reset simulation and the scan flush pass. The hand-off views of signoff-08, built
+with the present constraints, read back, and their timing models differ from flat timing only
+at output hold, as on every earlier block (`signoff/pending`). Release 1.0 has not been made.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:

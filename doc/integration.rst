@@ -74,8 +74,8 @@ Port timing
 
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
-signoff-07 under the earlier constraints, from ``make port-margins``: flat timing with the 5% derates, in func mode, setup at
-SS and hold at FF.
+signoff-08, from ``make port-margins`` with the present constraints: flat timing with the 5%
+derates, in func mode, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -86,54 +86,53 @@ SS and hold at FF.
      - Hold at FF, ps
    * - ``smp_*`` in (``fb_clk``)
      - 450
-     - 8.8
-     - 9.8
+     - 7.7
+     - 13.9
    * - ``cx_ready`` in
      - 400
-     - 13.7
-     - 22.9
+     - 60.4
+     - 14.5
    * - ``cx_*`` out
      - 400
-     - 27.2
-     - 253.1
+     - 8.7
+     - 258.8
    * - ``s_axis_t*`` in
      - 500
-     - 58.4
-     - 17.5
+     - 33.3
+     - 14.9
    * - ``s_axis_tready`` out
      - 500
-     - 73.0
-     - 225.5
+     - 79.6
+     - 209.1
    * - ``m_axis_t*`` out
      - 500
-     - 26.9
-     - 231.4
+     - 13.8
+     - 215.1
    * - ``m_axis_tready`` in
      - 500
-     - 7.5
-     - 12.3
+     - 7.4
+     - 16.9
    * - ``tc_*`` out
      - 550
-     - 17.8
-     - 228.7
+     - 10.8
+     - 211.7
    * - ``tc_ready`` in
      - 550
-     - -4.6
-     - 26.0
+     - 6.2
+     - 15.1
    * - ``scan_in`` in
      - 30% of the period
-     - 36.4
-     - 34.4
+     - -10.5
+     - 50.9
 
 These figures come from the models' constraints (each input driven by a slew in place of its
 driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
-timing models do. Sign-off counts that BUFx2 into the capture clock, about 10 ps at SS, so input
-setup reads about 10 ps worse here: ``tc_ready`` -4.6 ps against +5.7 ps in sign-off's func
-mode. The block meets its budgets with the specified driver on every port, the clock ports
-included; a top that brings the clock to the pin without that driver's delay loses the 10 ps. In shift at FF the ``scan_in`` hold is 16.8 ps here, and sign-off
-reads +1.6 ps of hold at FF in shift as the block's worst. ``tc_ready`` has the least room: its
-paths must take between about 270 ps at FF and 680 ps at SS, so the top must never let it
-change before the clock edge at the pin.
+timing models do, so both the data and the clock are timed from the pin. Sign-off keeps the
+drivers and reads output setup 6.0 ps short at ``cx_data`` and 3.9 ps short at ``tc_`` on this
+block (see `What is not signed off`_). The ``scan_in`` setup figure is the functional mode's with
+``test_mode`` free; sign-off meets scan-input setup in every mode. ``tc_ready`` has
+the least room among the inputs: its paths must take between about 270 ps at FF and 680 ps at
+SS, so the top must never let it change before the clock edge at the pin.
 
 Resets and the far ends
 =======================
@@ -260,10 +259,11 @@ Power
 The supply pins are ``VDD`` and ``VSS`` on the M9 straps, each rail's straps 10 um apart. The block's static
 IR drop is limited to 3% per rail. We analyse it with feed points on the M9 straps at a 40 um
 pitch and take the whole 3% at those points, so the chip top's own drop to them comes on top and
-is budgeted at the chip level. On the routed block of signoff-07 the drop is 2.11% on VDD (14.8 mV,
-at the R-matrix macro of the first QR bank) and 1.68% on VSS.
+is budgeted at the chip level. On the routed block of signoff-08 the drop is 2.11% on VDD (14.8 mV,
+at the R-matrix macro of the first QR bank) and 1.86% on VSS (13 mV).
 
-The workload run of the testbench draws 109 mW at TT in func mode on that block: 51.7 mW in the
+The workload run of the testbench draws 109.5 mW at TT in func mode on that block. On
+signoff-07's block its 109 mW split into 51.7 mW in the
 SRAM macros, 24.0 mW in registers, 18.7 mW in logic and 14.6 mW in the clock trees, with
 1.5 mW of leakage. The SRAM share rests on their typical-only views and is an estimate.
 
@@ -361,21 +361,15 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views of signoff-07's routed block after its three ECO rounds were built and read back in
-the run views-05 (``make views`` and ``make views-check``), with the same model differences as
-on every earlier block. The LEF, SPEF and STIL
-read-backs pass, with 17,775 scan cells on the eight chains. The models agree with flat timing
-within 3.0 ps at every input group, mode and corner, but the comparison still fails at the
-outputs, where ``write_timing_model`` itself falls short, as on every earlier block:
-
-- Hold at every output group is 10.2 to 23.9 ps better in the models than in flat timing. The
-  tool writes one clock-to-output arc per port from the latest arrival, and a top level times
-  hold with it as well.
-- Setup at ``tc_`` at FF is 8.4 ps better in the models. The tool adds the port load back at the
-  port buffer but not on the wire from the buffer to the pin.
-
-A top level must therefore not take hold at the block's outputs from the models, and must allow
-9 ps of setup at ``tc_`` and ``cx_``.
+The views of signoff-08's routed block after its three ECO rounds were built with the present
+constraints and read back (``make views`` and ``make views-check``). The LEF, SPEF and STIL
+read-backs pass, with 17,811 scan cells on the eight chains. The models agree with flat timing
+within 5 ps at every input group and at output setup, mode and corner, but the comparison still
+fails at output hold, where ``write_timing_model`` itself falls short, as on every earlier block.
+Hold at every output group is 10.1 to 24.4 ps better in the models than in flat timing, because
+the tool writes one clock-to-output arc per port from the latest arrival, and a top level times
+hold with it as well. A top level must therefore not take hold at the block's outputs from the
+models.
 
 The clock controller check also runs on the routed netlist (``make occ-routed``). Both controllers
 are cut out of the routed block together with the tree to one register behind each, and are
@@ -403,9 +397,8 @@ Hold is met by 5.3 ps at FF in every mode. With the present constraints the bloc
   against port constraints that counted output setup from the clock at the pin.
 - The skew across both trees in shift, 98.0 ps at SS against 80 ps.
 
-Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift). The port margins,
-IR drop, power and views in these notes are still those of signoff-07's block, built with the
-earlier constraints.
+Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift). The controller
+simulation on the routed netlist below is still that of signoff-07's block.
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

@@ -380,10 +380,10 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On signoff-07's routed block
-(views-05) it passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb
-launch-capture pairs, as on every routed block since signoff-05; the latency at the observed
-registers was 281.7 and 289.0 ps at SS, 192.6 and 197.5 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
+starts within 200 ps of a change may pass or be held, whole. On signoff-08's routed block it
+passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb launch-capture
+pairs, as on every routed block since signoff-05; the latency at the observed registers was 283.2
+and 298.4 ps at SS, 192.4 and 205.7 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
 
 What is not signed off
@@ -397,8 +397,7 @@ Hold is met by 5.3 ps at FF in every mode. With the present constraints the bloc
   against port constraints that counted output setup from the clock at the pin.
 - The skew across both trees in shift, 98.0 ps at SS against 80 ps.
 
-Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift). The controller
-simulation on the routed netlist below is still that of signoff-07's block.
+Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift).
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

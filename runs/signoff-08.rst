@@ -147,4 +147,5 @@ by 10.1 to 24.4 ps at every output group, mode and corner, as on every earlier b
      - 125,415
      - 127,625
 
-Not checked: the controller simulation on the routed netlist of this block.
+The controller simulation on the routed netlist (``make occ-routed`` at f35644a) passes at SS and
+FF, 10 seeds of 40 patterns, 208 core and 222 fb pairs.

@@ -40,8 +40,9 @@ The routed block read -36.3 ps of setup at SS on the ``tc_ready`` paths into ``u
 write data of ``u_capture.cap_rev.macro`` (scratch timing sessions, capture mode, with the
 round's SPEF).
 
-The hold miss comes from the leaf centring. It moved three fb leaves off the branch
-``clkbuf_1_1_0_fb_clk_tree_regs``, which also drives ``macro_clock_buffer_2`` of the macro. After
+The hold miss comes from the leaf centring. It moved four leaf buffers of the branch
+``clkbuf_1_1_0_fb_clk_tree_regs`` (leaves 4_8, 4_9, 4_10 and 4_15 of the fb tree), which also
+drives ``macro_clock_buffer_2`` of the macro. After
 the reroute that buffer's input had 50.9 ps of wire at FF with 156 ps of slew, so the macro's
 clock arrived late. The round's hold repair had timed the moved clocks on their old wires. The
 cells on those paths are RVT already, so the Vt round could not mend it.

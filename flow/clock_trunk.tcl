@@ -59,15 +59,17 @@ proc trunk_tap {prefix low high x y} {
 }
 
 # Balanced binary split: a node buffer at the middle of [low, high], its two halves hanging off
-# its output net. The last split has no buffer of its own. Both taps of a pair sit where it would
-# be, so the trunk net above loads them directly and their nets run on to the band centers.
+# its output net. The last split has no buffer of its own: the trunk net above loads both taps
+# of the pair, each at the center of its band, so the wide trunk wire runs to the band and the
+# tap net spans only half a band each way (at the band edge, the tap nets' wires to their first
+# tree buffers took up to 25.7 ps at SS in signoff-08; at the center the core skew at the tree
+# was 53.4 ps against 59.4 on the same placement, run cts-15).
 # Returns the pins that the parent net must connect.
 proc trunk_node {prefix low high depth} {
     set y [expr {($low + $high) / 2}]
     if {$depth == 1} {
-        set offset [expr {[$::trunk_master getWidth]}]
-        return [list [trunk_tap ${prefix}_0 $low $y [expr {$::trunk_x - $offset}] $y] \
-            [trunk_tap ${prefix}_1 $y $high [expr {$::trunk_x + $offset}] $y]]
+        return [list [trunk_tap ${prefix}_0 $low $y $::trunk_x [expr {($low + $y) / 2}]] \
+            [trunk_tap ${prefix}_1 $y $high $::trunk_x [expr {($y + $high) / 2}]]]
     }
     set node [trunk_buffer ${prefix}_node $::trunk_x $y]
     set net [trunk_net ${prefix}_net]

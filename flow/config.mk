@@ -85,10 +85,12 @@ export SETUP_SLACK_MARGIN    ?= 20
 export CTS_REPAIR            ?= setup hold
 export CTS_SETUP_ITERATIONS  ?= 400
 export CTS_TRUNK             ?= 1
-# Tree changes made after signoff-06 and judged only at global route (cts-14): leaf centring, input
-# hold padding at the tree and a 26 ps first step in the shift balance. signoff-06's block was
-# built without them, so they stay off here, for the flow to rebuild that block.
-export CTS_LEAF_CENTRING     ?= 0
+# Leaf centring at the tree (cts-14, cts-15): the leaf buffers that lie more than 15 um from the
+# median of their registers move there before the tree's repairs, so the routed fb tree is the one
+# that timing repair saw (in signoff-08 the ECO's first round moved eight fb leaves up to 91 um,
+# after its hold repair had timed them where they were). Input hold padding at the tree and a
+# 26 ps first step in the shift balance were judged only at global route (cts-14) and stay off.
+export CTS_LEAF_CENTRING     ?= 1
 export CTS_INPUT_HOLD_PAD    ?= 0
 export CTS_BALANCE_STEP_PS   ?= 20
 
@@ -134,6 +136,13 @@ export ECO_PORT_SETUP_ROOM ?= 150
 export ECO_TRIM_SETUP_PS ?= 20
 export ECO_TRIM_HOLD_PS ?= 10
 export ECO_TRIM_PASSES ?= 4
+# The useful-skew step (flow/eco_skew.tcl) delays the clock of a register under ECO_SKEW_SETUP_PS
+# of setup slack by one BUFx2 a pass, where its inputs' hold and its output's setup keep
+# ECO_SKEW_DELAY_PS of slack beyond the margins. The 5 ps cover part of what the reroute moves.
+export ECO_SKEW_SETUP_PS ?= 5
+export ECO_SKEW_DELAY_PS ?= 25
+export ECO_SKEW_PASSES   ?= 2
+export ECO_SKEW_MAX_BUFFERS ?= 16
 # Scan-input hold in the functional timing, for the fb registers' later scan_clk in shift (18 ps
 # at FF) and the hold margin.
 export ECO_SCAN_HOLD_MARGIN ?= 28

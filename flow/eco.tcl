@@ -128,6 +128,8 @@ if {$::eco_mode eq "trim"} {
     remove_fillers
     global_route -start_incremental
     source [file join $::env(FLOW_DIR) eco_trim.tcl]
+    source [file join $::env(FLOW_DIR) eco_skew.tcl]
+    eco_useful_skew trim
 
     # HOLD ON THE EXTRACTED BLOCK
     # The first round times its hold repair on the clock wires as they lay before the leaf

@@ -20,13 +20,36 @@ proc eco_slow_leaf {net} {
 set moved_leaf_cells [atc_center_leaves 15.0 eco_slow_leaf]
 utl::info FLW 971 "Leaf centring moved [llength $moved_leaf_cells] clock cells."
 
+remove_fillers
+global_route -start_incremental
+
+# SHIFT BALANCE ON THE EXTRACTED BLOCK
+# The tree's balance reads placement parasitics. In signoff-08 it left the two trees' means 7.8 ps
+# apart in shift, and the routed block read 29.7 ps (core 328.9, fb 299.2 ps at SS), so the skew
+# across both trees came to 98.0 ps against 80. The routed trees are balanced again here, on the
+# extracted wires, with the same buffers at the fb controller's scan_clk input, once the
+# incremental global route follows the changes.
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
+set balance_roots {}
+set balance_sinks {}
+foreach domain {core fb} {
+    set root [[atc_block] findNet ${domain}_clk_tree]
+    if {$root eq "NULL"} {
+        utl::error FLW 1010 "The routed block has no net ${domain}_clk_tree, the $domain tree's root."
+    }
+    dict set balance_roots $domain $root
+    dict set balance_sinks $domain [lmap iterm [atc_tree_sinks $root] {
+        expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}
+    }]
+}
+atc_shift_balance [dict get $balance_roots fb] [dict get $balance_roots core] \
+    [dict get $balance_sinks fb] [dict get $balance_sinks core] $::env(CTS_BALANCE_STEP_PS) 0
+
 # REPAIR
 # Setup is repaired by sizing and Vt swap alone. Rebuffering builds its trees from the global
 # routes, which no longer reach every pin of a routed net, and stopped the first ECO with RSZ-0074
 # (eco-01). Buffer removal and gate cloning are left out as well, because they merge or split
 # routed nets.
-remove_fillers
-global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 # Data slew: the lib limit is 320 ps, and sign-off read up to 336 ps at FF on a 99-load net that
 # the ECO of signoff-06 left (one slew violation found, one buffer added). The repair here works
@@ -58,6 +81,8 @@ proc eco_setup_passes {} {
     eco_repair "second setup" -setup {*}$moves
 }
 eco_setup_passes
+source [file join $::env(FLOW_DIR) eco_skew.tcl]
+eco_useful_skew first
 
 # The HB delay cells are freed for hold repair, as after the tree.
 set hold_cells [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]

@@ -10,9 +10,7 @@ set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
-proc sta_pin {iterm} {
-    return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
 
 # A clock buffer of the given master centred on (x, y) in DBU, its input on feed_net and its
 # output on a new clock net, which is returned for the loads to join.
@@ -25,62 +23,6 @@ proc clock_branch_buffer {name net_name master x y feed_net} {
     [$buffer findITerm A] connect $feed_net
     [$buffer findITerm Y] connect $net
     return $net
-}
-
-# Arrivals are read straight from the timing graph, which is brought up to date first.
-proc arrival_ps {iterm} {
-    sta::find_timing_cmd 0
-    set pin [sta_pin $iterm]
-    if {$pin eq "NULL" || $pin eq ""} {
-        return ""
-    }
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} {
-        return ""
-    }
-    return [sta::time_sta_ui [$path arrival]]
-}
-
-proc mean_arrival_ps {iterms} {
-    set total 0.0
-    set count 0
-    foreach iterm $iterms {
-        set arrival [arrival_ps $iterm]
-        if {$arrival ne ""} {
-            set total [expr {$total + $arrival}]
-            incr count
-        }
-    }
-    if {$count == 0} {
-        utl::error FLW 940 "No clock arrival on any of [llength $iterms] sinks."
-    }
-    return [expr {$total / $count}]
-}
-
-# Case analysis of one mode on top of the flow's constraints, which leave the test inputs free.
-# OpenSTA passes no rising edge through a clock gate whose SE is held at 1, so in shift the gates'
-# test enables are released.
-set ::mode_pins {}
-proc set_mode {mode} {
-    if {[llength $::mode_pins] > 0} {
-        unset_case_analysis $::mode_pins
-        set ::mode_pins {}
-    }
-    if {$mode eq "free"} {
-        return
-    }
-    # In func only scan_en is held. With test_mode at 0 as well, the controller's pulse gate has
-    # its enable held at 1, and OpenSTA then passes no rising edge through it, which left every
-    # register without an arrival. scan_en at 0 alone selects the same gate output.
-    set held [expr {$mode eq "func" ? [get_ports scan_en] : [get_ports {test_mode scan_en}]}]
-    set_case_analysis [dict get {func 0 shift 1} $mode] $held
-    lappend ::mode_pins {*}$held
-    set gate_test_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ ICG*"] \
-        -filter "lib_pin_name == SE"]
-    if {$mode eq "shift" && [llength $gate_test_pins] > 0} {
-        set_case_analysis 0 $gate_test_pins
-        lappend ::mode_pins {*}$gate_test_pins
-    }
 }
 
 # LATENCY BALANCING
@@ -260,8 +202,8 @@ utl::info FLW 954 "Leaf split: $split_nets leaf nets over $leaf_limit_um um or $
 # LEAF CENTRING
 # signoff-06's tree left 74 leaf buffers 15 to 125 um from the median of their registers, seven
 # of them fb leaves whose clock pins reached 215 ps of slew at TT. Each such buffer is moved to
-# that median (atc_center_leaves), ahead of the balancing below. It ran in cts-14 and has not
-# been routed, so it is off unless CTS_LEAF_CENTRING is 1; signoff-06's block was built without.
+# that median (atc_center_leaves), ahead of the balancing below, when CTS_LEAF_CENTRING is 1
+# (the flow's setting since signoff-09; signoff-06 to signoff-08 were built without).
 if {[env_var_equals CTS_LEAF_CENTRING 1]} {
     set centred [atc_center_leaves 15.0]
     utl::info FLW 973 "Leaf centring: [llength $centred] clock cells moved."
@@ -463,84 +405,10 @@ utl::info FLW 943 [format "North port registers: %d of %d clocked early, arrival
 # SHIFT BALANCE
 # In shift both trees run on scan_clk, and the fb tree is the shorter one. Buffers go on the
 # scan_clk input of the fb controller until the two trees' mean arrivals agree, which leaves the
-# functional fb tree as it is.
-set fb_root [$block findNet [dict get $::atc_root_nets fb]]
-set core_root [$block findNet [dict get $::atc_root_nets core]]
-
-proc backward_cone {net} {
-    set cells [dict create]
-    set pending [list $net]
-    while {[llength $pending] > 0} {
-        set pending [lassign $pending net]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            continue
-        }
-        set inst [$driver getInst]
-        if {[dict exists $cells [$inst getName]] || [atc_is_sequential [$inst getMaster]]} {
-            continue
-        }
-        dict set cells [$inst getName] 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend pending [$iterm getNet]
-            }
-        }
-    }
-    return $cells
-}
-
-set fb_cone [backward_cone $fb_root]
-set core_cone [backward_cone $core_root]
-set delay_pin ""
-set pending [list [[$block findBTerm scan_clk] getNet]]
-while {$delay_pin eq "" && [llength $pending] > 0} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        set name [[$iterm getInst] getName]
-        if {![$iterm isInputSignal] || ![dict exists $fb_cone $name]} {
-            continue
-        }
-        if {![dict exists $core_cone $name]} {
-            set delay_pin $iterm
-            break
-        }
-        foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal]} {
-                lappend pending [$output getNet]
-            }
-        }
-    }
-}
-if {$delay_pin eq ""} {
-    utl::error FLW 944 "No scan_clk input found that only the fb controller uses."
-}
-
-set_mode shift
-set delay_master BUFx2_ASAP7_75t_R
-set fb_sinks [dict get $register_sinks fb]
-set core_sinks [dict get $register_sinks core]
-set gap [expr {[mean_arrival_ps $core_sinks] - [mean_arrival_ps $fb_sinks]}]
-set initial_gap $gap
-lassign [atc_iterm_center $delay_pin] x y
-set load_pin [sta::find_pin [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName]]
-# One BUFx2 moved the fb mean by about 26 ps here (signoff-06, where a first step of 20 ps let a
-# 10.5 ps gap become -15.7 ps). cts-14 used 26; signoff-06's block was built with 20.
-set step $::env(CTS_BALANCE_STEP_PS)
-set added 0
-while {$gap > $step / 2 && $added < 24} {
-    insert_buffer -buffer_cell $delay_master -load_pins $load_pin \
-        -location [list [atc_um $x] [atc_um $y]] \
-        -buffer_name scan_balance_buffer_$added -net_name scan_balance_net_$added
-    incr added
-    estimate_parasitics -placement
-    set new_gap [expr {[mean_arrival_ps $core_sinks] - [mean_arrival_ps $fb_sinks]}]
-    set step [expr {max($gap - $new_gap, 1.0)}]
-    set gap $new_gap
-}
-estimate_parasitics -placement
-utl::info FLW 945 [format "Shift balance: %d buffers on %s, core mean minus fb mean %.1f ps, %.1f ps before." \
-    $added [[$delay_pin getInst] getName]/[[$delay_pin getMTerm] getName] $gap $initial_gap]
+# functional fb tree as it is. The ECO's first round balances again on the extracted block.
+atc_shift_balance [$block findNet [dict get $::atc_root_nets fb]] \
+    [$block findNet [dict get $::atc_root_nets core]] \
+    [dict get $register_sinks fb] [dict get $register_sinks core] $::env(CTS_BALANCE_STEP_PS) 1
 set_mode free
 foreach inst $::atc_root_cells {
     $inst setPlacementStatus PLACED

@@ -581,3 +581,13 @@ macros.
      - -
      - 0 (router)
      - 19,271
+   * - cts-15
+     - eab8107 (signoff-08's placement)
+     - clock tree only, without repair: trunk taps at their band centers, and leaf centring at the tree; not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

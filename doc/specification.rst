@@ -1085,7 +1085,11 @@ y = 190 um and is naturally shorter.
 
 Skew is planned at 60 ps within each domain against the 80 ps target. In shift both trees carry
 ``scan_clk``, so they are balanced to within 80 ps by a delay on the fb controller's ``scan_clk``
-input. That delay leaves the functional fb tree untouched. The insertion and skew scripts count
+input. That delay leaves the functional fb tree untouched. It is set on the tree's placement
+estimate and set again on the extracted block in the first ECO round, because routing moved the
+two trees' means by 22 ps against each other in signoff-08. The ECO rounds also delay the clock
+of a register that still misses setup by one buffer, where its inputs' hold and its outputs'
+setup leave room for it (useful skew). The insertion and skew scripts count
 the tree's sinks and report the controllers' synchronizer and pulse flops apart, because those
 are clocked ahead of the gate.
 

@@ -49,14 +49,18 @@ at output hold, as on every earlier block (`signoff/pending`). Release 1.0 has n
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:
 
-- The first round (`make eco`) centres the fb leaf buffers, repairs data slew, setup by sizing
-  and hold by delay cells, works on the data inputs' narrow windows (SLVT swaps on the tight
-  input paths, SLVT delay cells, the 24 clock gates to SLVT), and pads the scan inputs' hold for
-  the later `scan_clk` arrival in shift. Every wire is then routed again, since every
-  incremental route on this block has stopped on a kept pin without access point (DRT-1231).
+- The first round (`make eco`) centres the leaf buffers that the tree left far from their
+  registers, balances the two trees' mean arrivals in shift on the extracted wires, repairs data
+  slew, setup by sizing, then the last internal setup misses by useful skew (one BUFx2 ahead of a
+  register's clock pin where its hold and its outputs' setup allow it), and hold by delay cells.
+  It works on the data inputs' narrow windows (SLVT swaps on the tight input paths, SLVT delay
+  cells, the 24 clock gates to SLVT), and pads the scan inputs' hold for the later `scan_clk`
+  arrival in shift. Every wire is then routed again, since every incremental route on this block
+  has stopped on a kept pin without access point (DRT-1231).
 - The trim round (`make eco2`) takes delay cells out of the data-input paths that the padding
-  left short of setup, or makes them smaller, where hold at FF keeps 10 ps, repairs hold on the
-  first round's extracted block, and routes every wire again.
+  left short of setup, or makes them smaller, where hold at FF keeps 10 ps, applies the useful
+  skew again to what the reroute left under 5 ps of setup, repairs hold on the first round's
+  extracted block, and routes every wire again.
 - The Vt round (`make eco3`) swaps cells on the paths under 15 ps of setup to their SLVT twins
   and cells on the paths under the 5 ps hold margin to slower twins, with no wire change.
 
@@ -139,11 +143,11 @@ signoff-08 (22 minutes 37 seconds on 80df9f9). Synthesis and global placement ta
 checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
-(the first timing ECO round on the routed block: clock leaves, slew, setup by sizing and Vt swap,
-hold by delay cells, the data inputs' timing windows by SLVT swaps and SLVT padding, and the scan
+(the first timing ECO round on the routed block: clock leaves, the shift balance of both trees,
+slew, setup by sizing and Vt swap, useful skew on the last setup misses, hold by delay cells, the data inputs' timing windows by SLVT swaps and SLVT padding, and the scan
 inputs' hold, then every wire routed again), `make eco2` (the trim round: delay cells taken out
-of, or made smaller on, the data-input paths that the padding left short of setup, then every
-wire routed again), `make eco3` (the Vt round: Vt swaps on the paths under 15 ps of setup slack
+of, or made smaller on, the data-input paths that the padding left short of setup, useful skew,
+hold repair, then every wire routed again), `make eco3` (the Vt round: Vt swaps on the paths under 15 ps of setup slack
 and on the paths under the hold margin, which keep their wires),
 `make signoff` (the whole flow to GDS, the three ECO rounds, then the sign-off command and the own
 checks: clock report, SLVT share, utilization, reset simulation and scan flush), `make views`

@@ -31,7 +31,7 @@ port budgets of the interface document count from the clock at these pins.
 - Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
 - There are no generated or divided clocks, and no clock leaves the block.
 
-The routed block of signoff-08 after its three ECO rounds has these trees, from the project's
+The routed block of signoff-09 after its three ECO rounds has these trees, from the project's
 clock report on the extracted block. Insertion runs from the clock pin to the register clock
 pins, controller included, without derates.
 
@@ -44,27 +44,29 @@ pins, controller included, without derates.
      - FF max / mean, ps
      - FF skew, ps
    * - func, ``core_clk``
-     - 343.6 / 325.4
-     - 68.8
-     - 250.1 / 232.5
-     - 54.3
+     - 346.7 / 325.0
+     - 58.4
+     - 243.6 / 228.5
+     - 38.2
    * - func, ``fb_clk``
-     - 325.3 / 296.2
-     - 79.1
-     - 229.0 / 206.5
-     - 62.4
+     - 311.2 / 294.3
+     - 64.5
+     - 226.7 / 203.8
+     - 59.6
    * - shift, core tree
-     - 347.1 / 328.9
-     - 68.8
-     - 253.4 / 235.9
-     - 54.3
+     - 351.4 / 329.7
+     - 58.4
+     - 247.7 / 232.5
+     - 38.2
    * - shift, fb tree
-     - 328.3 / 299.2
-     - 79.1
-     - 232.2 / 209.7
-     - 62.4
+     - 340.2 / 323.3
+     - 64.5
+     - 243.9 / 221.0
+     - 59.6
 
-Across both trees in shift the skew is 98.0 ps at SS and 83.6 ps at FF, over the 80 ps limit.
+Across both trees in shift the skew is 75.7 ps at SS and 63.4 ps at FF. The core tree's maximum
+in shift is 1.4 ps over the 350 ps limit, at registers whose clocks the ECO delayed by one or two
+buffers to meet setup (useful skew).
 Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
@@ -75,7 +77,8 @@ Port timing
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
 signoff-08, from ``make port-margins`` with the present constraints: flat timing with the 5%
-derates, in func mode, setup at SS and hold at FF.
+derates, in func mode, setup at SS and hold at FF. They were not measured again on signoff-09's
+block, whose ports all pass sign-off's slack check at SS and FF.
 
 .. list-table::
    :header-rows: 1
@@ -129,7 +132,7 @@ These figures come from the models' constraints (each input driven by a slew in 
 driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
 timing models do, so both the data and the clock are timed from the pin. Sign-off keeps the
 drivers and reads output setup 6.0 ps short at ``cx_data`` and 3.9 ps short at ``tc_`` on this
-block (see `What is not signed off`_). The ``scan_in`` setup figure is the functional mode's with
+block (see `What is still open`_). The ``scan_in`` setup figure is the functional mode's with
 ``test_mode`` free; sign-off meets scan-input setup in every mode. ``tc_ready`` has
 the least room among the inputs: its paths must take between about 270 ps at FF and 680 ps at
 SS, so the top must never let it change before the clock edge at the pin.
@@ -380,24 +383,19 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On signoff-08's routed block it
+starts within 200 ps of a change may pass or be held, whole. On signoff-09's routed block it
 passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb launch-capture
-pairs, as on every routed block since signoff-05; the latency at the observed registers was 283.2
-and 298.4 ps at SS, 192.4 and 205.7 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
+pairs, as on every routed block since signoff-05; the latency at the observed registers was 288.2
+and 296.9 ps at SS, 195.4 and 204.0 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
 
-What is not signed off
-======================
+What is still open
+==================
 
-The last full sign-off run, on signoff-08's block after its three ECO rounds, gave SIGNOFF FAIL.
-Hold is met by 5.3 ps at FF in every mode. With the present constraints the block misses:
-
-- Setup at SS by 17.5 ps on an internal carry chain of the QR unit in func and capture.
-- Output setup at SS by 6.0 ps at ``cx_data`` and 3.9 ps at ``tc_``, because the block was routed
-  against port constraints that counted output setup from the clock at the pin.
-- The skew across both trees in shift, 98.0 ps at SS against 80 ps.
-
-Core insertion now meets 350 ps (343.6 ps at SS in func, 347.1 ps in shift).
+signoff-09's block after its three ECO rounds is signed off by the sign-off command (SIGNOFF
+PASS). Setup is met by 0.05 ps at SS and hold by 2.5 ps at FF in shift (5.2 ps in func). The
+project's own clock report still reads the core tree's insertion in shift at 351.4 ps at SS,
+1.4 ps over the 350 ps limit.
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

@@ -591,3 +591,23 @@ macros.
      - -
      - -
      - -
+   * - signoff-09 (clean clone, flow to route)
+     - eab8107 (flow of f4741ed)
+     - routed in two passes for extraction; trunk taps at band centers, leaf centring at the tree
+     - 135,123
+     - -42.0
+     - -0.464
+     - -122.4
+     - 0
+     - -
+     - 19,110
+   * - signoff-09, three ECO rounds
+     - eab8107 (eco of f4741ed)
+     - shift balance, useful skew (15 buffers), trim, Vt swaps; every wire routed again twice, 0 violations; sign-off: every timing item passes
+     - 136,114
+     - +0.05
+     - 0
+     - +2.5
+     - -
+     - 0 (router)
+     - 19,201

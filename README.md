@@ -10,41 +10,33 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-08 (RTL eab8107) after its three ECO rounds
-(flow of 1eaba58; core 101.74 x 508.68 um, written by `make image-routed`) without its supply
+The picture shows the routed block of run signoff-09 (RTL eab8107, flow of f4741ed) after its
+three ECO rounds (core 101.74 x 508.68 um, written by `make image-routed`) without its supply
 grid: macros in two columns along the long edges with their pins facing the middle, the capture
 memories at the south end (bottom), the QR engine in the middle, and the tuner tables and packet
 interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off. The last full sign-off run, on the routed block of signoff-08 (RTL
-eab8107, flow of 1eaba58, `runs/signoff-08.rst`), gave SIGNOFF FAIL with 25 checks passed. It
-failed on setup slack (-17.5 ps at SS in func and capture, on an internal carry chain of the QR
-unit launched from a late leaf of the core tree), on the sdc check (the reference-pin port
-delays of that run eased input hold and output setup by the clock driver's 9.7 ps, see
-`doc/constraints.rst`), on one bench fault patch that no longer applied, and on the record of
-the earlier figures. The constraints and the patches have been mended since (c08718c, f35644a),
-and on the same block the sdc check and the faults check then pass.
-Timed with the present constraints, the same block still misses -17.5 ps on the carry chain and
--6.0 ps of output setup at `cx_data[63]` (`tc_valid` -3.9 ps), because it was routed against the
-eased outputs. `tc_ready` has +16.5 ps of setup at SS counted from the clock at the pin, and
-hold is met everywhere (+5.3 ps at FF). These misses stand in `signoff/pending`.
+signoff-09 (RTL eab8107, flow of f4741ed, `runs/signoff-09.rst`) was built by one uninterrupted
+`make signoff` from a clean clone in 4 hours 12 minutes. Every timing item of the sign-off
+command passed on it: setup +0.05 ps at SS, hold +2.5 ps at FF in shift and +5.2 ps in func,
+with the present port constraints (counted from the clock at the pin where that is stricter).
+The command's verdict in that run was SIGNOFF FAIL, because the pending list still held the two
+slack rows of signoff-08, which sign-off then asked to remove, and the record of signoff-07's
+figures was open. With those three rows taken out, the sign-off command ran again on the same
+block with `--record` (which wrote `runs/signoff.csv`), and gave SIGNOFF PASS with 28 checks
+passed (lock, frozen, antenna, rebuilt, levels and record not applicable).
 
-signoff-08 carries three RTL repairs, each with a bench run that fails on the earlier RTL: a
-search command that waits for room on `tc_` is no longer overwritten (`tc_room`), each branch
-keeps its own waiting refit export (`refit_held`), and the set is written only on the DONE
-result (`refit_end_reset`). It was built by `make signoff` from a clean clone, but the trim
-round was stopped once and started again with two flow changes (hold repair in the trim round,
-a 10 ps trim hold floor), so it was not one uninterrupted run. Its stage times were 1 hour 18
-minutes to the routed block, 1 hour 7 minutes for the first ECO round, 52 minutes for the trim
-round, 10 minutes for the Vt round and 40 minutes for the sign-off command.
-
-Of the own checks, the clock report misses the skew across both trees in shift (98.0 ps at SS,
-83.6 ps at FF, against 80 ps), and core insertion now meets 350 ps. SLVT share, utilization, the
-four-state reset simulation and the scan flush pass. The hand-off views of signoff-08, built
-with the present constraints, read back, and their timing models differ from flat timing only
-at output hold, as on every earlier block (`signoff/pending`). Release 1.0 has not been made.
+Of the own checks, the clock report misses core insertion in shift by 1.4 ps (351.4 ps at SS
+against 350; 346.7 ps in func). The latest sinks are registers whose clocks the ECO's new
+useful-skew step delayed, and that step does not yet check the insertion limit
+(`signoff/pending`). The skew across both trees in shift now meets 80 ps (75.7 ps at SS). SLVT
+share, utilization, the four-state reset simulation, the scan flush and the controller
+simulation on the routed netlist pass. The hand-off views and port margins in the integration
+notes are those of signoff-08, because they were not built again for this block (only its SPEF
+view, for the controller simulation). Release 1.0 has
+not been made.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:
@@ -68,30 +60,31 @@ The figures in the table come from the run that each row names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed; failed: slack, sdc, faults, record | signoff-08, full run at 1eaba58 |
-| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 17,811 flops | signoff-08 |
-| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-08 |
-| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 127,625 (136,830 routed) | signoff-08 |
-| Utilization before the clock tree | 53% | 52.96% | signoff-08 |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 80df9f9 |
-| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on 80df9f9 (placed block) |
-| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on 80df9f9 |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-08, full sign-off run |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,708 | signoff-08, full sign-off run |
-| Bench, coverage and mutants | pass | pass: 98.3% lines, 98.0% branches, mutants 86.7% and 85% | signoff-08, full sign-off run |
-| Routing | clean | 0 router violations, wire 761,390 um | signoff-08, full sign-off run |
-| LVS, DRC | clean | both pass | signoff-08, full sign-off run |
-| Setup, routed, every mode at SS | met | not met: -17.5 ps in func and capture (internal); -6.0 ps output setup with the present constraints | signoff-08, full run and `--only sdc,slack` at c08718c |
-| `tc_ready` setup at SS, from the clock at the pin | met | +16.5 ps | signoff-08 block, scratch timing session at c08718c |
-| Hold, routed, every mode | met | met: +5.3 ps at FF | signoff-08, full sign-off run |
-| Core clock insertion at SS (max) | 350 ps | 343.6 ps in func and capture, 347.1 ps in shift | signoff-08, clock report |
-| Skew within each domain at SS | 80 ps | core 68.8 ps, fb 79.1 ps | signoff-08, clock report |
-| Skew across both trees in shift | 80 ps | 98.0 ps at SS, 83.6 ps at FF (not met) | signoff-08, clock report |
-| Clock pin slew at TT | 60 ps | 46.2 ps | signoff-08, full sign-off run |
-| Port skew at port registers | 50 ps | 47.7 ps (core, SS) | signoff-08, full sign-off run |
-| Static IR drop | 3% | 2.11% on VDD, 1.86% on VSS | signoff-08, full sign-off run |
-| Power of the workload | | 109.5 mW at TT | signoff-08, full sign-off run |
-| SLVT share | 32% | 12.16% | signoff-08 |
+| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (inside `make signoff`: SIGNOFF FAIL on the stale pending rows) | signoff-09, `--record` run at f4741ed with the pending list of this commit |
+| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 5,460 shift cycles | signoff-09 |
+| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-09 |
+| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 127,563 (136,114 routed) | signoff-09 |
+| Utilization before the clock tree | 53% | 52.96% | signoff-09 |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on f4741ed |
+| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on f4741ed (placed block) |
+| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on f4741ed |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-09, full sign-off run |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,708 | signoff-09, full sign-off run |
+| Bench, coverage and mutants | pass | pass: 98.3% lines, 98.0% branches, mutants 86.7% and 85% | signoff-09, full sign-off run |
+| Routing | clean | 0 router violations, wire 764,445 um | signoff-09, full sign-off run |
+| LVS, DRC | clean | both pass | signoff-09, full sign-off run |
+| Setup, routed, every mode at SS | met | met: +0.05 ps (func and capture), outputs included | signoff-09, full sign-off run |
+| `tc_ready` setup at SS, from the clock at the pin | met | +14.3 ps | signoff-09 block, scratch timing session in capture mode with sign-off's SPEF |
+| Clock controller simulation on the routed netlist (`make occ-routed`) | pass | pass at SS and FF | signoff-09 |
+| Hold, routed, every mode | met | met: +2.5 ps at FF in shift, +5.2 ps in func | signoff-09, full sign-off run |
+| Core clock insertion at SS (max) | 350 ps | 346.7 ps in func and capture, 351.4 ps in shift (not met) | signoff-09, clock report |
+| Skew within each domain at SS | 80 ps | core 58.4 ps, fb 64.5 ps | signoff-09, clock report |
+| Skew across both trees in shift | 80 ps | 75.7 ps at SS, 63.4 ps at FF | signoff-09, clock report |
+| Clock pin slew at TT | 60 ps | 49.0 ps | signoff-09, full sign-off run |
+| Port skew at port registers | 50 ps | 34.6 ps | signoff-09, full sign-off run |
+| Static IR drop | 3% | 2.12% | signoff-09, full sign-off run |
+| Power of the workload | | 109.3 mW at TT | signoff-09, full sign-off run |
+| SLVT share | 32% | 11.92% | signoff-09 |
 
 Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06. On
 fourteen threads (signoff-07) the first round's full reroute took 47 minutes with a peak of
@@ -138,8 +131,8 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 23 minutes 23 seconds on a clean clone of c08718c with an empty HOME, beside sign-off and view runs of
-signoff-08 (22 minutes 37 seconds on 80df9f9). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
+it. It took 21 minutes 6 seconds on a clean clone of f4741ed with an empty HOME, beside the layout
+run of signoff-09 (23 minutes 23 seconds on c08718c). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
 checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`

@@ -131,8 +131,9 @@ block, whose ports all pass sign-off's slack check at SS and FF.
 These figures come from the models' constraints (each input driven by a slew in place of its
 driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
 timing models do, so both the data and the clock are timed from the pin. Sign-off keeps the
-drivers and reads output setup 6.0 ps short at ``cx_data`` and 3.9 ps short at ``tc_`` on this
-block (see `What is still open`_). The ``scan_in`` setup figure is the functional mode's with
+drivers and read output setup 6.0 ps short at ``cx_data`` and 3.9 ps short at ``tc_`` on
+signoff-08's block, which had been routed against eased output constraints. signoff-09 meets
+every output at sign-off. The ``scan_in`` setup figure is the functional mode's with
 ``test_mode`` free; sign-off meets scan-input setup in every mode. ``tc_ready`` has
 the least room among the inputs: its paths must take between about 270 ps at FF and 680 ps at
 SS, so the top must never let it change before the clock edge at the pin.

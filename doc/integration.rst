@@ -393,10 +393,11 @@ failed at both corners as it must.
 What is still open
 ==================
 
-signoff-09's block after its three ECO rounds is signed off by the sign-off command (SIGNOFF
-PASS). Setup is met by 0.05 ps at SS and hold by 2.5 ps at FF in shift (5.2 ps in func). The
-project's own clock report still reads the core tree's insertion in shift at 351.4 ps at SS,
-1.4 ps over the 350 ps limit.
+The block is not signed off. signoff-09's ``make signoff`` ended SIGNOFF FAIL, only on two stale
+pending rows, and the project's own clock report reads the core tree's insertion in shift at
+351.4 ps at SS, 1.4 ps over the 350 ps limit. The sign-off command, run again on the same block
+once those rows were removed, gave SIGNOFF PASS, with setup met by 0.05 ps at SS and hold by
+2.5 ps at FF in shift (5.2 ps in func).
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

@@ -610,9 +610,8 @@ occupied by an earlier command that has not been accepted, so the limit applies 
 free. The register keeps the previous figure until the count stops.
 
 The count saturates at 255. It is started by the last pop only when no count is running, and it
-stops on the first edge on which the output register holds a search command that has not been
-accepted. If an earlier capture's search command is still offered on ``tc_`` when the count
-starts, the count therefore stops on that command one cycle after it started, and reads 1.
+stops on the edge after a search command enters the output register, which is an earlier
+capture's command if that one enters while the count runs.
 
 At the ports, ``tc_valid`` rises at most 1,028 fb periods plus 27 core periods after the
 ``fb_clk`` edge that registers the last recorded sample, 1,072.73 ns, again with ``tc_`` free.

@@ -1055,7 +1055,7 @@ drain, the basis generator's start-up and back substitution. In its unit simulat
 signals done 46,439 cycles after the first element (359 beyond the rows, and 24,952 in all with two
 units), and back substitution takes 184 cycles. That leaves 47,000 − 46,439 − 184 = 377 cycles of
 the goal for the delay of the first element after ``tc_valid`` and for the export's SRAM read and
-two slices, which take under 100 cycles. The workload run measures 46,706 cycles with the output
+two slices, which take under 100 cycles. The workload run measures 46,708 cycles with the output
 buffers in place. The margin is less than one cycle per row, so the rotation schedule may never
 stall in steady state. With two units the same parts come to at most 24,952 + 184 + 100 = 25,236
 cycles, which sets the two-unit bound of the interface document.

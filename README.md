@@ -18,6 +18,10 @@ interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
+The block is not signed off: signoff-09's `make signoff` ended SIGNOFF FAIL (on two stale
+pending rows), and the own clock report misses core insertion in shift (351.4 ps at SS against
+350).
+
 signoff-09 (RTL eab8107, flow of f4741ed, `runs/signoff-09.rst`) was built by one uninterrupted
 `make signoff` from a clean clone in 4 hours 12 minutes. Every timing item of the sign-off
 command passed on it: setup +0.05 ps at SS, hold +2.5 ps at FF in shift and +5.2 ps in func,

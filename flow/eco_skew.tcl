@@ -20,7 +20,12 @@
 # moved clocks only after the round. Up to ECO_SKEW_PASSES passes run, each on the slacks that
 # the last one left, so a register can get a second buffer. On signoff-08's block (scratch session at SS, sign-off's SPEF) one pass
 # took the worst register from -17.5 to -6.4 ps with two buffers of two clock pins each.
+# A buffer is kept only while each of its registers stays under ECO_SKEW_INSERTION_PS of clock
+# insertion at SS in func and in shift, read on the new net before it has a wire. Buffers moved
+# the latest core registers to 351.4 ps in shift in signoff-09, past the clock report's 350 ps.
 # Returns the number of buffers inserted.
+source [file join $::env(FLOW_DIR) clock_balance.tcl]
+
 proc eco_useful_skew {round} {
     set added 0
     for {set pass 1} {$pass <= $::env(ECO_SKEW_PASSES)} {incr pass} {
@@ -88,13 +93,26 @@ proc eco_useful_skew_pass {tag} {
         }
         dict lappend groups [$leaf getName] $clock_iterm
     }
+    # Registers already at the insertion limit less the buffer's delay are left out before any
+    # buffer goes in.
+    set limit $::env(ECO_SKEW_INSERTION_PS)
+    set late [eco_skew_late_iterms [concat {*}[dict values $groups]] \
+        [expr {$limit - $::env(ECO_SKEW_DELAY_PS) / 2.0}]]
     set added 0
+    set over_limit 0
+    set inserted {}
     dict for {leaf_name iterms} $groups {
         if {$added >= $::env(ECO_SKEW_MAX_BUFFERS)} {
             utl::warn FLW 1015 "Useful skew, pass $tag: [expr {[dict size $groups] - $added}] leaves left, over ECO_SKEW_MAX_BUFFERS."
             break
         }
-        set iterms [lsort -unique $iterms]
+        set iterms [lmap iterm [lsort -unique $iterms] {
+            expr {$iterm in $late ? [continue] : $iterm}
+        }]
+        if {[llength $iterms] == 0} {
+            incr over_limit
+            continue
+        }
         set sum_x 0
         set sum_y 0
         foreach iterm $iterms {
@@ -112,10 +130,62 @@ proc eco_useful_skew_pass {tag} {
             utl::error FLW 1011 "The useful-skew buffer on $leaf_name was not inserted."
         }
         $new_net setSigType CLOCK
-        utl::info FLW 1012 "Useful skew: $count clock pins of $leaf_name behind one BUFx2."
+        lappend inserted [list $leaf_name $new_net $iterms]
         incr added
     }
-    utl::info FLW 1013 [format "Useful skew, pass %s: %d buffers, %d registers refused; setup %.1f ps, hold %.1f ps." \
-        $tag $added $refused [sta::worst_slack -max] [sta::worst_slack -min]]
+
+    # Buffers that took a register past the limit come out again.
+    set late [eco_skew_late_iterms [concat {*}[lmap entry $inserted { lindex $entry 2 }]] $limit]
+    foreach entry $inserted {
+        lassign $entry leaf_name new_net iterms
+        if {[llength [lmap iterm $iterms { expr {$iterm in $late ? $iterm : [continue]} }]] > 0} {
+            eco_skew_undo $iterms [[atc_block] findNet $leaf_name] $new_net
+            incr added -1
+            incr over_limit
+            continue
+        }
+        utl::info FLW 1012 "Useful skew: [llength $iterms] clock pins of $leaf_name behind one BUFx2."
+    }
+    utl::info FLW 1013 [format "Useful skew, pass %s: %d buffers, %d registers refused, %d leaves over %.0f ps of insertion; setup %.1f ps, hold %.1f ps." \
+        $tag $added $refused $over_limit $limit [sta::worst_slack -max] [sta::worst_slack -min]]
     return $added
+}
+
+# Clock pins whose insertion at SS exceeds limit_ps in func or in shift. The flow's arrivals
+# carry the late derate of the constraints, which the clock report leaves out, so they are
+# divided by it.
+proc eco_skew_late_iterms {iterms limit_ps} {
+    set late {}
+    if {[llength $iterms] == 0} {
+        return $late
+    }
+    foreach mode {func shift} {
+        set_mode $mode
+        foreach iterm $iterms {
+            set arrival [arrival_ps $iterm]
+            if {$arrival eq ""} {
+                utl::error FLW 1016 "No $mode clock arrival at [[$iterm getInst] getName]."
+            }
+            if {$arrival / $::env(ECO_SKEW_LATE_DERATE) > $limit_ps} {
+                lappend late $iterm
+            }
+        }
+    }
+    set_mode free
+    return [lsort -unique $late]
+}
+
+# The clock pins go back to their leaf, and the buffer and its net are deleted.
+proc eco_skew_undo {iterms leaf net} {
+    set driver [$net getFirstOutput]
+    if {$leaf eq "NULL" || $driver eq "NULL"} {
+        utl::error FLW 1017 "The useful-skew buffer on [$net getName] can't be taken out."
+    }
+    set buffer [$driver getInst]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
 }

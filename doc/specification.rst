@@ -173,12 +173,50 @@ as the result. A peer reset that reaches the sequencer first ends the capture as
 and the store, which the peer reset does not reach, keeps the old set.
 
 A written set c is accurate to 1.5 Q1.15 steps rms against the exact least-squares solution
-c_ls of its 512 rows. That is, with A the rows' 12 basis columns, the rms of A(c − c_ls) over the
-rows is at most 1.5 steps, so the fit error exceeds the optimum by no more. We computed this with
-the model against a double-precision solution of the same rows for 47 written sets of the
-testbench's PA model (gain 1.3 to 1.7, load 0.1 to 0.5, level 0.12 to 0.32, INV_GAIN within 20%
-of 1/G or left at 1.0). The worst was 1.33 and the mean 0.46, where c_ls rounded to Q2.14 alone
-gives up to 1.01.
+c_ls of its 512 rows while every \|x\| stays below 0.32, and to 3 steps at any sample level, as
+long as c_ls lies inside the Q2.14 range. That is, with A the rows' 12 basis columns, the rms of
+A(c − c_ls) over the rows is at most these figures. The error grows with the level because the
+Q2.14 format itself costs more there (c_ls rounded to Q2.14 alone gives up to 2.4 steps at full
+scale). We measured it with model/refit_accuracy.py, which runs the model and a double-precision
+solution of the same rows for 512 sets in each range, half of them with INV_GAIN at 1.0. One PA
+set whose c_ls left the Q2.14 range is not counted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Samples
+     - Sets
+     - Worst
+     - Mean
+     - Over 1.5
+     - c_ls rounded, worst
+   * - Memory polynomial, \|fwd\| 0.12 to 0.32
+     - 512
+     - 0.69
+     - 0.47
+     - 0
+     - 0.48
+   * - Memory polynomial, \|fwd\| 0.25 to 0.90
+     - 512
+     - 1.92
+     - 1.18
+     - 38
+     - 1.64
+   * - Memory polynomial, \|fwd\| 0.50 to 0.95
+     - 512
+     - 2.65
+     - 1.52
+     - 271
+     - 2.43
+   * - Testbench PA model, level 0.12 to 0.32
+     - 510
+     - 1.69
+     - 0.51
+     - 3
+     - 2.50
+
+The PA model's level is that of its reference, and at INV_GAIN 1.0 with a gain up to 1.7 its x
+comes close to full scale, which is where its three sets over 1.5 lie.
 
 The Python model in model/atc_model computes every step above bit for bit. The RTL and the
 testbench are checked against it.

@@ -48,7 +48,8 @@ again, and the ECO runs in three rounds:
 - The first round (`make eco`) centres the leaf buffers that the tree left far from their
   registers, balances the two trees' mean arrivals in shift on the extracted wires, repairs data
   slew, setup by sizing, then the last internal setup misses by useful skew (one BUFx2 ahead of a
-  register's clock pin where its hold and its outputs' setup allow it), and hold by delay cells.
+  register's clock pin where its hold, its outputs' setup and the insertion limit allow it), and
+  hold by delay cells.
   It works on the data inputs' narrow windows (SLVT swaps on the tight input paths, SLVT delay
   cells, the 24 clock gates to SLVT), and pads the scan inputs' hold for the later `scan_clk`
   arrival in shift. Every wire is then routed again, since every incremental route on this block

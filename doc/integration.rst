@@ -31,7 +31,7 @@ port budgets of the interface document count from the clock at these pins.
 - Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
 - There are no generated or divided clocks, and no clock leaves the block.
 
-The routed block of signoff-09 after its three ECO rounds has these trees, from the project's
+The routed block of signoff-10 after its three ECO rounds has these trees, from the project's
 clock report on the extracted block. Insertion runs from the clock pin to the register clock
 pins, controller included, without derates.
 
@@ -44,29 +44,29 @@ pins, controller included, without derates.
      - FF max / mean, ps
      - FF skew, ps
    * - func, ``core_clk``
-     - 346.7 / 325.0
-     - 58.4
-     - 243.6 / 228.5
-     - 38.2
+     - 346.5 / 324.7
+     - 59.5
+     - 242.8 / 228.2
+     - 38.5
    * - func, ``fb_clk``
-     - 311.2 / 294.3
-     - 64.5
-     - 226.7 / 203.8
-     - 59.6
+     - 311.5 / 294.3
+     - 64.8
+     - 226.5 / 203.9
+     - 59.5
    * - shift, core tree
-     - 351.4 / 329.7
-     - 58.4
-     - 247.7 / 232.5
-     - 38.2
+     - 351.2 / 329.4
+     - 59.5
+     - 246.8 / 232.2
+     - 38.5
    * - shift, fb tree
-     - 340.2 / 323.3
-     - 64.5
-     - 243.9 / 221.0
-     - 59.6
+     - 340.5 / 323.3
+     - 64.8
+     - 243.7 / 221.0
+     - 59.5
 
-Across both trees in shift the skew is 75.7 ps at SS and 63.4 ps at FF. The core tree's maximum
-in shift is 1.4 ps over the 350 ps limit, at registers whose clocks the ECO delayed by one or two
-buffers to meet setup (useful skew).
+Across both trees in shift the skew is 75.5 ps at SS and 62.6 ps at FF. The core tree's maximum
+in shift is 1.2 ps over the 350 ps limit, at registers whose clocks the ECO delayed by one
+buffer to meet setup (useful skew).
 Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
@@ -393,11 +393,10 @@ failed at both corners as it must.
 What is still open
 ==================
 
-The block is not signed off. signoff-09's ``make signoff`` ended SIGNOFF FAIL, only on two stale
-pending rows, and the project's own clock report reads the core tree's insertion in shift at
-351.4 ps at SS, 1.4 ps over the 350 ps limit. The sign-off command, run again on the same block
-once those rows were removed, gave SIGNOFF PASS, with setup met by 0.05 ps at SS and hold by
-2.5 ps at FF in shift (5.2 ps in func).
+The block is not signed off. signoff-10's ``make signoff`` gave SIGNOFF PASS from the sign-off
+command, with setup met by 1.26 ps at SS and hold by 2.56 ps at FF in shift (5.17 ps in func),
+but the project's own clock report reads the core tree's insertion in shift at 351.2 ps at SS,
+1.2 ps over the 350 ps limit.
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

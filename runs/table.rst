@@ -611,3 +611,23 @@ macros.
      - -
      - 0 (router)
      - 19,201
+   * - signoff-10 (clean clone, flow to route)
+     - eab8107 (flow of 4a7f60c)
+     - as signoff-09 up to the routed block
+     - 135,123
+     - -38.4
+     - -0.407
+     - -121.6
+     - 0
+     - -
+     - 19,110
+   * - signoff-10, three ECO rounds
+     - eab8107 (eco of 4a7f60c)
+     - useful skew under a 346 ps insertion cap (16 buffers), trim, Vt swaps; 0 violations; SIGNOFF PASS inside ``make signoff``
+     - 136,135
+     - +1.26
+     - 0
+     - +2.56
+     - -
+     - 0 (router)
+     - 19,202

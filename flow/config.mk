@@ -144,9 +144,10 @@ export ECO_SKEW_DELAY_PS ?= 25
 export ECO_SKEW_PASSES   ?= 2
 export ECO_SKEW_MAX_BUFFERS ?= 16
 # A buffer stays only where its registers keep under ECO_SKEW_INSERTION_PS of insertion at SS in
-# func and shift, 4 ps inside the clock report's 350 ps for the new net's wire. The session's
-# arrivals carry the constraints' late derate (ECO_SKEW_LATE_DERATE), which the report leaves out.
-export ECO_SKEW_INSERTION_PS ?= 346
+# func and shift, 8 ps inside the clock report's 350 ps, because the routed block read them up to
+# 6.5 ps later than the session did (signoff-10). The session's arrivals carry the constraints'
+# late derate (ECO_SKEW_LATE_DERATE), which the report leaves out.
+export ECO_SKEW_INSERTION_PS ?= 342
 export ECO_SKEW_LATE_DERATE ?= 1.05
 # Scan-input hold in the functional timing, for the fb registers' later scan_clk in shift (18 ps
 # at FF) and the hold margin.

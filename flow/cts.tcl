@@ -63,7 +63,9 @@ foreach {domain port} $::atc_domain_clocks {
 # scan_clk enters at the south end of the west edge, and its port driver reached both
 # controllers' muxes over 52 um of wire in 37 ps, which put shift insertion 7 ps over 350 at SS
 # (signoff-04 tree). One SLVT buffer beside the pin drives that wire instead, 11 ps faster in an
-# estimate on the same tree.
+# estimate on the same tree. A BUFx6f reached the core mux 2.7 ps sooner than a BUFx12f at SS on
+# signoff-10's extracted block (50.2 against 52.9 ps), because its smaller input loads the port
+# driver less and the load is only the two mux inputs.
 set scan_box [[$block findBTerm scan_clk] getBBox]
 set scan_loads {}
 foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
@@ -71,7 +73,7 @@ foreach iterm [[[$block findBTerm scan_clk] getNet] getITerms] {
         lappend scan_loads [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     }
 }
-insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $scan_loads \
+insert_buffer -buffer_cell BUFx6f_ASAP7_75t_SL -load_pins $scan_loads \
     -location [list [atc_um [expr {[[$block getCoreArea] xMin] + [atc_dbu 1.0]}]] \
         [atc_um [expr {([$scan_box yMin] + [$scan_box yMax]) / 2}]]] \
     -buffer_name scan_clk_buffer -net_name scan_clk_buffered

@@ -21,8 +21,8 @@
 # the last one left, so a register can get a second buffer. On signoff-08's block (scratch session at SS, sign-off's SPEF) one pass
 # took the worst register from -17.5 to -6.4 ps with two buffers of two clock pins each.
 # A buffer is kept only while each of its registers stays under ECO_SKEW_INSERTION_PS of clock
-# insertion at SS in func and in shift, read on the new net before it has a wire. Buffers moved
-# the latest core registers to 351.4 ps in shift in signoff-09, past the clock report's 350 ps.
+# insertion at SS in func and in shift, read on the new net before it has a wire. The routed
+# block read those registers 4.0 to 6.5 ps later than the session (signoff-10).
 # Returns the number of buffers inserted.
 source [file join $::env(FLOW_DIR) clock_balance.tcl]
 
@@ -96,8 +96,10 @@ proc eco_useful_skew_pass {tag} {
     # Registers already at the insertion limit less the buffer's delay are left out before any
     # buffer goes in.
     set limit $::env(ECO_SKEW_INSERTION_PS)
-    set late [eco_skew_late_iterms [concat {*}[dict values $groups]] \
-        [expr {$limit - $::env(ECO_SKEW_DELAY_PS) / 2.0}]]
+    set insertion [eco_skew_insertion [concat {*}[dict values $groups]]]
+    set late [dict keys [dict filter $insertion script {iterm value} {
+        expr {$value > $limit - $::env(ECO_SKEW_DELAY_PS) / 2.0}
+    }]]
     set added 0
     set over_limit 0
     set inserted {}
@@ -135,29 +137,30 @@ proc eco_useful_skew_pass {tag} {
     }
 
     # Buffers that took a register past the limit come out again.
-    set late [eco_skew_late_iterms [concat {*}[lmap entry $inserted { lindex $entry 2 }]] $limit]
+    set insertion [eco_skew_insertion [concat {*}[lmap entry $inserted { lindex $entry 2 }]]]
     foreach entry $inserted {
         lassign $entry leaf_name new_net iterms
-        if {[llength [lmap iterm $iterms { expr {$iterm in $late ? $iterm : [continue]} }]] > 0} {
+        set latest [tcl::mathfunc::max {*}[lmap iterm $iterms { dict get $insertion $iterm }]]
+        if {$latest > $limit} {
             eco_skew_undo $iterms [[atc_block] findNet $leaf_name] $new_net
             incr added -1
             incr over_limit
             continue
         }
-        utl::info FLW 1012 "Useful skew: [llength $iterms] clock pins of $leaf_name behind one BUFx2."
+        utl::info FLW 1012 [format "Useful skew: %d clock pins of %s behind one BUFx2, insertion up to %.1f ps." \
+            [llength $iterms] $leaf_name $latest]
     }
     utl::info FLW 1013 [format "Useful skew, pass %s: %d buffers, %d registers refused, %d leaves over %.0f ps of insertion; setup %.1f ps, hold %.1f ps." \
         $tag $added $refused $over_limit $limit [sta::worst_slack -max] [sta::worst_slack -min]]
     return $added
 }
 
-# Clock pins whose insertion at SS exceeds limit_ps in func or in shift. The flow's arrivals
-# carry the late derate of the constraints, which the clock report leaves out, so they are
-# divided by it.
-proc eco_skew_late_iterms {iterms limit_ps} {
-    set late {}
+# Insertion of each clock pin at SS, the later of func and shift. The flow's arrivals carry the
+# late derate of the constraints, which the clock report leaves out, so they are divided by it.
+proc eco_skew_insertion {iterms} {
+    set insertion [dict create]
     if {[llength $iterms] == 0} {
-        return $late
+        return $insertion
     }
     foreach mode {func shift} {
         set_mode $mode
@@ -166,13 +169,14 @@ proc eco_skew_late_iterms {iterms limit_ps} {
             if {$arrival eq ""} {
                 utl::error FLW 1016 "No $mode clock arrival at [[$iterm getInst] getName]."
             }
-            if {$arrival / $::env(ECO_SKEW_LATE_DERATE) > $limit_ps} {
-                lappend late $iterm
+            set value [expr {$arrival / $::env(ECO_SKEW_LATE_DERATE)}]
+            if {![dict exists $insertion $iterm] || $value > [dict get $insertion $iterm]} {
+                dict set insertion $iterm $value
             }
         }
     }
     set_mode free
-    return [lsort -unique $late]
+    return $insertion
 }
 
 # The clock pins go back to their leaf, and the buffer and its net are deleted.

@@ -1127,7 +1127,7 @@ input. That delay leaves the functional fb tree untouched. It is set on the tree
 estimate and set again on the extracted block in the first ECO round, because routing moved the
 two trees' means by 22 ps against each other in signoff-08. The ECO rounds also delay the clock
 of a register that still misses setup by one buffer, where its inputs' hold and its outputs'
-setup leave room for it and its insertion stays under 346 ps at SS in func and shift (useful
+setup leave room for it and its insertion stays under 342 ps at SS in func and shift (useful
 skew). The insertion and skew scripts count
 the tree's sinks and report the controllers' synchronizer and pulse flops apart, because those
 are clocked ahead of the gate.

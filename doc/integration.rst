@@ -76,9 +76,8 @@ Port timing
 
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
-signoff-08, from ``make port-margins`` with the present constraints: flat timing with the 5%
-derates, in func mode, setup at SS and hold at FF. They were not measured again on signoff-09's
-block, whose ports all pass sign-off's slack check at SS and FF.
+signoff-10, from ``make port-margins`` with the present constraints: flat timing with the 5%
+derates, in func mode, setup at SS and hold at FF.
 
 .. list-table::
    :header-rows: 1
@@ -89,54 +88,52 @@ block, whose ports all pass sign-off's slack check at SS and FF.
      - Hold at FF, ps
    * - ``smp_*`` in (``fb_clk``)
      - 450
-     - 7.7
-     - 13.9
+     - 11.5
+     - 12.2
    * - ``cx_ready`` in
      - 400
-     - 60.4
-     - 14.5
+     - 94.1
+     - 16.2
    * - ``cx_*`` out
      - 400
-     - 8.7
-     - 258.8
+     - 23.3
+     - 246.6
    * - ``s_axis_t*`` in
      - 500
-     - 33.3
-     - 14.9
+     - 39.1
+     - 20.8
    * - ``s_axis_tready`` out
      - 500
-     - 79.6
-     - 209.1
+     - 65.4
+     - 218.2
    * - ``m_axis_t*`` out
      - 500
-     - 13.8
-     - 215.1
+     - 17.1
+     - 214.6
    * - ``m_axis_tready`` in
      - 500
-     - 7.4
-     - 16.9
+     - 28.8
+     - 19.4
    * - ``tc_*`` out
      - 550
-     - 10.8
-     - 211.7
+     - 16.0
+     - 216.5
    * - ``tc_ready`` in
      - 550
-     - 6.2
-     - 15.1
+     - 8.0
+     - 13.5
    * - ``scan_in`` in
      - 30% of the period
-     - -10.5
-     - 50.9
+     - 39.2
+     - 37.6
 
 These figures come from the models' constraints (each input driven by a slew in place of its
 driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
 timing models do, so both the data and the clock are timed from the pin. Sign-off keeps the
-drivers and read output setup 6.0 ps short at ``cx_data`` and 3.9 ps short at ``tc_`` on
-signoff-08's block, which had been routed against eased output constraints. signoff-09 meets
-every output at sign-off. The ``scan_in`` setup figure is the functional mode's with
-``test_mode`` free; sign-off meets scan-input setup in every mode. ``tc_ready`` has
-the least room among the inputs: its paths must take between about 270 ps at FF and 680 ps at
-SS, so the top must never let it change before the clock edge at the pin.
+drivers and meets every port in every mode. The ``scan_in`` setup figure is the functional mode's
+with ``test_mode`` free. ``tc_ready`` has the least room among the inputs: its paths must take
+between about 270 ps at FF and 680 ps at SS, so the top must never let it change before the clock
+edge at the pin.
 
 Resets and the far ends
 =======================
@@ -365,15 +362,20 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views of signoff-08's routed block after its three ECO rounds were built with the present
-constraints and read back (``make views`` and ``make views-check``). The LEF, SPEF and STIL
-read-backs pass, with 17,811 scan cells on the eight chains. The models agree with flat timing
-within 5 ps at every input group and at output setup, mode and corner, but the comparison still
-fails at output hold, where ``write_timing_model`` itself falls short, as on every earlier block.
-Hold at every output group is 10.1 to 24.4 ps better in the models than in flat timing, because
-the tool writes one clock-to-output arc per port from the latest arrival, and a top level times
-hold with it as well. A top level must therefore not take hold at the block's outputs from the
-models.
+The views of signoff-10's routed block after its three ECO rounds were built and read back
+(``make views`` and ``make views-check``). The LEF, SPEF and STIL read-backs pass, with 17,811
+scan cells on the eight chains. The models agree with flat timing within 2.8 ps at every input
+group and at every output's setup except ``tc_``, in every mode and corner, but the comparison
+still fails in two places:
+
+- Hold at every output group is 8.2 to 23.3 ps better in the models than in flat timing, because
+  ``write_timing_model`` writes one clock-to-output arc per port from the latest arrival, and a
+  top level times hold with it as well.
+- Setup at ``tc_`` is 5.9 ps better in the models at SS and 9.3 ps at FF. The cause was not
+  traced on this block.
+
+A top level must therefore take hold at the block's outputs and setup at ``tc_`` from flat
+timing, not from the models.
 
 The clock controller check also runs on the routed netlist (``make occ-routed``). Both controllers
 are cut out of the routed block together with the tree to one register behind each, and are
@@ -384,10 +386,10 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On signoff-09's routed block it
+starts within 200 ps of a change may pass or be held, whole. On signoff-10's routed block it
 passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb launch-capture
-pairs, as on every routed block since signoff-05; the latency at the observed registers was 288.2
-and 296.9 ps at SS, 195.4 and 204.0 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
+pairs, as on every routed block since signoff-05. The latency at the observed registers was 286.9
+and 296.7 ps at SS, 194.3 and 203.9 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
 
 What is still open

@@ -35,7 +35,10 @@ in func). The latest sinks are registers behind the first ECO round's useful-ske
 step now caps insertion at 346 ps as its session reads it, but the routed block reads those
 registers 4.0 to 6.5 ps later (`signoff/pending`). The flow at this commit lowers the cap to
 342 ps and gives `scan_clk` a faster port buffer (2.7 ps less shift insertion in a scratch
-session). That change has not yet been run in full. Release 1.0 has not been made.
+session). That change has not yet been run in full. The hand-off views of signoff-10 were built and read
+back (`runs/views-06.rst`). Their timing models read output hold 8.2 to 23.3 ps and `tc_` output
+setup up to 9.3 ps better than flat timing (`signoff/pending`), so the integration notes tell the
+top to take those from flat timing. Release 1.0 has not been made.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:
@@ -65,9 +68,9 @@ The figures in the table come from the run that each row names.
 | Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-10 |
 | Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 127,563 (136,135 routed) | signoff-10 |
 | Utilization before the clock tree | 53% | 52.96% | signoff-10 |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on f4741ed |
-| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on f4741ed (placed block) |
-| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on f4741ed |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 716aec5 |
+| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on 716aec5 (placed block) |
+| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on 716aec5 |
 | Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-10, full sign-off run |
 | Refit (`refit_cycles`) | 47,000 cycles | 46,708 | signoff-10, full sign-off run |
 | Bench, coverage and mutants | pass | pass: 98.3% lines, 98.0% branches, mutants 86.7% and 85% | signoff-10, full sign-off run |
@@ -131,8 +134,8 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 21 minutes 6 seconds on a clean clone of f4741ed with an empty HOME, beside the layout
-run of signoff-09 (23 minutes 23 seconds on c08718c). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
+it. It took 22 minutes 10 seconds on a clean clone of 716aec5 with an empty HOME, beside the hand-off
+view runs of signoff-10 (21 minutes 6 seconds on f4741ed). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
 checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`

@@ -114,8 +114,12 @@ Two changes follow from the figures above (c0df34d, not yet run in full):
 - the useful-skew cap goes to 342 ps, 8 ps below the report's limit, and each kept buffer's
   insertion is printed.
 
-With the lower cap, five of the first round's eight buffers would have been refused, so the
-next run may miss setup on those QR registers.
+A scratch run of the first round up to its useful skew at this flow, on signoff-10's routed
+block before the ECO (still with the BUFx12f), kept two buffers (insertion read at 338.0 and
+336.6 ps) and refused six leaves over 342 ps. It ended its session at -1.6 ps of setup
+(``u_qr.units[0].u_unit.x_i_2[24]``, three more endpoints between -0.7 and -0.1 ps), against
++0.4 ps with the 346 ps cap. The later rounds' Vt swaps must then recover those paths, which the
+next run will show.
 
 Not run, and weaknesses seen
 ----------------------------

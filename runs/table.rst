@@ -631,3 +631,13 @@ macros.
      - -
      - 0 (router)
      - 19,202
+   * - cts-16
+     - eab8107 (signoff-10's placement)
+     - clock tree only, without repair: BUFx6f as the scan_clk port buffer; not routed
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

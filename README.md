@@ -31,14 +31,14 @@ which holds signoff-09's figures.
 Of the own checks, SLVT share, utilization, the four-state reset simulation, the scan flush and
 the controller simulation on the routed netlist pass, and the skew across both trees in shift
 meets 80 ps (75.5 ps at SS). The clock report misses core insertion in shift by 1.2 ps (346.5 ps
-in func). The latest sinks are registers behind the first ECO round's useful-skew buffers. That
-step now caps insertion at 346 ps as its session reads it, but the routed block reads those
-registers 4.0 to 6.5 ps later (`signoff/pending`). The flow at this commit lowers the cap to
-342 ps and gives `scan_clk` a faster port buffer (2.7 ps less shift insertion in a scratch
-session). That change has not yet been run in full. The hand-off views of signoff-10 were built and read
-back (`runs/views-06.rst`). Their timing models read output hold 8.2 to 23.3 ps and `tc_` output
-setup up to 9.3 ps better than flat timing (`signoff/pending`), so the integration notes tell the
-top to take those from flat timing. Release 1.0 has not been made.
+in func). The latest sinks are registers behind the first ECO round's useful-skew buffers. In
+signoff-10 that step capped insertion at 346 ps as its session reads it, but the routed block
+reads those registers 4.0 to 6.5 ps later (`signoff/pending`). The flow at this commit lowers the
+cap to 342 ps and gives `scan_clk` a faster port buffer (2.7 ps less shift insertion in a scratch
+session, cts-16). That change has not yet been run in full. The hand-off views of signoff-10 were
+built and read back (`runs/views-06.rst`). Their timing models read output hold 8.2 to 23.3 ps
+and `tc_` output setup up to 9.3 ps better than flat timing (`signoff/pending`), so the
+integration notes tell the top to take those from flat timing. Release 1.0 has not been made.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:
@@ -78,7 +78,7 @@ The figures in the table come from the run that each row names.
 | LVS, DRC | clean | both pass | signoff-10, full sign-off run |
 | Setup, routed, every mode at SS | met | met: +1.26 ps (func and capture), outputs included | signoff-10, full sign-off run |
 | `tc_ready` setup at SS, from the clock at the pin | met | +18.3 ps | signoff-10 block, scratch timing session in capture mode with sign-off's SPEF |
-| Clock controller simulation on the routed netlist (`make occ-routed`) | pass | OCC_RESULT | signoff-10 |
+| Clock controller simulation on the routed netlist (`make occ-routed`) | pass | pass at SS and FF | signoff-10, views-06 |
 | Hold, routed, every mode | met | met: +2.56 ps at FF in shift, +5.17 ps in func | signoff-10, full sign-off run |
 | Core clock insertion at SS (max) | 350 ps | 346.5 ps in func and capture, 351.2 ps in shift (not met) | signoff-10, clock report |
 | Skew within each domain at SS | 80 ps | core 59.5 ps, fb 64.8 ps | signoff-10, clock report |

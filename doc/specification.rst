@@ -173,13 +173,17 @@ as the result. A peer reset that reaches the sequencer first ends the capture as
 and the store, which the peer reset does not reach, keeps the old set.
 
 A written set c is accurate to 1.5 Q1.15 steps rms against the exact least-squares solution
-c_ls of its 512 rows while every \|x\| stays below 0.32, and to 3 steps at any sample level, as
-long as c_ls lies inside the Q2.14 range. That is, with A the rows' 12 basis columns, the rms of
-A(c − c_ls) over the rows is at most these figures. The error grows with the level because the
-Q2.14 format itself costs more there (c_ls rounded to Q2.14 alone gives up to 2.4 steps at full
-scale). We measured it with model/refit_accuracy.py, which runs the model and a double-precision
-solution of the same rows for 512 sets in each range, half of them with INV_GAIN at 1.0. One PA
-set whose c_ls left the Q2.14 range is not counted.
+c_ls of its 512 rows while every \|x\| stays below 0.32, and to 3 steps while every \|x\| stays
+below 1, as long as c_ls lies inside the Q2.14 range. Above 1, up to the 16-bit corner at 1.41,
+the orders 3 and 5 saturate in Q1.15 and the error reaches 6 steps. That is, with A the rows' 12
+basis columns, the rms of A(c − c_ls) over the rows is at most these figures. The error grows with
+the level because the Q2.14 format itself costs more there: c_ls rounded to Q2.14 alone gives up
+to 2.43 steps while \|x\| stays below 1 and 5.13 steps above it. We measured it with
+model/refit_accuracy.py, which runs the model and a double-precision solution of the same rows
+for 512 sets in each range, half of them with INV_GAIN at 1.0. Above \|fwd\| 1 the memory
+polynomial's tap-0 linear coefficient is 0.4 and each part of the others is at most 0.02, so that
+its reference stays mostly inside 16 bits. One PA set and one set at \|fwd\| 0.90 to 1.40 whose
+c_ls left the Q2.14 range are not counted.
 
 .. list-table::
    :header-rows: 1
@@ -189,11 +193,13 @@ set whose c_ls left the Q2.14 range is not counted.
      - Worst
      - Mean
      - Over 1.5
+     - Over 3
      - c_ls rounded, worst
    * - Memory polynomial, \|fwd\| 0.12 to 0.32
      - 512
      - 0.69
      - 0.47
+     - 0
      - 0
      - 0.48
    * - Memory polynomial, \|fwd\| 0.25 to 0.90
@@ -201,22 +207,34 @@ set whose c_ls left the Q2.14 range is not counted.
      - 1.92
      - 1.18
      - 38
+     - 0
      - 1.64
    * - Memory polynomial, \|fwd\| 0.50 to 0.95
      - 512
      - 2.65
      - 1.52
      - 271
+     - 0
      - 2.43
+   * - Memory polynomial, \|fwd\| 0.90 to 1.40
+     - 511
+     - 5.84
+     - 3.02
+     - 506
+     - 238
+     - 5.13
    * - Testbench PA model, level 0.12 to 0.32
      - 510
      - 1.69
      - 0.51
      - 3
+     - 0
      - 2.50
 
-The PA model's level is that of its reference, and at INV_GAIN 1.0 with a gain up to 1.7 its x
-comes close to full scale, which is where its three sets over 1.5 lie.
+The PA model's level is that of its reference. At INV_GAIN 1.0 with a gain up to 1.7 its x comes
+close to full scale, and in 39 of the 512 sets drawn some samples pass \|x\| = 1 (up to 1.41).
+Its three sets over 1.5 peak at \|x\| 0.99 to 1.14, and the set with the worst rounded c_ls
+(2.50) at 1.41.
 
 The Python model in model/atc_model computes every step above bit for bit. The RTL and the
 testbench are checked against it.

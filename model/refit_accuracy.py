@@ -21,23 +21,30 @@ from gen_cases import pa_buffer, quantize  # noqa: E402
 
 SEED = 20241
 BOUND_STEPS = 1.5
+BOUND_STEPS_ANY = 3.0
 MAX_PROCESSES = 4
 STEP = 1.0 / 32768
 COEF_STEP = 1.0 / 16384
 COEF_LIMIT = 2.0
 
-# (model, low, high): the level of the PA model's reference, or |fwd| of the memory polynomial
+# (model, low, high): the level of the PA model's reference, or |fwd| of the memory polynomial.
+# Above |fwd| 1, up to the 16-bit corner at 1.41, orders 3 and 5 saturate in Q1.15.
 RANGES = [("pa", 0.12, 0.32), ("polynomial", 0.12, 0.32), ("polynomial", 0.25, 0.90),
-          ("polynomial", 0.50, 0.95)]
+          ("polynomial", 0.50, 0.95), ("polynomial", 0.90, 1.40)]
+
+# Memory polynomial: tap-0 linear coefficient and the bound on each part of the others. Above
+# |fwd| 1 they are smaller, so that the reference stays mostly inside 16 bits.
+POLYNOMIAL_COEFFICIENTS = {False: (0.5, 0.04), True: (0.4, 0.02)}
 
 
 # SAMPLE SETS
 
 def polynomial_buffer(rng, low, high):
     """Forward samples of uniform magnitude and random phase, reference a memory polynomial of them."""
-    coefficients = [[complex(rng.uniform(-0.04, 0.04), rng.uniform(-0.04, 0.04)) for _ in range(4)]
+    linear, bound = POLYNOMIAL_COEFFICIENTS[high > 1.0]
+    coefficients = [[complex(rng.uniform(-bound, bound), rng.uniform(-bound, bound)) for _ in range(4)]
                     for _ in range(3)]
-    coefficients[0][0] = 0.5
+    coefficients[0][0] = linear
     load = cmath.rect(rng.uniform(0.0, 0.5), rng.uniform(-math.pi, math.pi))
 
     forward = []
@@ -154,7 +161,7 @@ def main():
 
     # TABLE
     print(f"{'model':<11} {'level':<10} {'sets':>5} {'skipped':>8} {'outside':>8} {'worst':>6} "
-          f"{'mean':>6} {'> 1.5':>6} {'rounded':>8}")
+          f"{'mean':>6} {'> 1.5':>6} {'> 3':>5} {'rounded':>8}")
     for number, (model, low, high) in enumerate(RANGES):
         chosen = results[number * arguments.sets:(number + 1) * arguments.sets]
         written = [(fitted, quantized) for outcome, fitted, quantized in chosen if outcome == "written"]
@@ -165,8 +172,10 @@ def main():
         fitted = [value for value, _ in written]
         worst_rounded = max(value for _, value in written)
         above = sum(value > BOUND_STEPS for value in fitted)
+        above_any = sum(value > BOUND_STEPS_ANY for value in fitted)
         print(f"{model:<11} {low:.2f}-{high:.2f} {len(written):>5} {skipped:>8} {outside:>8} "
-              f"{max(fitted):>6.2f} {sum(fitted) / len(fitted):>6.2f} {above:>6} {worst_rounded:>8.2f}")
+              f"{max(fitted):>6.2f} {sum(fitted) / len(fitted):>6.2f} {above:>6} {above_any:>5} "
+              f"{worst_rounded:>8.2f}")
 
 
 if __name__ == "__main__":

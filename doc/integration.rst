@@ -135,6 +135,14 @@ with ``test_mode`` free. ``tc_ready`` has the least room among the inputs: its p
 between about 270 ps at FF and 680 ps at SS, so the top must never let it change before the clock
 edge at the pin.
 
+The test inputs are not in the table. With ``test_mode`` free in func, its path to the enable of
+each controller's pulse gate is timed from ``scan_clk`` (3,010 ps of input delay, 30% of the scan
+period) against ``core_clk`` and ``fb_clk``, and reads -3,189.7 ps of setup at SS. The func
+timing model carries the same check. No such path exists in operation, because ``test_mode``
+changes only while both resets are asserted (see Test below). In func the top must therefore hold
+``test_mode`` at 0 by case analysis, which also disables the model's arc. The func model of
+signoff-10 at SS, read into a one-instance top, then reports no path from ``test_mode``.
+
 Resets and the far ends
 =======================
 

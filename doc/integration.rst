@@ -379,8 +379,11 @@ still fails in two places:
 - Hold at every output group is 8.2 to 23.3 ps better in the models than in flat timing, because
   ``write_timing_model`` writes one clock-to-output arc per port from the latest arrival, and a
   top level times hold with it as well.
-- Setup at ``tc_`` is 5.9 ps better in the models at SS and 9.3 ps at FF. The cause was not
-  traced on this block.
+- Setup at ``tc_`` is 5.9 ps better in the models at SS and 9.3 ps at FF. The output buffer of
+  ``tc_data[15]`` stands 60 um below its pin on the north edge, and its net's wire adds 15.5 ps
+  at SS in flat timing (384.8 ps at the pin, slew 54.1 ps). The model gives 378.8 ps with the
+  buffer's slew (23.7 ps), so it leaves out part of that wire. ``tc_data[1]``, whose buffer
+  stands 35 um from its pin, differs by 2.3 ps.
 
 A top level must therefore take hold at the block's outputs and setup at ``tc_`` from flat
 timing, not from the models.

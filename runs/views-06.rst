@@ -19,7 +19,7 @@ The comparison of the Liberty models with flat timing failed in every mode and c
 
 - output hold at ``cx``, ``m_axis``, ``s_axis_ready``, ``tc`` and ``scan_out`` reads 8.2 to
   23.3 ps better in the models (write_timing_model writes the latest clock-to-output only);
-- output setup at ``tc`` reads 5.9 ps better at SS and 9.3 ps at FF, not traced;
+- output setup at ``tc`` reads 5.9 ps better at SS and 9.3 ps at FF (traced below);
 - every other port group agrees within 2.8 ps.
 
 ::
@@ -40,5 +40,16 @@ The clock controller simulation on the routed netlist with SDF from the views' S
 notes list. Every group has positive slack in func at SS and FF. The least are ``tc_ready``
 setup (+8.0 ps at SS) and ``smp`` hold (+12.2 ps at FF). The ``test`` group (``test_mode`` and
 ``scan_en``) reads -3,189.7 ps of setup in func with ``test_mode`` free. It is left out of the
-notes' table and was not traced, because sign-off times the test inputs in their own modes and
-meets them.
+notes' table, because sign-off times the test inputs in their own modes and meets them.
+
+Both were traced afterwards on these views in func at SS, each in a session of its own (flat
+timing, and the func model in a one-instance top):
+
+- ``tc`` setup, without derates. The worst path ends at ``tc_data[15]``, whose output buffer ``output605`` stands
+  at (84.7, 450.4) um and its pin at (101.5, 510.4) um. Flat timing reads 369.2 ps at the buffer
+  and 384.8 ps at the pin (slew 54.1 ps). The model reads 378.8 ps at the same 11.2 fF with a slew
+  of 23.7 ps, so part of that wire's delay is missing from its arc. ``tc_data[1]``, 35 um from
+  its buffer, differs by 2.3 ps.
+- ``test`` setup. The path runs from ``test_mode``, timed on ``scan_clk`` with 3,010 ps of input
+  delay, to the enable of each pulse gate, checked against ``core_clk`` and ``fb_clk`` (-2,196.3
+  and -3,189.7 ps with the derates). With ``test_mode`` held at 0 the model reports no path from it.

@@ -31,7 +31,7 @@ port budgets of the interface document count from the clock at these pins.
 - Skew is at most 80 ps within each domain, and at most 80 ps across both trees in shift.
 - There are no generated or divided clocks, and no clock leaves the block.
 
-The routed block of signoff-10 after its three ECO rounds has these trees, from the project's
+The routed block of signoff-11 after its three ECO rounds has these trees, from the project's
 clock report on the extracted block. Insertion runs from the clock pin to the register clock
 pins, controller included, without derates.
 
@@ -44,29 +44,29 @@ pins, controller included, without derates.
      - FF max / mean, ps
      - FF skew, ps
    * - func, ``core_clk``
-     - 346.5 / 324.7
-     - 59.5
-     - 242.8 / 228.2
-     - 38.5
+     - 341.3 / 323.5
+     - 54.0
+     - 243.0 / 227.2
+     - 38.3
    * - func, ``fb_clk``
-     - 311.5 / 294.3
+     - 311.3 / 294.1
      - 64.8
-     - 226.5 / 203.9
-     - 59.5
+     - 226.4 / 203.7
+     - 59.4
    * - shift, core tree
-     - 351.2 / 329.4
-     - 59.5
-     - 246.8 / 232.2
-     - 38.5
+     - 343.3 / 325.5
+     - 54.0
+     - 244.9 / 229.1
+     - 38.3
    * - shift, fb tree
-     - 340.5 / 323.3
+     - 338.8 / 321.6
      - 64.8
-     - 243.7 / 221.0
-     - 59.5
+     - 241.9 / 219.2
+     - 59.4
 
-Across both trees in shift the skew is 75.5 ps at SS and 62.6 ps at FF. The core tree's maximum
-in shift is 1.2 ps over the 350 ps limit, at registers whose clocks the ECO delayed by one
-buffer to meet setup (useful skew).
+Across both trees in shift the skew is 69.2 ps at SS and 62.5 ps at FF. The ECO delays the
+clocks of a few registers by one buffer to meet setup (useful skew), and only while their
+insertion stays under 342 ps as its own session reads it.
 Capture mode clocks the trees as func does.
 
 ``scan_clk`` (10 ns) is used for shift only.
@@ -76,7 +76,7 @@ Port timing
 
 The budgets count from the clock at the block pin, and every input may change right at that
 edge (0 ps minimum). The table gives the worst slack of each port group on the routed block of
-signoff-10, from ``make port-margins`` with the present constraints: flat timing with the 5%
+signoff-11, from ``make port-margins`` with the present constraints: flat timing with the 5%
 derates, in func mode, setup at SS and hold at FF.
 
 .. list-table::
@@ -88,52 +88,52 @@ derates, in func mode, setup at SS and hold at FF.
      - Hold at FF, ps
    * - ``smp_*`` in (``fb_clk``)
      - 450
-     - 11.5
+     - 10.9
      - 12.2
    * - ``cx_ready`` in
      - 400
-     - 94.1
-     - 16.2
+     - 116.2
+     - 12.8
    * - ``cx_*`` out
      - 400
-     - 23.3
-     - 246.6
+     - 25.4
+     - 245.7
    * - ``s_axis_t*`` in
      - 500
-     - 39.1
-     - 20.8
+     - 46.9
+     - 18.1
    * - ``s_axis_tready`` out
      - 500
-     - 65.4
-     - 218.2
+     - 65.1
+     - 218.5
    * - ``m_axis_t*`` out
      - 500
-     - 17.1
-     - 214.6
+     - 16.0
+     - 214.7
    * - ``m_axis_tready`` in
      - 500
-     - 28.8
-     - 19.4
+     - 25.8
+     - 18.6
    * - ``tc_*`` out
      - 550
-     - 16.0
-     - 216.5
+     - 14.8
+     - 216.2
    * - ``tc_ready`` in
      - 550
-     - 8.0
-     - 13.5
+     - 2.3
+     - 18.3
    * - ``scan_in`` in
      - 30% of the period
-     - 39.2
-     - 37.6
+     - 39.8
+     - 37.4
 
 These figures come from the models' constraints (each input driven by a slew in place of its
 driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
 timing models do, so both the data and the clock are timed from the pin. Sign-off keeps the
 drivers and meets every port in every mode. The ``scan_in`` setup figure is the functional mode's
-with ``test_mode`` free. ``tc_ready`` has the least room among the inputs: its paths must take
-between about 270 ps at FF and 680 ps at SS, so the top must never let it change before the clock
-edge at the pin.
+with ``test_mode`` free. ``tc_ready`` has the least room among the inputs (2.3 ps here, and 12.6 ps in
+capture mode with the sign-off constraints, which keep the drivers, and sign-off's SPEF): its paths must take between about 270 ps at FF and 680 ps at
+SS, so the top must never let it change before the clock edge at the pin.
 
 The test inputs are not in the table. With ``test_mode`` free in func, its path to the enable of
 each controller's pulse gate is timed from ``scan_clk`` (3,010 ps of input delay, 30% of the scan
@@ -370,20 +370,21 @@ derates out of its arcs. The top level must derate the block's arcs itself. With
 in both, flat slack at the port groups was 25 to 90 ps worse than the models gave, so the
 comparison is made without derates, within 5 ps.
 
-The views of signoff-10's routed block after its three ECO rounds were built and read back
-(``make views`` and ``make views-check``). The LEF, SPEF and STIL read-backs pass, with 17,811
-scan cells on the eight chains. The models agree with flat timing within 2.8 ps at every input
-group and at every output's setup except ``tc_``, in every mode and corner, but the comparison
-still fails in two places:
+The views of signoff-11's routed block after its three ECO rounds were built and read back
+(``make views`` and ``make views-check``, views-07). The LEF, SPEF and STIL read-backs pass, with
+17,811 scan cells on the eight chains. The models agree with flat timing within 2.8 ps at every
+input group and at every output's setup except ``tc_``, in every mode and corner, but the
+comparison still fails in two places:
 
-- Hold at every output group is 8.2 to 23.3 ps better in the models than in flat timing, because
+- Hold at every output group is 8.5 to 23.4 ps better in the models than in flat timing, because
   ``write_timing_model`` writes one clock-to-output arc per port from the latest arrival, and a
   top level times hold with it as well.
-- Setup at ``tc_`` is 5.9 ps better in the models at SS and 9.3 ps at FF. The output buffer of
+- Setup at ``tc_`` is 5.9 ps better in the models at SS and 9.5 ps at FF. The output buffer of
   ``tc_data[15]`` stands 60 um below its pin on the north edge, and its net's wire adds 15.5 ps
-  at SS in flat timing (384.8 ps at the pin, slew 54.1 ps). The model gives 378.8 ps with the
-  buffer's slew (23.7 ps), so it leaves out part of that wire. ``tc_data[1]``, whose buffer
-  stands 35 um from its pin, differs by 2.3 ps.
+  at SS in flat timing without derates (384.8 ps at the pin, slew 54.1 ps, on signoff-10's block,
+  whose placement signoff-11 shares). The model gives 378.8 ps with the buffer's slew (23.7 ps),
+  so it leaves out part of that wire. ``tc_data[1]``, whose buffer stands 35 um from its pin,
+  differs by 2.3 ps.
 
 A top level must therefore take hold at the block's outputs and setup at ``tc_`` from flat
 timing, not from the models.
@@ -397,19 +398,22 @@ conditional ones, the first of them. Icarus does no timing checks, so setup and 
 controllers are left to static timing. Each output edge is judged by the mode at its
 ``func_clk`` edge, because an edge launched before a change of ``test_mode`` still crosses the
 tree afterwards. ``test_mode`` takes up to 110 ps at SS to reach the pulse gates, so an edge that
-starts within 200 ps of a change may pass or be held, whole. On signoff-10's routed block it
+starts within 200 ps of a change may pass or be held, whole. On signoff-11's routed block it
 passed at SS and at FF, with 10 seeds of 40 patterns each, 208 core and 222 fb launch-capture
-pairs, as on every routed block since signoff-05. The latency at the observed registers was 286.9
-and 296.7 ps at SS, 194.3 and 203.9 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
+pairs, as on every routed block since signoff-05. The latency at the observed registers was 287.2
+and 296.5 ps at SS, 194.6 and 203.7 ps at FF (core, fb). ``make test-occ-routed`` replaces both clock gates by AND gates, which
 failed at both corners as it must.
 
 What is still open
 ==================
 
-The block is not signed off. signoff-10's ``make signoff`` gave SIGNOFF PASS from the sign-off
-command, with setup met by 1.26 ps at SS and hold by 2.56 ps at FF in shift (5.17 ps in func),
-but the project's own clock report reads the core tree's insertion in shift at 351.2 ps at SS,
-1.2 ps over the 350 ps limit.
+signoff-11's ``make signoff`` passed: SIGNOFF PASS from the sign-off command, with setup met by
+0.017 ps at SS and hold by 4.09 ps at FF in shift (5.00 ps in func), and every own check that it
+runs, the clock report included (core insertion in shift 343.3 ps at SS). The setup margin is on
+one output, ``tc_data[15]``, whose path is all SLVT. Detailed routing is not bit-exact between
+runs, so a rebuild can read it slightly either side of zero.
+
+The timing models' output hold and ``tc_`` setup stay open, as above.
 
 The hold margins inside the block are small, and hold inside a block can read a few ps worse in
 flat timing at a top than in the block alone, so the top should time the block flat, with its

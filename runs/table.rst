@@ -641,3 +641,23 @@ macros.
      - -
      - -
      - -
+   * - signoff-11 (clean clone, flow to route)
+     - eab8107 (flow of c0df34d)
+     - as signoff-10 up to the routed block, with a BUFx6f as the scan_clk port buffer
+     - 135,123
+     - -38.4
+     - -0.420
+     - -122.2
+     - 0
+     - -
+     - 19,109
+   * - signoff-11, three ECO rounds
+     - eab8107 (eco of c0df34d)
+     - useful skew under a 342 ps insertion cap (7 buffers), trim, Vt swaps; 0 violations; SIGNOFF PASS and every own check, ``make signoff`` exit 0
+     - 136,091
+     - +0.017
+     - 0
+     - +4.09
+     - -
+     - 0 (router)
+     - 19,199

@@ -10,7 +10,7 @@ and at-speed capture modes, placed as a tall 1:5 strip.
 
 ![Routed layout](doc/images/routed.png)
 
-The picture shows the routed block of run signoff-10 (RTL eab8107, flow of 4a7f60c) after its
+The picture shows the routed block of run signoff-11 (RTL eab8107, flow of c0df34d) after its
 three ECO rounds (core 101.74 x 508.68 um, written by `make image-routed`) without its supply
 grid: macros in two columns along the long edges with their pins facing the middle, the capture
 memories at the south end (bottom), the QR engine in the middle, and the tuner tables and packet
@@ -18,27 +18,30 @@ interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The block is not signed off, because one own check misses: the clock report reads core insertion
-in shift at 351.2 ps at SS against 350. The sign-off command itself gave SIGNOFF PASS inside that
-`make signoff`.
+The block is signed off by run signoff-11: the sign-off command gave SIGNOFF PASS and every own
+check passed in one `make signoff` from a clean clone.
 
-signoff-10 (RTL eab8107, flow of 4a7f60c, `runs/signoff-10.rst`) was built by one uninterrupted
-`make signoff` from a clean clone in 4 hours 21 minutes. The sign-off command passed 29 checks
-(lock, frozen, antenna, rebuilt and levels not applicable), with setup +1.26 ps at SS and hold
-+2.56 ps at FF in shift and +5.17 ps in func. The record check passed against `runs/signoff.csv`,
-which holds signoff-09's figures.
+signoff-11 (RTL eab8107, flow of c0df34d, `runs/signoff-11.rst`) was built by one uninterrupted
+`make signoff` from a clean clone at faba3c0 in 4 hours 44 minutes, and `make signoff` exited 0.
+The sign-off command gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna, rebuilt and
+levels not applicable), with setup met by +0.017 ps at SS and hold by +4.09 ps at FF in shift
+(+5.00 ps in func). Every own check that `make signoff` runs passes: the clock report (core
+insertion in shift 343.3 ps at SS against 350, skew across both trees 69.2 ps), SLVT share,
+utilization, the four-state reset simulation on the RTL and the netlist, and the scan flush
+through all eight chains. The record check passed against `runs/signoff.csv`, which holds
+signoff-09's figures.
 
-Of the own checks, SLVT share, utilization, the four-state reset simulation, the scan flush and
-the controller simulation on the routed netlist pass, and the skew across both trees in shift
-meets 80 ps (75.5 ps at SS). The clock report misses core insertion in shift by 1.2 ps (346.5 ps
-in func). The latest sinks are registers behind the first ECO round's useful-skew buffers. In
-signoff-10 that step capped insertion at 346 ps as its session reads it, but the routed block
-reads those registers 4.0 to 6.5 ps later (`signoff/pending`). The flow at this commit lowers the
-cap to 342 ps and gives `scan_clk` a faster port buffer (2.7 ps less shift insertion in a scratch
-session, cts-16). That change has not yet been run in full. The hand-off views of signoff-10 were
-built and read back (`runs/views-06.rst`). Their timing models read output hold 8.2 to 23.3 ps
-and `tc_` output setup up to 9.3 ps better than flat timing (`signoff/pending`), so the
-integration notes tell the top to take those from flat timing. Release 1.0 has not been made.
+The setup margin is thin. The worst endpoint is the output `tc_data[15]`, whose path is all SLVT
+and whose output buffer stands 60 um from its pin, and detailed routing is not bit-exact between
+runs, so a rebuild can read it slightly either side of zero.
+
+Two rows stay open in `signoff/pending` beside it, and neither is a check that `make signoff`
+runs. The
+cell count is 127,563 as placed against the requirement's estimate of about 48,000. The hand-off
+views of signoff-11 were built and read back (`runs/views-07.rst`), and their timing models read
+output hold 8.5 to 23.4 ps and `tc_` output setup up to 9.5 ps better than flat timing, so the
+integration notes tell the top to take those from flat timing. Release 1.0 has not been made,
+and `signoff run --release` has not been run.
 
 The flow routes the block in two passes only, since the first ECO round routes every wire
 again, and the ECO runs in three rounds:
@@ -63,31 +66,31 @@ The figures in the table come from the run that each row names.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-10, inside `make signoff` at 4a7f60c |
-| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 5,460 shift cycles | signoff-10 |
-| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-10 |
-| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 127,563 (136,135 routed) | signoff-10 |
-| Utilization before the clock tree | 53% | 52.96% | signoff-10 |
-| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 716aec5 |
-| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on 716aec5 (placed block) |
-| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on 716aec5 |
-| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-10, full sign-off run |
-| Refit (`refit_cycles`) | 47,000 cycles | 46,708 | signoff-10, full sign-off run |
-| Bench, coverage and mutants | pass | pass: 98.3% lines, 98.0% branches, mutants 86.7% and 85% | signoff-10, full sign-off run |
-| Routing | clean | 0 router violations, wire 764,567 um | signoff-10, full sign-off run |
-| LVS, DRC | clean | both pass | signoff-10, full sign-off run |
-| Setup, routed, every mode at SS | met | met: +1.26 ps (func and capture), outputs included | signoff-10, full sign-off run |
-| `tc_ready` setup at SS, from the clock at the pin | met | +18.3 ps | signoff-10 block, scratch timing session in capture mode with sign-off's SPEF |
-| Clock controller simulation on the routed netlist (`make occ-routed`) | pass | pass at SS and FF | signoff-10, views-06 |
-| Hold, routed, every mode | met | met: +2.56 ps at FF in shift, +5.17 ps in func | signoff-10, full sign-off run |
-| Core clock insertion at SS (max) | 350 ps | 346.5 ps in func and capture, 351.2 ps in shift (not met) | signoff-10, clock report |
-| Skew within each domain at SS | 80 ps | core 59.5 ps, fb 64.8 ps | signoff-10, clock report |
-| Skew across both trees in shift | 80 ps | 75.5 ps at SS, 62.6 ps at FF | signoff-10, clock report |
-| Clock pin slew at TT | 60 ps | 48.2 ps | signoff-10, full sign-off run |
-| Port skew at port registers | 50 ps | 35.5 ps | signoff-10, full sign-off run |
-| Static IR drop | 3% | 2.12% | signoff-10, full sign-off run |
-| Power of the workload | | 109.3 mW at TT | signoff-10, full sign-off run |
-| SLVT share | 32% | 11.92% | signoff-10 |
+| Sign-off command (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-11, inside `make signoff` at faba3c0 |
+| Scan shift through every chain (`make scan-flush`) | pass | pass, 8 chains, 5,460 shift cycles | signoff-11 |
+| Four-state reset simulation (`make reset4`) | pass | pass on the RTL and the netlist | signoff-11 |
+| Cells as placed | about 48,000 (the requirement's estimate; planned size corrected to about 125,000) | 127,563 (136,091 routed) | signoff-11 |
+| Utilization before the clock tree | 53% | 52.96% | signoff-11 |
+| Floorplan and scan targets (CI check) | pass | pass, 8 chains, pulse gates' SE tied low | CI on 5a661ae |
+| Shift-mode false paths proven on the layout | pass | pass, 455 endpoints of 16 hold false paths | CI on 5a661ae (placed block) |
+| Two-cycle path of the back substitution | proof | PDR proof passes | `make formal`, CI on 5a661ae |
+| Tuner latency (`tune_latency_cycles`) | 24 cycles | 21 | signoff-11, full sign-off run |
+| Refit (`refit_cycles`) | 47,000 cycles | 46,708 | signoff-11, full sign-off run |
+| Bench, coverage and mutants | pass | pass: 98.3% lines, 98.0% branches, mutants 86.7% and 85% | signoff-11, full sign-off run |
+| Routing | clean | 0 router violations, wire 764,594 um | signoff-11, full sign-off run |
+| LVS, DRC | clean | both pass | signoff-11, full sign-off run |
+| Setup, routed, every mode at SS | met | met: +0.017 ps (func and capture, at the output `tc_data[15]`) | signoff-11, full sign-off run |
+| `tc_ready` setup at SS, from the clock at the pin | met | +12.6 ps | signoff-11 block, scratch timing session in capture mode with sign-off's SPEF |
+| Clock controller simulation on the routed netlist (`make occ-routed`) | pass | pass at SS and FF | signoff-11, views-07 |
+| Hold, routed, every mode | met | met: +4.09 ps at FF in shift, +5.00 ps in func | signoff-11, full sign-off run |
+| Core clock insertion at SS (max) | 350 ps | 341.3 ps in func and capture, 343.3 ps in shift | signoff-11, clock report |
+| Skew within each domain at SS | 80 ps | core 54.0 ps, fb 64.8 ps | signoff-11, clock report |
+| Skew across both trees in shift | 80 ps | 69.2 ps at SS, 62.5 ps at FF | signoff-11, clock report |
+| Clock pin slew at TT | 60 ps | 48.0 ps | signoff-11, full sign-off run |
+| Port skew at port registers | 50 ps | 34.2 ps | signoff-11, full sign-off run |
+| Static IR drop | 3% | 2.12% | signoff-11, full sign-off run |
+| Power of the workload | | 109.3 mW at TT | signoff-11, full sign-off run |
+| SLVT share | 32% | 11.95% | signoff-11 |
 
 Detailed routing of the full block took 1 hour 49 minutes on ten threads in signoff-06. On
 fourteen threads (signoff-07) the first round's full reroute took 47 minutes with a peak of
@@ -134,8 +137,9 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 22 minutes 10 seconds on a clean clone of 716aec5 with an empty HOME, beside the hand-off
-view runs of signoff-10 (21 minutes 6 seconds on f4741ed). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
+it. It took 25 minutes 31 seconds on a clean clone of 5a661ae with an empty HOME, beside the first
+ECO round of signoff-11 (22 minutes 10 seconds on 716aec5, beside the hand-off view runs of
+signoff-10). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
 checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`

@@ -21,7 +21,7 @@ from gen_cases import pa_buffer, quantize  # noqa: E402
 
 SEED = 20241
 BOUND_STEPS = 1.5
-BOUND_STEPS_ANY = 3.0
+BOUND_STEPS_BELOW_ONE = 3.0
 MAX_PROCESSES = 4
 STEP = 1.0 / 32768
 COEF_STEP = 1.0 / 16384
@@ -172,9 +172,9 @@ def main():
         fitted = [value for value, _ in written]
         worst_rounded = max(value for _, value in written)
         above = sum(value > BOUND_STEPS for value in fitted)
-        above_any = sum(value > BOUND_STEPS_ANY for value in fitted)
+        above_three = sum(value > BOUND_STEPS_BELOW_ONE for value in fitted)
         print(f"{model:<11} {low:.2f}-{high:.2f} {len(written):>5} {skipped:>8} {outside:>8} "
-              f"{max(fitted):>6.2f} {sum(fitted) / len(fitted):>6.2f} {above:>6} {above_any:>5} "
+              f"{max(fitted):>6.2f} {sum(fitted) / len(fitted):>6.2f} {above:>6} {above_three:>5} "
               f"{worst_rounded:>8.2f}")
 
 

@@ -138,7 +138,7 @@ of the back substitution and the register slice's equivalence proof (`make forma
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
 it. It took 24 minutes 26 seconds on a clean clone of bdc23a4 with an empty HOME (25 minutes 31
-seconds on 5a661ae, beside the first ECO round of signoff-11 ; 22 minutes 10 seconds on 716aec5, beside the hand-off view runs
+seconds on 5a661ae, beside the first ECO round of signoff-11; 22 minutes 10 seconds on 716aec5, beside the hand-off view runs
 of signoff-10). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
 checks out.
 

@@ -131,9 +131,10 @@ These figures come from the models' constraints (each input driven by a slew in 
 driving cell, ``test_mode`` free), which also leave out the clock ports' driving cell, as the
 timing models do, so both the data and the clock are timed from the pin. Sign-off keeps the
 drivers and meets every port in every mode. The ``scan_in`` setup figure is the functional mode's
-with ``test_mode`` free. ``tc_ready`` has the least room among the inputs (2.3 ps here, and 12.6 ps in
-capture mode with the sign-off constraints, which keep the drivers, and sign-off's SPEF): its paths must take between about 270 ps at FF and 680 ps at
-SS, so the top must never let it change before the clock edge at the pin.
+with ``test_mode`` free. ``tc_ready`` has the least room among the inputs, 2.3 ps here. With
+the sign-off constraints of capture mode, which keep the drivers, it has 12.6 ps. Its paths must
+take between about 270 ps at FF and 680 ps at SS, so the top must never let it change before the
+clock edge at the pin.
 
 The test inputs are not in the table. With ``test_mode`` free in func, its path to the enable of
 each controller's pulse gate is timed from ``scan_clk`` (3,010 ps of input delay, 30% of the scan

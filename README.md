@@ -18,15 +18,12 @@ interface at the north end. The long north-south wires are on M3 and M5.
 
 ## Status
 
-The block is signed off by run signoff-11: the sign-off command gave SIGNOFF PASS and every own
-check passed in one `make signoff` from a clean clone.
-
-signoff-11 (RTL eab8107, flow of c0df34d, `runs/signoff-11.rst`) was built by one uninterrupted
-`make signoff` from a clean clone at faba3c0 in 4 hours 44 minutes, and `make signoff` exited 0.
-The sign-off command gave SIGNOFF PASS (29 checks passed; lock, frozen, antenna, rebuilt and
-levels not applicable), with setup met by +0.017 ps at SS and hold by +4.09 ps at FF in shift
-(+5.00 ps in func). Every own check that `make signoff` runs passes: the clock report (core
-insertion in shift 343.3 ps at SS against 350, skew across both trees 69.2 ps), SLVT share,
+Run signoff-11 (RTL eab8107, flow of c0df34d, `runs/signoff-11.rst`) gave SIGNOFF PASS, and every
+own check that `make signoff` runs passed. It was one uninterrupted `make signoff` from a clean
+clone at faba3c0, which took 4 hours 44 minutes and exited 0. The sign-off command passed 29
+checks (lock, frozen, antenna, rebuilt and levels not applicable), with setup met by +0.017 ps at
+SS and hold by +4.09 ps at FF in shift (+5.00 ps in func). The own checks are the clock report
+(core insertion in shift 343.3 ps at SS against 350, skew across both trees 69.2 ps), SLVT share,
 utilization, the four-state reset simulation on the RTL and the netlist, and the scan flush
 through all eight chains. The record check passed against `runs/signoff.csv`, which holds
 signoff-09's figures.
@@ -35,8 +32,7 @@ The setup margin is thin. The worst endpoint is the output `tc_data[15]`, whose 
 and whose output buffer stands 60 um from its pin, and detailed routing is not bit-exact between
 runs, so a rebuild can read it slightly either side of zero.
 
-Two rows stay open in `signoff/pending` beside it, and neither is a check that `make signoff`
-runs. The
+Two rows stay open in `signoff/pending`, and neither is a check that `make signoff` runs. The
 cell count is 127,563 as placed against the requirement's estimate of about 48,000. The hand-off
 views of signoff-11 were built and read back (`runs/views-07.rst`), and their timing models read
 output hold 8.5 to 23.4 ps and `tc_` output setup up to 9.5 ps better than flat timing, so the
@@ -137,10 +133,9 @@ the check of the IR feed points against the grid and the formal proof behind the
 of the back substitution and the register slice's equivalence proof (`make formal`), each of the
 project's checks also on a bad input. The simulations, proofs and early sign-off checks run beside
 synthesis and placement (`make -j4` inside `make ci`), and the checks of the placed block follow
-it. It took 24 minutes 26 seconds on a clean clone of bdc23a4 with an empty HOME (25 minutes 31
-seconds on 5a661ae, beside the first ECO round of signoff-11; 22 minutes 10 seconds on 716aec5, beside the hand-off view runs
-of signoff-10). Synthesis and global placement take most of that, so CI can't come near 20 minutes without leaving the placed-block
-checks out.
+it. It took 24 minutes 26 seconds on a clean clone of bdc23a4 with an empty HOME, and 25 minutes
+31 seconds on 5a661ae beside the first ECO round of signoff-11. Synthesis and global placement
+take most of that, so CI can't come near 20 minutes without leaving the placed-block checks out.
 
 Other targets: `make synth`, `make place`, `make cts`, `make route`, `make final`, `make eco`
 (the first timing ECO round on the routed block: clock leaves, the shift balance of both trees,
